@@ -27,7 +27,7 @@ export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
-        ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
+        handoff ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -141,6 +141,24 @@ gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/gds.sha
 	python3 scripts/stream_gds.py $(FLOW_DIR)/6_final.def $@ --views $(FLOW_DIR)/views
+
+# ============================================================
+# Hand-off views
+# ============================================================
+
+HANDOFF_DIR := build/handoff
+
+handoff: $(FLOW_DIR)/6_final.gds
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_views.tcl \
+	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+	    cp $(FLOW_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 reports: $(FLOW_DIR)/2_place.odb
 	for mode in func shift; do \

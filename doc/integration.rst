@@ -138,3 +138,36 @@ The block is fed through its met5 straps. Each 32-bit SRAM is counted
 at 4 mW and the 1024 x 8 SRAM at 2 mW for IR drop, figures which rest
 on the typical-only SRAM views. The static drop must stay within 3% of
 the supply on each rail.
+
+6 Hand-off views
+============================================================
+
+``make handoff`` builds the views below into ``build/handoff`` from the
+final database. The timing models are written in one session a corner,
+because with several corners loaded a model takes the slow corner's
+clock-to-output at the fast corner too.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``ceanothus_ecr.gds``
+     - final layout with the SRAMs merged
+   * - LEF
+     - ``ceanothus_ecr.lef``
+     - abstract with pins, met5 supply straps and blocked layers
+   * - Liberty
+     - ``ceanothus_ecr_{ss,tt,ff}.lib``
+     - timing model in func mode at each corner, from extracted parasitics
+   * - Netlist
+     - ``ceanothus_ecr.v``
+     - final netlist with scan chains, tree and repair buffers
+   * - SPEF
+     - ``ceanothus_ecr_{ss,tt,ff}.spef``
+     - parasitics by RC corner (max, nominal, min)
+   * - SDC
+     - ``ceanothus_ecr_func.sdc``, ``ceanothus_ecr_shift.sdc``
+     - constraints of the two modes
