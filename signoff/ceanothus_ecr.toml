@@ -66,6 +66,16 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain changes clock domain"
 
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+          "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+          "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+          "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]",
+          "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "the register map has no writable bits in write data bits 31:10 or in bytes 2 and 3"
+
 # ============================================================
 # Crossings
 # ============================================================
