@@ -87,6 +87,11 @@ from   = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_clean_fifo.wr_gray", "u_c
 reason = "Gray-coded FIFO pointers, two-flop synchronizers in the reading domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_if.tx_running"]
+reason = "level flag of the tx side, held for many tx cycles, two-flop synchronizer in core_clk"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_rx_fifo.mem*", "u_clean_fifo.mem*", "u_tx_fifo.mem*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
@@ -102,3 +107,10 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n", "tx_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers during test, and all clocks run as one synchronous group"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tx_reset.held"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the last flop of chain 7 drives scan_out[7], which carries test data only in shift mode, where all four clocks form one synchronous group"
