@@ -207,7 +207,13 @@ module ecr_trellis_dec (
                 done_place           <= in_place;
                 done_trigger         <= slot_step;
                 trigger_count        <= in_place + 4'd1;
-                start_good[in_place] <= slot_step && (lock_run == LOCK_FULL);
+                // Places 12 to 15 never occur. Each real place is decoded on its
+                // own, so that those indices write nothing after synthesis too.
+                for (int place = 0; place < 12; place++) begin
+                    if (in_place == 4'(place)) begin
+                        start_good[place] <= slot_step && (lock_run == LOCK_FULL);
+                    end
+                end
                 // Rows count on across fields, and a field holds 5382 rows (2 mod 4)
                 if (in_place == 4'd0) begin
                     round_word   <= ring_word;
@@ -380,6 +386,16 @@ module ecr_trellis_dec (
     logic [3:0] buffer_encoder;
     logic [1:0] buffer_row;
     logic       trace_good;
+    logic       trace_start_good;
+
+    always_comb begin
+        trace_start_good = 1'b0;
+        for (int place = 0; place < 12; place++) begin
+            if (trace_place == 4'(place)) begin
+                trace_start_good = start_good[place];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -392,7 +408,7 @@ module ecr_trellis_dec (
             if (word_return && word_first) begin
                 buffer_encoder <= trace_encoder;
                 buffer_row     <= trace_row;
-                trace_good     <= start_good[trace_place] && slot_lock;
+                trace_good     <= trace_start_good && slot_lock;
             end else if (word_return) begin
                 trace_good <= trace_good && slot_lock;
             end
