@@ -60,7 +60,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Endpoints below the margin at any scene, from the routed wires. Each
 # RC corner is extracted with its own rules and read into the scenes
 # of that corner.
-proc hold_endpoints {} {
+proc extract_corners {} {
     foreach {corner rc} {ss max tt nom ff min} {
         set_extraction_rules_file $::rcx_rules.$rc.calibre
         extract_parasitics -for_timing
@@ -70,6 +70,10 @@ proc hold_endpoints {} {
             read_spef -corner ${mode}_$corner $spef
         }
     }
+}
+
+proc hold_endpoints {} {
+    extract_corners
     set found {}
     foreach scene $::scenes {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
@@ -80,10 +84,13 @@ proc hold_endpoints {} {
     dict keys $found
 }
 
-# Only new cells move: the rest is locked while they are legalized.
-# Returns the new cells.
-proc place_new_cells {before} {
+# Only new cells and those in movable move: the rest is locked while
+# they are legalized. Returns the new cells.
+proc place_new_cells {before {movable {}}} {
     set known [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
+    foreach name $movable {
+        dict unset known $name
+    }
     set added {}
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -172,6 +179,46 @@ if {[llength $antenna_pins]} {
     route_again $touched
 }
 puts "eco: [llength $shields] antenna buffers added"
+
+# ============================================================
+# Macro clock pins
+# ============================================================
+
+# The clock plan bounds clock pin slew at 150 ps at tt. A leaf buffer
+# placed far from the one SRAM it drives can reach that bound, so the
+# driver of each macro clock pin over slew_bound at the slowest scene
+# becomes a clkbuf_16. At ss the slew is about 1.6 times that at tt.
+set slew_bound   0.20
+set strong_clock sky130_fd_sc_hd__clkbuf_16
+
+extract_corners
+set resized {}
+set touched {}
+foreach pin [get_pins *u_macro/clk*] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_bound} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    if {[get_property $driver_cell ref_name] eq $strong_clock} {
+        puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driver already $strong_clock"
+        continue
+    }
+    puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, [get_full_name $driver_cell] to $strong_clock"
+    lappend resized [get_full_name $driver_cell]
+    lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver_cell]/A]]]
+}
+set resized [lsort -unique $resized]
+if {[llength $resized]} {
+    global_route -start_incremental
+    set before [lmap inst [$block getInsts] {$inst getName}]
+    foreach name $resized {
+        replace_cell [get_cells $name] $strong_clock
+    }
+    place_new_cells $before $resized
+    route_again $touched
+}
+puts "eco: [llength $resized] macro clock drivers resized"
 
 # ============================================================
 # Delay cells
