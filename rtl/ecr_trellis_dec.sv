@@ -185,7 +185,7 @@ module ecr_trellis_dec (
     logic       best_pending;
     logic       best_ready;
     logic [2:0] start_state [12];
-    logic       start_good [12];
+    logic [11:0] start_good;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -197,9 +197,7 @@ module ecr_trellis_dec (
             done_trigger  <= 1'b0;
             best_pending  <= 1'b0;
             best_ready    <= 1'b0;
-            for (int place = 0; place < 12; place++) begin
-                start_good[place] <= 1'b0;
-            end
+            start_good    <= '0;
         end else begin
             best_pending <= slot_end && slot_trigger;
             best_ready   <= best_pending;
@@ -207,13 +205,7 @@ module ecr_trellis_dec (
                 done_place           <= in_place;
                 done_trigger         <= slot_step;
                 trigger_count        <= in_place + 4'd1;
-                // Places 12 to 15 never occur. Each real place is decoded on its
-                // own, so that those indices write nothing after synthesis too.
-                for (int place = 0; place < 12; place++) begin
-                    if (in_place == 4'(place)) begin
-                        start_good[place] <= slot_step && (lock_run == LOCK_FULL);
-                    end
-                end
+                start_good[in_place] <= slot_step && (lock_run == LOCK_FULL);
                 // Rows count on across fields, and a field holds 5382 rows (2 mod 4)
                 if (in_place == 4'd0) begin
                     round_word   <= ring_word;
@@ -386,16 +378,6 @@ module ecr_trellis_dec (
     logic [3:0] buffer_encoder;
     logic [1:0] buffer_row;
     logic       trace_good;
-    logic       trace_start_good;
-
-    always_comb begin
-        trace_start_good = 1'b0;
-        for (int place = 0; place < 12; place++) begin
-            if (trace_place == 4'(place)) begin
-                trace_start_good = start_good[place];
-            end
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -408,7 +390,7 @@ module ecr_trellis_dec (
             if (word_return && word_first) begin
                 buffer_encoder <= trace_encoder;
                 buffer_row     <= trace_row;
-                trace_good     <= trace_start_good && slot_lock;
+                trace_good     <= start_good[trace_place] && slot_lock;
             end else if (word_return) begin
                 trace_good <= trace_good && slot_lock;
             end
