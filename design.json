@@ -93,6 +93,7 @@
       "+test=reset_cfg",
       "+test=reset_tx",
       "+test=reset_core",
+      "+test=fade",
       "+test=throughput",
       "+test=reset_rx",
       "+test=relock",

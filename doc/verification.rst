@@ -157,7 +157,7 @@ as well.
 2 Runs
 ============================================================
 
-Eight runs make up the bench, listed in the order in which they are
+Nine runs make up the bench, listed in the order in which they are
 run, so that the short runs report a fault first. The table gives what
 each drives and checks, its clocks and its simulated length.
 
@@ -189,6 +189,11 @@ each drives and checks, its clocks and its simulated length.
      - core reset mid-traffic, then a stream with new timing
      - east and west valid outputs low from the first edge of their clocks in reset, SLVERR for core registers and coefficients, reset values in the first cycle after the register block sees the core out of reset, new lock and delay, no stale packets
      - 2.1 ms
+   * - ``fade``
+     - 92.92 ns
+     - segment syncs erased in exactly seven consecutive segments, then in eight, then in seven from the first segment after STATUS shows segment lock again
+     - LOCK_LOSS_COUNT 0 and STATUS 0x1F after the first seven, LOCK_LOSS_COUNT 1 and STATUS 0x1D (segment lock kept, field lock lost) after the last seven
+     - 3.4 ms
    * - ``throughput``
      - 87.5 ns
      - canceller on with echo
@@ -286,6 +291,8 @@ The figures that the checks use are collected below.
      - 1.25 + (sum of echo gains - mean sum of c16 / 12,288) x mean reference + 0.5 / 24 levels, within 0.031
    * - converged tap against the echo gain
      - 0.05 of unity gain, and every other tap below 0.03
+   * - consecutive missed segment syncs
+     - 7 keep segment lock, 8 lose it
    * - AXI transfer
      - 200 ``cfg_clk`` cycles
 
@@ -326,7 +333,7 @@ logs go to ``build/bench/``, or to ``BENCH_BUILD`` when it is set.
    tests/run_bench.sh workload +seed=3
 
 The wall times of the runs (seed 1, one thread) are given below. The
-whole set takes 82 s against the 40 s that the sign-off bench allows.
+whole set takes 88 s against the 40 s that the sign-off bench allows.
 More than half of it is the workload, whose length is set by the DR-15
 codewords (section 2).
 
@@ -343,6 +350,8 @@ codewords (section 2).
      - 2.6 s
    * - ``reset_core``
      - 3.2 s
+   * - ``fade``
+     - 6.0 s
    * - ``throughput``
      - 8.8 s
    * - ``reset_rx``
@@ -355,35 +364,160 @@ codewords (section 2).
 6 Mutants
 ============================================================
 
-The mutation check of the sign-off command (run ``mutants`` of
-``make ci``, 852 s on eight cores) passed both of its bars. Seven
-mutants survived the bench. Each needs a better test, and until then it
-stands here as a known gap.
+The first mutation check of the sign-off command (run ``mutants`` of
+``make ci``, 852 s on eight cores) passed both of its bars with seven
+survivors. Each survivor was then applied to a copy of the RTL, and the
+bench was built against the copy. The miss count survivor is now caught
+by the ``fade`` run. The other six cannot be caught at the pins in a
+run of practical length, for the reasons given below.
+
+The check was then run again in full with the nine runs (``--only
+bench,mutants``, 1,490 s on four cores). It drew the same mutants and
+passed both bars, with 27 of 30 caught over all modules and 17 of 20 in
+control logic. The miss count mutant was caught by ``fade`` and the
+other six survived, as the table below gives.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Place
      - Change
-     - Test that would catch it
-   * - ``ecr_interleave``, release of a slot
-     - ``finish`` held at 1 in ``finish & packet_valid``
-     - a slot released early while a later packet of the same slot is due, checked at the pins
+     - Outcome
    * - ``ecr_sync_detect``, miss count
-     - bit 1 of the miss count inverted when a sync is found
-     - a fade of exactly the loss count minus one segments, which must keep lock
+     - bit 1 of the miss count inverted in the branch that confirms a sync while unlocked
+     - caught by ``fade``
    * - ``ecr_regen_sync``, mode range
      - symbol bit 2 held at 1 in ``sym >= 704``
-     - a field sync whose last PN63 symbols differ from the mode bits they would be replaced by
-   * - ``ecr_sync`` in the cleaned-sample FIFO
-     - first stage of write pointer bit 0 inverted
-     - the cleaned-sample stream checked across a pointer wrap after a reset of the rx side
-   * - ``ecr_regen``, pacing debt
-     - bit 0 of the debt increment held at 1
-     - a tx FIFO underflow and restart with the fill checked
-   * - ``ecr_regs``, RS_FAILED
-     - bit 22 held at 0
-     - none in a short run; the counter's high bits are reached only after millions of packets
+     - equivalent, no output changes
    * - ``ecr_ref_delay``, reference strobe
      - ``ref_strobe`` inverted
-     - none yet; the canceller takes the word register in phase 6 whatever the strobe, so the strobe is checked by no output
+     - equivalent at the outputs
+   * - ``ecr_sync`` in the cleaned-sample FIFO
+     - first stage of write pointer bit 0 inverted
+     - not reached, the FIFO level never falls low enough
+   * - ``ecr_regen``, pacing debt
+     - bit 0 of the debt increment held at 1
+     - not reached, the debt never exceeds one
+   * - ``ecr_interleave``, release of a slot
+     - ``finish`` held at 1 in ``finish & packet_valid``
+     - not reached, no input makes the early release matter
+   * - ``ecr_regs``, RS_FAILED
+     - bit 22 held at 0
+     - not reached, needs 4,194,304 failed packets
+
+6.1 Caught
+------------------------------------------------------------
+
+The mutant inverts bit 1 of the miss count on the unlocked side of the
+lock state. The count then toggles while the search runs, and a
+confirmation leaves it at 2 instead of 0, so the first misses after a
+confirmation lose segment lock after six instead of eight. The first
+sync found clears the count, so a fade later in a locked stream does
+not show the mutant. The ``fade`` run therefore erases the syncs of
+seven segments in a locked stream, then of eight, which lose lock, and
+then of seven from the first segment after STATUS shows segment lock
+again. With the mutant selected in the mutated netlist of the sign-off
+command, built with the bench in a build folder of its own, the run
+stops at its last check (3.44 ms simulated):
+
+.. code-block:: text
+
+   BENCH FAIL: LOCK_LOSS_COUNT after eight, then seven missed syncs reads 2, expected 1
+
+A copy of the RTL with the same change by hand fails with the same
+line, and so did the mutant in the second full mutation check. The run
+passes on the RTL as written and on the mutated netlist with no mutant
+selected. Each of the other checks of the run was also seen to fail on
+a copy of the RTL, as listed below.
+
+.. list-table:: Checks of the fade run on faulty copies
+   :header-rows: 1
+
+   * - Copy
+     - First failing line
+   * - miss count set to 2 by every sync found
+     - ``LOCK_LOSS_COUNT after seven missed syncs reads 1, expected 0``
+   * - segment lock never lost
+     - ``LOCK_LOSS_COUNT after eight, then seven missed syncs reads 0, expected 1``
+   * - segment lock never confirmed again after a loss
+     - ``segment lock not found again within 12 segments``
+
+6.2 Equivalent
+------------------------------------------------------------
+
+Holding bit 2 of ``sym`` at 1 cannot move a value across 704. The
+values 700 to 703 already have bit 2 set, and every lower value stays
+below 704 with 4 added. A formal equivalence check of ``ecr_regen_sync``
+with and without the change proves all 62 compared points equal, and
+the same check fails when the bound is moved to 700. The mutant can
+only be answered as equivalent.
+
+The canceller uses the reference word register only in phase 6, as the
+override of lane 0. The word it loads changes only at the edge that
+ends phase 1, where both the read data register of ``u_bd_ram`` and
+``word_clean`` are updated. With the strobe inverted the register is
+loaded in every cycle except phase 2, so it holds the previous word
+during phase 3 only and the same word as the design from phase 4 on.
+All nine runs pass with the mutant. It would become observable only if
+the register were read outside phase 6. Loading the word in a fixed
+phase inside the canceller and removing ``ref_strobe`` would leave
+nothing for such a mutant to change.
+
+6.3 Not reached
+------------------------------------------------------------
+
+With the first synchronizer stage of write pointer bit 0 inverted, the
+read side of the cleaned-sample FIFO sees the write pointer with bit 0
+flipped, so the level it computes is one above or one below the true
+level. The release fill of two is reached at the same ``rx_clk`` edge
+either way, because ``wr xor 1`` is at least 2 exactly when ``wr`` is.
+After the release the true level before each read is 3. A probe on a
+copy of the RTL counted it at every edge while the FIFO was released.
+It was 3 at all 618,631 such edges of the nine runs, at both rx periods
+and after every reset, except for 0 at the one edge where a core reset
+cleared the FIFO. The flipped bit changes a read only when the true
+level falls to 1, which needs the cleaned samples more than a whole
+period late, and that does not happen while ``rx_clk`` is no faster
+than 80/7 MHz. All nine runs pass with the mutant. The mutant would
+show only if the read-side fill at the release were visible, for
+example as a status field.
+
+With bit 0 of the increment held at 1 the debt goes 1, 3, 5 instead of
+1, 2, 3, which changes the pacing only once the debt exceeds one. That
+takes a slot-paced step that waits for a byte for more than a whole
+slot. The byte queue is refilled a row ahead, and after a load the
+first byte is needed at least 48 symbols after the restart, so no step
+waits that long. A probe counted the increments of the debt in all
+nine runs. The debt rose from 0 up to twice a run, and never from a
+non-zero value. A tx FIFO underflow would not reach it either, because the pacing is then
+taken from the tx side and the debt is held at 0, and no underflow can
+be made at the pins while ``tx_clk`` is frequency-locked to ``rx_clk``.
+All nine runs pass with the mutant. A debt of one bit would serve the
+design as well and leave nothing for this mutant to change.
+
+With ``finish`` held at 1 the release of a slot is sent in every cycle
+from the answer of byte 205 to that of byte 206, not only at the last.
+While byte 206 is reached by counting, the early release is of the same
+slot as the one at the finish, and a ready flag that the decoder sets
+on that slot in between is cleared by the release at the finish as
+well, so nothing differs. It differs only when the request index jumps
+back while the re-interleaver waits at byte 206, so that the packet
+left there is requested again. A load restarts the byte stream in the
+segment after the one in progress (Transmit, section 5.2), and a
+re-time loads at a field boundary, where the re-interleaver waits
+early in packet 0. A jump back therefore takes a stream moved back by
+about a segment, with a tx reset before the re-time that lands in the
+one symbol after byte 205 of a packet was answered. The pins do not
+show that symbol, so no run can aim at it. A probe counted 2,208 cycles
+of early release over the nine runs, none of them for another slot or
+during a jump. All nine runs pass with the mutant. The interleaver unit
+test does catch it, because it flags a release without an answer
+(``ERROR interleave: release without answer at cycle 1057``), but the
+sign-off counts only benches of the top level.
+
+RS_FAILED is a 32-bit counter, and bit 22 is first set by the
+4,194,304th uncorrectable packet. With 312 packets in a field of
+24.2 ms, that is 325 s of air time even if every packet fails, against
+30 ms for the whole workload run. The sign-off bars allow for such long
+counters. A preload of the counters for test, or counters of 16 bits, would make
+the high bits reachable.

@@ -1221,6 +1221,34 @@ module ceanothus_ecr_tb;
         note($sformatf("segment syncs erased for %0d segments", segments));
     endtask
 
+    // The syncs of exactly count segments are erased, from the next
+    // segment start on or from the one after it. Returns once the segment
+    // after them has begun.
+    task automatic fade_syncs(int count, bit next_segment, bit lock_kept);
+        erase_syncs_from = (stream_now() / SYMBOLS_PER_SEGMENT + (next_segment ? 1 : 2)) * SYMBOLS_PER_SEGMENT;
+        erase_syncs_to = erase_syncs_from + longint'(count - 1) * SYMBOLS_PER_SEGMENT + 3;
+        if (!lock_kept) begin
+            record.add_zone(erase_syncs_from - 2 * SYMBOLS_PER_SEGMENT, erase_syncs_to + 16 * SYMBOLS_PER_SEGMENT);
+        end
+        note($sformatf("segment syncs erased for exactly %0d segments", count));
+        while (stream_now() < erase_syncs_to + SYMBOLS_PER_SEGMENT) begin
+            @(posedge rx_clk);
+        end
+    endtask
+
+    task automatic wait_segment_lock(int segments);
+        logic [31:0] value;
+        longint      limit;
+        limit = stream_now() + longint'(segments) * SYMBOLS_PER_SEGMENT;
+        value = '0;
+        while (value[0] !== 1'b1 && stream_now() < limit) begin
+            read_register(REG_STATUS, value);
+        end
+        if (value[0] !== 1'b1) begin
+            fail($sformatf("segment lock not found again within %0d segments", segments));
+        end
+    endtask
+
     task automatic final_checks();
         if (tx_checker.worst_case_field > -1000) begin
             if (!tx_checker.worst_case_seen.exists(269) || !tx_checker.worst_case_seen.exists(270)) begin
@@ -1286,6 +1314,29 @@ module ceanothus_ecr_tb;
         check_counter(REG_RETIME, 0, "RETIME_COUNT");
         check_counter(REG_LOCK_LOSS, 1, "LOCK_LOSS_COUNT");
         final_checks();
+    endtask
+
+    // Eight consecutive missed syncs lose segment lock, seven do not, also
+    // right after the lock is confirmed
+    task automatic run_fade();
+        common_start();
+        lock_and_align();
+        wait_stream(LOCK_FIELD, 3);
+
+        fade_syncs(7, 1'b0, 1'b1);
+        check_counter(REG_LOCK_LOSS, 0, "LOCK_LOSS_COUNT after seven missed syncs");
+        check_status(32'h1F, "after seven missed syncs");
+
+        // The last fade starts at the first sync after the lock shows,
+        // because any sync found while locked clears the miss count.
+        fade_syncs(8, 1'b0, 1'b0);
+        wait_segment_lock(12);
+        fade_syncs(7, 1'b1, 1'b0);
+        wait_rx_edges(2 * SYMBOLS_PER_SEGMENT);
+        check_counter(REG_LOCK_LOSS, 1, "LOCK_LOSS_COUNT after eight, then seven missed syncs");
+
+        // field lock returns only at the next field sync
+        check_status(32'h1D, "after eight, then seven missed syncs");
     endtask
 
     task automatic run_throughput();
@@ -1673,6 +1724,7 @@ module ceanothus_ecr_tb;
             "reset_core": run_reset_core();
             "reset_tx":   run_reset_tx();
             "reset_cfg":  run_reset_cfg();
+            "fade":       run_fade();
             "axi":        run_axi();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
