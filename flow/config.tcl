@@ -37,6 +37,16 @@ set dont_use_cells {
     sky130_fd_sc_hd__dlrbp_*
 }
 
+# The kit lists the cells whose layouts can break its rules beside some
+# neighbours. A routed layout with and2_0 cells failed npc.2 spacing in
+# sign-off DRC, so every listed cell is kept out.
+set drc_exclude_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+set input [open $drc_exclude_file]
+foreach cell [split [string trim [read $input]] \n] {
+    lappend dont_use_cells [string trim $cell]
+}
+close $input
+
 # ============================================================
 # SRAM views
 # ============================================================

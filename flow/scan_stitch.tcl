@@ -366,7 +366,7 @@ while {[llength $loads] > 1} {
         } elseif {$spread < 1000} {
             set master sky130_fd_sc_hd__buf_8
         } else {
-            set master sky130_fd_sc_hd__buf_16
+            set master sky130_fd_sc_hd__buf_12
         }
         set index [llength $next_loads]
         set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_buffer_${level}_$index]
