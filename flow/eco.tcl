@@ -60,14 +60,17 @@ set dbu [$block getDbUnitsPerMicron]
 # Endpoints below the margin at any scene, from the routed wires. Each
 # RC corner is extracted with its own rules and read into the scenes
 # of that corner.
+# Each extraction replaces the parasitics of every scene, so all three
+# are written first and then read back into their own scenes.
 proc extract_corners {} {
     foreach {corner rc} {ss max tt nom ff min} {
         set_extraction_rules_file $::rcx_rules.$rc.calibre
         extract_parasitics -for_timing
-        set spef $::build_dir/5_eco_$corner.spef
-        write_spef $spef
+        write_spef $::build_dir/5_eco_$corner.spef
+    }
+    foreach corner {ss tt ff} {
         foreach mode {func shift} {
-            read_spef -corner ${mode}_$corner $spef
+            read_spef -corner ${mode}_$corner $::build_dir/5_eco_$corner.spef
         }
     }
 }
@@ -219,6 +222,84 @@ if {[llength $resized]} {
     route_again $touched
 }
 puts "eco: [llength $resized] macro clock drivers resized"
+
+# ============================================================
+# Slew on the routed wires
+# ============================================================
+
+# Repair before detailed routing sees estimated wires only, and a few
+# long nets into SRAM address pins come out slower once extracted
+# (0.546 ns against the 0.5 ns limit at ss). The driver of each pin over
+# slew_limit in any scene is replaced by the same cell of at least twice
+# the drive. The bound sits 10% under the limit, because sign-off's own
+# extraction reads about 2% higher, and it replaces the SDC's limit for
+# the rest of this stage, which writes no constraints.
+set slew_limit 0.45
+
+proc stronger_master {name} {
+    if {![regexp {^(.*_)([0-9]+)$} $name -> family size]} {
+        return ""
+    }
+    foreach candidate {2 3 4 6 8 12 16} {
+        if {$candidate < 2 * $size} continue
+        set master ${family}$candidate
+        if {[[ord::get_db] findMaster $master] eq "NULL"} continue
+        set excluded 0
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $master]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            return $master
+        }
+    }
+    return ""
+}
+
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $slew_limit [current_design]
+}
+set slew_rounds 3
+set slew_resized 0
+for {set round 0} {$round < $slew_rounds} {incr round} {
+    extract_corners
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set resized {}
+    set touched {}
+    foreach line [split $slew_report \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+        set slew [format %.3f [get_property [get_pins $pin_name] slew_max]]
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+        if {![llength $driver]} {
+            puts "eco: $pin_name at $slew ns, driven by a port"
+            continue
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        set master [stronger_master [get_property $driver_cell ref_name]]
+        if {$master eq ""} {
+            puts "eco: $pin_name at $slew ns, no stronger cell for [get_full_name $driver_cell]"
+            continue
+        }
+        puts "eco: slew round $round, $pin_name at $slew ns, [get_full_name $driver_cell] to $master"
+        dict set resized [get_full_name $driver_cell] $master
+        foreach net [get_nets -of_objects [get_pins -of_objects $driver_cell]] {
+            lappend touched [get_full_name $net]
+        }
+    }
+    if {![dict size $resized]} break
+
+    global_route -start_incremental
+    set before [lmap inst [$block getInsts] {$inst getName}]
+    dict for {name master} $resized {
+        replace_cell [get_cells $name] $master
+    }
+    place_new_cells $before [dict keys $resized]
+    route_again $touched
+    incr slew_resized [dict size $resized]
+}
+puts "eco: $slew_resized drivers resized for slew"
 
 # ============================================================
 # Delay cells
