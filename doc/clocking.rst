@@ -186,8 +186,9 @@ moved 280 um). The regions are therefore removed at the start of
 6 Measured figures
 ============================================================
 
-The figures below come from the routed layout (stage ``6_final``, 12
-canceller lanes), timed in one session per corner with the parasitics
+The figures below come from the routed layout of the whole sign-off
+run (stage ``6_final``, 12 canceller lanes, run record of the whole
+sign-off), timed in one session per corner with the parasitics
 extracted by the kit's rules of that RC corner. Every path through an
 SRAM uses its typical view at all corners, so figures that involve an
 SRAM clock pin are estimates.
@@ -202,29 +203,29 @@ SRAM clock pin are estimates.
      - Skew
    * - ``core_clk`` and ``cfg_clk``
      - ss
-     - 4.870
-     - 5.224
-     - 0.354
+     - 4.939
+     - 5.437
+     - 0.497
    * - ``core_clk`` and ``cfg_clk``
      - tt
-     - 2.687
-     - 2.897
-     - 0.210
+     - 2.735
+     - 3.011
+     - 0.277
    * - ``core_clk`` and ``cfg_clk``
      - ff
-     - 1.801
-     - 1.947
-     - 0.146
+     - 1.834
+     - 2.030
+     - 0.196
    * - ``rx_clk``
      - ss / tt / ff
-     - 2.637 / 1.470 / 0.992
-     - 2.666 / 1.487 / 1.006
-     - 0.029 / 0.017 / 0.014
+     - 2.647 / 1.472 / 0.988
+     - 2.731 / 1.521 / 1.024
+     - 0.084 / 0.049 / 0.036
    * - ``tx_clk``
      - ss / tt / ff
-     - 2.789 / 1.556 / 1.056
-     - 2.792 / 1.559 / 1.059
-     - 0.004 / 0.003 / 0.003
+     - 2.706 / 1.502 / 1.016
+     - 2.709 / 1.504 / 1.018
+     - 0.003 / 0.002 / 0.002
 
 The other clock figures of the same layout are listed below.
 
@@ -234,25 +235,25 @@ The other clock figures of the same layout are listed below.
    * - Figure
      - Value
    * - worst clock-pin slew, tt
-     - 0.150 ns at the ``clk0`` pin of ``u_di_ram2`` (limit 0.150)
+     - 0.121 ns at a canceller register (limit 0.150)
    * - worst local skew in a canceller leaf, ff
      - 0.007 ns
    * - trunk and tap buffers (core and cfg)
      - 25
    * - tap pads
-     - 46
+     - 53
    * - gated leaves and drivers
-     - 581 leaves (217 on canceller rings), 198 drivers
+     - 610 leaves (250 on canceller rings), 205 drivers
    * - buffers of the tree builder
-     - 481
+     - 555
 
-Skew, the rx and tx limits and the local skew of the canceller leaves
-are met. The clock-pin slew of one SRAM clock pin lies at the limit,
-and the project's clock check fails it by less than 1 ps, while every
-register pin is below it. The insertion delay of ``core_clk`` and
-``cfg_clk`` misses the 4.0 ns limit at the slow corner by 1.2 ns. The
-trunk takes 2.5 to 2.7 ns from the pin to a tap, and the canceller's
-gated branches take 2.5 ns more. The launch buffers of section 3 took
+Skew, the rx and tx limits, the clock-pin slew and the local skew of
+the canceller leaves are met. The ECO stage upsized the leaf drivers of
+two SRAM clock pins, which had reached 0.202 and 0.237 ns at ss, to
+clkbuf_16.
+The insertion delay of ``core_clk`` and ``cfg_clk`` misses the 4.0 ns
+limit at the slow corner by 1.4 ns. The trunk takes 2.5 to 2.7 ns from
+the pin to a tap, and the canceller's gated branches take 2.5 ns more. The launch buffers of section 3 took
 0.33 ns off the estimate. Two ways of feeding the gates from above the
 tap trees made the skew fail and gained nothing, and the slew fixes of
 sections 3 and 4 added about 0.6 ns back.

@@ -56,6 +56,10 @@ for. At the first core width (3,019.90 um) that gave 46.30%. Since the
 height is fixed by the grid offset of the north row, the core was
 widened by 70 sites (32.2 um) to 3,052.10 um, which gives
 (2.292 + 0.727) / 6.583 = 45.86% and an aspect ratio of 1.415 : 1.
+With the kit's DRC-excluded cells kept out, the routed layout of the
+whole sign-off run holds 0.708 mm2 of standard cells, which gives
+45.58% in the same outline. 46.0% would take a core of 3,024.04 x
+2,156.96 um (6,574 sites, 1.402 : 1) in a die of 3,074.64 x 2,206.00 um.
 
 The resulting outline is given in the table below.
 
@@ -79,7 +83,7 @@ The resulting outline is given in the table below.
    * - Utilization after placement
      - 44.7%
    * - Utilization of the routed layout
-     - 45.86% (target 46%)
+     - 45.58% (target 46%)
 
 The margin of about 25 um leaves room to reach the port-1 tie-off pins
 of the SRAMs, which face the core edge in both rows.
