@@ -23,3 +23,7 @@ cts_gate_feeds,3_cts,12,3020x2157,func+shift,n/a,n/a,n/a,not routed,not routed,n
 cts_feed_clusters,3_cts,12,3020x2157,func+shift,n/a,n/a,n/a,not routed,not routed,n/a,n/a,core+cfg ss 5.191 ns skew 0.803; not kept
 route_full,6_final,12,3052x2157,func,0.972,0.000,0.091,none; tightest gcell 90%,0,3019220,45.86,extracted; core+cfg ss 5.224 ns skew 0.354; 4 antenna buffers by ECO
 route_full,6_final,12,3052x2157,shift,10.395,0.000,0.091,none; tightest gcell 90%,0,3019220,45.86,extracted; 947 hold buffers 0.84%
+signoff_whole_1,6_final,12,3052x2157,func+shift,1.052,0.000,0.090,none,0,3019220,45.86,whole sign-off: 27 passed; rtl and crossings failed
+signoff_whole_2,6_final,12,3052x2157,func+shift,0.609,0.000,0.087,none,2 (npc.2),3020399,45.88,trellis decode change; rtl still failed; DRC npc.2 at two and2_0 cells
+signoff_whole_3,6_final,12,3052x2157,func+shift,0.718,0.000,0.081,none,0,3000344,45.58,DRC-excluded cells kept out; 28 passed; electrical failed on 2 SRAM address pins (0.546 ns)
+signoff_whole_4,6_final,12,3052x2157,func+shift,0.718,0.000,0.081,none,0,3000394,45.58,ECO extracts each corner into its own scenes and repairs slew; SIGNOFF PASS (29 checks); own clock check misses insertion 5.44 ns
