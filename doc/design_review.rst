@@ -198,10 +198,10 @@ below with the rule that settles it.
 ============================================================
 
 A row is closed when its run exists and passed on the RTL of this
-release: the top-level bench runs (all eight pass), the unit tests, the
+release: the top-level bench runs (all nine pass), the unit tests, the
 fixed-point study, the floorplan check and the early sign-off in CI, and
-on the routed layout (stage ``6_final``) the own utilization (45.86%),
-hold-buffer (0.84%) and skew checks and the partial sign-off runs of the
-layout and timing groups, which passed every check. DR-20 stays open:
-core and cfg insertion delay is 5.22 ns at the slow corner, extracted,
-against 4.0 ns, after three attempts.
+on the routed layout (stage ``6_final``) the own utilization (45.58%),
+hold-buffer (0.71%) and skew checks and the whole sign-off run (run
+record of the whole sign-off). DR-20 stays open: core and cfg insertion
+delay is 5.44 ns at the slow corner, extracted, against 4.0 ns, after
+three attempts.
