@@ -5,7 +5,7 @@ ceanothus-ecr integration notes
 1 Block
 ============================================================
 
-``ceanothus_ecr`` is one flat sky130hd block of 3,102.7 x 2,206 um with
+``ceanothus_ecr`` is one flat sky130hd block of 3,074.64 x 2,206 um with
 nine kit SRAMs. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought
 out as met5 straps across the whole core. Signals use met1 to met4
 only, so the top level may route over the block on met5 between the

@@ -73,8 +73,8 @@ foreach master $sram_masters {
 # row and site grid. The macro rows put their upper edges about 0.8 um
 # above a 6.9 um routing grid line, which lifts the south row 1.38 um
 # off the bottom core edge.
-set die_area        {0 0 3102.7 2206.0}
-set core_area       {25.3 24.48 3077.4 2181.44}
+set die_area        {0 0 3074.64 2206.0}
+set core_area       {25.3 24.48 3049.34 2181.44}
 
 set channel_width   60.0
 set macro_halo      2.0
@@ -92,7 +92,7 @@ set middle_macros {
 # registers and their own logic); other cells may enter
 set guide_regions {
     west { 25.3  700.0  680.0 1734.0} {u_canceller}
-    east {2500.0 600.0 3077.4 1700.0} {u_regen u_tx_fifo u_tx_if}
+    east {2500.0 600.0 3049.34 1700.0} {u_regen u_tx_fifo u_tx_if}
 }
 
 # Pin stretches in die coordinates: west and east by y, north and

@@ -8,7 +8,10 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 
 set stage    $::env(UTIL_STAGE)
-set limit    46.0
+set target            46.0
+set target_tolerance   0.5
+set aspect_target      1.40
+set aspect_tolerance   0.01
 set failures 0
 
 proc result {ok text} {
@@ -90,6 +93,13 @@ dict for {group area} $groups {
 }
 set utilization [expr {100.0 * $total / $core_area}]
 puts [format "%-8s %8s %12.0f %7.2f" total "" $total $utilization]
-result [expr {$utilization <= $limit}] [format "utilization %.2f %%, at most %.1f %%" $utilization $limit]
+result [expr {abs($utilization - $target) <= $target_tolerance}] \
+    [format "utilization %.2f %%, target %.1f +/- %.1f %%" $utilization $target $target_tolerance]
+
+# The core is a whole number of sites and rows, so 1.4:1 is met to
+# within one percent.
+set aspect [expr {[$core dx] / double([$core dy])}]
+result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+    [format "core aspect %.3f:1, target %.2f:1 +/- %.2f" $aspect $aspect_target $aspect_tolerance]
 
 finish

@@ -79,3 +79,12 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 7.0
+
+# Outline: 46% utilization in a 1.4:1 east-west rectangle. Standard
+# cells with taps, clock, repair and hold buffers (0.708 mm2) and the
+# nine macros (2.292 mm2) at RTL freeze give a core of about
+# 3,024 x 2,157 um and a die of about 3,075 x 2,206 um with 25 um
+# margins.
+[[goal]]
+figure = "die_area_um2"
+max = 6785000
