@@ -6,9 +6,29 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set dbu    [$block getDbUnitsPerMicron]
 
-set trunk_master  sky130_fd_sc_hd__clkbuf_16
-set trunk_step    1500.0
 set cfg_offset    12.0
+
+# Trunk and canceller buffers are buf_16, which drives a millimetre of
+# trunk in about 0.39 ns at the slow corner against 0.44 ns for
+# clkbuf_16. The per-millimetre cost is nearly flat from 1.0 to 1.5 mm
+# of spacing, and the output slew passes 0.4 ns beyond 1.5 mm, so
+# repeaters go at most 1.2 mm apart, which keeps the slew near 0.35 ns
+# after routing detours.
+set trunk_master  sky130_fd_sc_hd__buf_16
+set trunk_step    1200.0
+
+# Canceller distribution: from the hub down, every buffer drives the
+# four quarters of its gates, each through a buffer at the quarter's
+# centre, until a quarter holds at most branch_gates gates, which its
+# buffer drives directly. A buffer with four loads 200 to 400 um out
+# costs 0.35 to 0.45 ns at the slow corner, and one with 14 gates
+# within 150 um about 0.45 ns. Sixteen loads spread over the whole
+# canceller took 0.75 ns at the hub.
+set branch_gates  14
+set branch_master sky130_fd_sc_hd__buf_16
+
+# Regions of the other core registers
+set region_count  6
 
 # ============================================================
 # Geometry
@@ -21,9 +41,11 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # The middle band lies between the macro rows on the north and south
-# core edges.
-set band_y0 $core_y0
-set band_y1 $core_y1
+# core edges. The spine runs west between the middle macros and the
+# north row.
+set band_y0   $core_y0
+set band_y1   $core_y1
+set middle_y1 $core_y0
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -35,21 +57,13 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list $x0 $y0 $x1 $y1]
     if {$y0 - $core_y0 < 5.0} {
         set band_y0 [expr {max($band_y0, $y1)}]
-    }
-    if {$core_y1 - $y1 < 5.0} {
+    } elseif {$core_y1 - $y1 < 5.0} {
         set band_y1 [expr {min($band_y1, $y0)}]
+    } else {
+        set middle_y1 [expr {max($middle_y1, $y1)}]
     }
 }
-
-set center_x  [expr {($core_x0 + $core_x1) / 2.0}]
-set center_y  [expr {($band_y0 + $band_y1) / 2.0}]
-set half_x    [expr {($core_x1 - $core_x0) / 4.0}]
-set quarter_x [expr {($core_x1 - $core_x0) / 8.0}]
-set half_y    [expr {($band_y1 - $band_y0) / 4.0}]
-
-# The feed runs west on its own line between the middle macros and
-# the north row, so that it never crosses a macro.
-set feed_y [expr {$center_y + 1.5 * $half_y}]
+set spine_y [expr {($middle_y1 + $band_y1) / 2.0}]
 
 # A point inside a macro (with 5 um to spare) moves to the nearest
 # free edge.
@@ -68,15 +82,35 @@ proc clear_of_macros {x y} {
     list $x $y
 }
 
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 # ============================================================
 # Buffers and nets
 # ============================================================
 
-proc trunk_buffer {name x y input_net} {
+proc trunk_buffer {name x y input_net {master ""}} {
+    if {$master eq ""} {
+        set master $::trunk_master
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [clear_of_macros $x $y] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block ${name}_net]
@@ -89,8 +123,9 @@ proc trunk_buffer {name x y input_net} {
 }
 
 # Repeaters spread evenly along a Manhattan path, none more than
-# trunk_step apart, and a buffer at its end. Returns the net that the
-# end buffer drives.
+# trunk_step apart, and a buffer at its end. Every buffer's place and
+# input net join ::spine_nodes, from which regions are fed. Returns the
+# net that the end buffer drives.
 proc trunk_path {prefix points input_net} {
     set lengths {}
     set total 0.0
@@ -116,19 +151,43 @@ proc trunk_path {prefix points input_net} {
         set fraction [expr {$length > 0 ? $position / $length : 0.0}]
         set x [expr {$x0 + ($x1 - $x0) * $fraction}]
         set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        lappend ::spine_nodes [list $x $y $net]
         set net [trunk_buffer ${prefix}_repeater_$index $x $y $net]
     }
     lassign [lindex $points end] x y
+    lappend ::spine_nodes [list $x $y $net]
     return [trunk_buffer $prefix $x $y $net]
 }
 
+# Splits a list of {x y item} along its longer side into about equal
+# parts, until each part holds at most size items within span um.
+proc split_points {points size span} {
+    if {![llength $points]} {
+        return {}
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 1 || ([llength $points] <= $size && $span_x + $span_y <= $span)} {
+        return [list $points]
+    }
+    set parts [expr {max(2, int(ceil([llength $points] / double($size))))}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set first [expr {round([llength $sorted] * double($parts / 2) / $parts)}]
+    concat [split_points [lrange $sorted 0 $first-1] $size $span] \
+           [split_points [lrange $sorted $first end] $size $span]
+}
+
 # ============================================================
-# core_clk
+# core_clk sinks
 # ============================================================
 
 set trunk_buffers {}
 set trunk_nets    {}
 set tap_nets      {}
+set spine_nodes   {}
 
 set core_port [$block findBTerm core_clk]
 set core_port_net [$core_port getNet]
@@ -136,124 +195,217 @@ set pin_box [$core_port getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {$core_y1 - 10.0}]
 
-# Sinks are taken off the port before the trunk is wired to it.
-set core_sinks {}
+# Sinks are taken off the port before the trunk is wired to it. They
+# are clock gates and the drivers of ungated leaves. The canceller's
+# gates, and the drivers among them, are fed by the canceller's own
+# distribution, every other sink by the distribution of its region.
+set sinks {}
+set canceller_x {}
+set canceller_y {}
 foreach iterm [$core_port_net getITerms] {
-    lappend core_sinks $iterm
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match u_canceller.* [$inst getName]]} {
+        lassign [pin_location $iterm] x y
+        lappend canceller_x $x
+        lappend canceller_y $y
+    }
+    lappend sinks $iterm
     $iterm disconnect
 }
+if {![llength $canceller_x]} {
+    error "clock_trunk: no canceller clock gate on core_clk"
+}
+set canceller_box [list [tcl::mathfunc::min {*}$canceller_x] [tcl::mathfunc::min {*}$canceller_y] \
+                        [tcl::mathfunc::max {*}$canceller_x] [tcl::mathfunc::max {*}$canceller_y]]
+set canceller_gates {}
+set other_sinks     {}
+foreach iterm $sinks {
+    lassign [pin_location $iterm] x y
+    lassign $canceller_box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend canceller_gates $iterm
+    } else {
+        lappend other_sinks $iterm
+    }
+}
 
-# Feed from the pin to the centre of the band
-set feed_points [list [list $root_x $root_y] [list $root_x $feed_y] \
-                      [list $center_x $feed_y] [list $center_x $center_y]]
+# ============================================================
+# Spine to the canceller
+# ============================================================
+
+# The canceller is the largest and farthest group, so the spine runs
+# from the pin straight to its hub, with no stage that serves another
+# group. The hub sits at the centre of the canceller's clock gates.
+lassign [centroid $canceller_gates] hub_x hub_y
+set spine_points [list [list $root_x $root_y] [list $root_x $spine_y] \
+                       [list $hub_x $spine_y] [list $hub_x $hub_y]]
+lappend spine_nodes [list $root_x $root_y $core_port_net]
 set root_net [trunk_buffer clock_trunk_core_root $root_x $root_y $core_port_net]
-set center_net [trunk_path clock_trunk_core_center $feed_points $root_net]
+set hub_net [trunk_path clock_trunk_core_hub $spine_points $root_net]
+set hub_net_name [$hub_net getName]
 
-# H-tree across the band. The centre drives four half buffers, one
-# in each quarter of the band, and each of those two taps. A stage of
-# clkbuf_16 costs more at the slow corner than a millimetre of wire,
-# so the legs carry no repeaters.
-#
-# Each leg starts at a launch buffer beside the centre buffer. Driving
-# all four legs itself (0.57 pF), the centre buffer took 1.06 ns with a
-# 0.85 ns output slew, which slowed the half buffers by 0.4 ns more.
-set tap_points {}
-foreach {side dy} [list n $half_y s [expr {-$half_y}]] {
-    set y [expr {$center_y + $dy}]
-    foreach {half dx} [list w [expr {-$half_x}] e $half_x] {
-        set x [expr {$center_x + $dx}]
-        set launch_net [trunk_buffer clock_trunk_core_${side}${half}_launch $center_x $center_y $center_net]
-        set half_net [trunk_path clock_trunk_core_$side$half \
-            [list [list $center_x $center_y] [list $center_x $y] [list $x $y]] $launch_net]
-        foreach {quarter qx} [list w [expr {-$quarter_x}] e $quarter_x] {
-            set tap_x [expr {$x + $qx}]
-            set name clock_tap_core_$side$half$quarter
-            set tap_net [trunk_path $name [list [list $x $y] [list $tap_x $y]] $half_net]
-            lappend tap_nets [$tap_net getName]
-            lappend tap_points [list $tap_x $y $tap_net]
+# Halves a list of {x y item} across its longer side.
+proc halves {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$span_x >= $span_y ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+}
+
+proc quarter_tree {name net points} {
+    if {[llength $points] <= $::branch_gates} {
+        foreach point $points {
+            [lindex $point 2] connect $net
+        }
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set quarter 0
+    foreach half [halves $points] {
+        foreach part [halves $half] {
+            if {![llength $part]} continue
+            lassign [centroid [lmap point $part {lindex $point 2}]] x y
+            set buffer ${name}_$quarter
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_master] $buffer]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${buffer}_net]
+            $output setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            lappend ::trunk_buffers $buffer
+            incr ::branch_count
+            quarter_tree $buffer $output $part
+            incr quarter
         }
     }
 }
 
-# Each sink joins the nearest tap.
-proc nearest_tap {iterm} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [[$iterm getInst] getLocation] x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    set best ""
+set branch_count 0
+quarter_tree clock_branch $hub_net [lmap iterm $canceller_gates {concat [pin_location $iterm] [list $iterm]}]
+
+# ============================================================
+# Regions of the other registers
+# ============================================================
+
+# The other sinks fall into region_count regions, found by a few rounds
+# of k-means with each sink weighted by its leaves. A region has a hub
+# at its centre, and below it the distribution is built as in the
+# canceller.
+set weighted {}
+foreach iterm $other_sinks {
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm X]
+    }
+    set weight [expr {max(1, [llength [[$output getNet] getITerms]] - 1)}]
+    lappend weighted [concat [pin_location $iterm] [list $weight $iterm]]
+}
+
+proc nearest {x y points} {
+    set best 0
     set best_distance 1e12
-    foreach tap $::tap_points {
-        lassign $tap tap_x tap_y net
-        set distance [expr {hypot($x - $tap_x, $y - $tap_y)}]
+    set index 0
+    foreach point $points {
+        lassign $point px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $net
+            set best $index
         }
+        incr index
     }
     return $best
 }
 
-foreach iterm $core_sinks {
-    $iterm connect [nearest_tap $iterm]
+set sorted [lsort -real -index 0 $weighted]
+set centres {}
+for {set index 0} {$index < $region_count} {incr index} {
+    set point [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $region_count)}]]
+    lappend centres [lrange $point 0 1]
+}
+for {set round 0} {$round < 12} {incr round} {
+    set sums [lrepeat [llength $centres] {0.0 0.0 0.0}]
+    foreach point $weighted {
+        lassign $point x y weight
+        set index [nearest $x $y $centres]
+        lassign [lindex $sums $index] sum_x sum_y sum_weight
+        lset sums $index [list [expr {$sum_x + $weight * $x}] [expr {$sum_y + $weight * $y}] [expr {$sum_weight + $weight}]]
+    }
+    set centres [lmap sum $sums {
+        lassign $sum sum_x sum_y sum_weight
+        if {$sum_weight == 0.0} continue
+        list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]
+    }]
+}
+set members [lrepeat [llength $centres] {}]
+foreach point $weighted {
+    lassign $point x y weight iterm
+    set index [nearest $x $y $centres]
+    lset members $index [concat [lindex $members $index] [list [list $x $y $iterm]]]
+}
+
+# Regions are fed beside the nearest buffer of the canceller's spine
+# short of the hub. There one feed buffer, driven from the same input
+# net as the spine buffer, drives a launch buffer for each region fed
+# there, and each launch buffer drives its region's line. The spine
+# then carries one more buffer input at that place and no stub, and
+# the regions start at the arrival of that spine buffer. Four feeds on
+# one spine net slowed the canceller by about 0.05 ns.
+set feed_master sky130_fd_sc_hd__clkbuf_16
+set feed_nodes [lrange $spine_nodes 0 end-1]
+
+set region_nets {}
+set feed_nets   {}
+set region 0
+foreach centre $centres loads $members {
+    if {![llength $loads]} continue
+    lassign [clear_of_macros {*}$centre] region_x region_y
+    set node_index [nearest $region_x $region_y $feed_nodes]
+    lassign [lindex $feed_nodes $node_index] node_x node_y node_net
+    if {![dict exists $feed_nets $node_index]} {
+        dict set feed_nets $node_index \
+            [trunk_buffer clock_region_feed_$node_index [expr {$node_x + 4.0}] $node_y $node_net $feed_master]
+    }
+    set launch_net [trunk_buffer clock_region_${region}_launch [expr {$node_x + 4.0 * ($region + 2)}] $node_y \
+        [dict get $feed_nets $node_index]]
+    set region_net [trunk_path clock_region_$region \
+        [list [list $node_x $node_y] [list $node_x $region_y] [list $region_x $region_y]] $launch_net]
+    lappend region_nets [$region_net getName]
+    quarter_tree clock_region_${region}_branch $region_net $loads
+    puts [format "clock_trunk: region %d at %.0f %.0f with %d sinks, fed beside the buffer on %s" \
+        $region $region_x $region_y [llength $loads] [$node_net getName]]
+    incr region
 }
 
 # ============================================================
 # cfg_clk
 # ============================================================
 
-# cfg_clk follows the core trunk on parallel tracks with the same
-# cells to the tap nearest its registers, so the two trees keep
-# their alignment at every corner.
+# cfg_clk runs from its pin down the east side of the core to the
+# centre of its registers, beside the AXI pins. Its tap is balanced
+# with the core taps afterwards.
 set cfg_port [$block findBTerm cfg_clk]
 set cfg_port_net [$cfg_port getNet]
 set cfg_sinks {}
-set sum_x 0.0
-set sum_y 0.0
 foreach iterm [$cfg_port_net getITerms] {
     lappend cfg_sinks $iterm
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x / double($dbu)}]
-    set sum_y [expr {$sum_y + $y / double($dbu)}]
     $iterm disconnect
 }
 if {![llength $cfg_sinks]} {
     error "clock_trunk: cfg_clk reaches no sink"
 }
-set cfg_x [expr {$sum_x / [llength $cfg_sinks]}]
-set cfg_y [expr {$sum_y / [llength $cfg_sinks]}]
-
-set best_distance 1e12
-foreach tap $tap_points {
-    lassign $tap tap_x tap_y
-    set distance [expr {hypot($cfg_x - $tap_x, $cfg_y - $tap_y)}]
-    if {$distance < $best_distance} {
-        set best_distance $distance
-        set cfg_tap_x $tap_x
-        set cfg_tap_y $tap_y
-    }
-}
-set cfg_half_x [expr {$cfg_tap_x < $center_x ? $center_x - $half_x : $center_x + $half_x}]
-set cfg_points [list [list $root_x $root_y] [list $root_x $feed_y] [list $center_x $feed_y] \
-                     [list $center_x $center_y] [list $center_x $cfg_tap_y] \
-                     [list $cfg_half_x $cfg_tap_y] [list $cfg_tap_x $cfg_tap_y]]
-set shifted {}
-foreach point $cfg_points {
-    lassign $point x y
-    lappend shifted [list [expr {$x - $cfg_offset}] [expr {$y - $cfg_offset}]]
-}
-
-# The cfg path counts the same stages as the core trunk.
-set cfg_net [trunk_buffer clock_trunk_cfg_root {*}[lindex $shifted 0] $cfg_port_net]
-set stage 0
-foreach leg {{0 3} {3 5} {5 6}} {
-    lassign $leg first last
-    if {$stage == 1} {
-        set cfg_net [trunk_buffer clock_trunk_cfg_launch {*}[lindex $shifted $first] $cfg_net]
-    }
-    set cfg_net [trunk_path clock_trunk_cfg_$stage [lrange $shifted $first $last] $cfg_net]
-    incr stage
-}
+lassign [centroid $cfg_sinks] cfg_x cfg_y
+set cfg_pin_box [$cfg_port getBBox]
+set cfg_root_x [expr {([$cfg_pin_box xMin] + [$cfg_pin_box xMax]) / 2.0 / $dbu - $cfg_offset}]
+set cfg_points [list [list $cfg_root_x $root_y] [list $cfg_root_x $cfg_y] [list $cfg_x $cfg_y]]
+set cfg_net [trunk_buffer clock_trunk_cfg_root $cfg_root_x $root_y $cfg_port_net]
+set cfg_net [trunk_path clock_trunk_cfg $cfg_points $cfg_net]
 foreach iterm $cfg_sinks {
     $iterm connect $cfg_net
 }
@@ -263,9 +415,13 @@ lappend tap_nets [$cfg_net getName]
 # Rules
 # ============================================================
 
-# Trunk nets are routed at twice the width and spacing. The tap nets
-# are left to the tree builder.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk nets, the hubs included, are routed at twice the spacing and
+# the normal width. At twice the width, too, the router ran each
+# horizontal trunk line as a zigzag between two met3 tracks, with a met4
+# jog and two via3 at every met4 power strap (every 27.6 um), and the
+# extracted insertion delay rose from 3.66 to 3.91 ns at the slow
+# corner. The tap nets are left to the tree builder.
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
     if {$name in $tap_nets} continue
     assign_ndr -ndr clock_trunk -net $name
@@ -274,4 +430,5 @@ foreach name $trunk_buffers {
     set_dont_touch [get_cells $name]
 }
 
-puts "clock_trunk: [llength $trunk_buffers] trunk buffers, taps [llength $tap_nets]"
+puts [format "clock_trunk: %d trunk and branch buffers, %d regions, canceller hub at %.0f %.0f for %d sinks" \
+    [llength $trunk_buffers] [llength $region_nets] $hub_x $hub_y [llength $canceller_gates]]

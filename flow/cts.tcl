@@ -65,44 +65,40 @@ foreach region [$block getRegions] {
 }
 
 # ============================================================
-# Trunks
-# ============================================================
-
-source flow/clock_trunk.tcl
-
-# ============================================================
 # Gated leaves
 # ============================================================
 
 # Every clock gate drives leaf buffers of at most leaf_size registers
-# and leaf_span um, built here, so each gated branch is gate, driver,
-# leaf. The tree builder then sees a gate as a sink with a known delay
+# and leaf_span um, built here, so each gated branch is gate, leaf.
+# The tree builder then sees a gate as a sink with a known delay
 # behind it and clocks it early by that much.
 #
 # Leaves are clkbuf_16. With clkbuf_8, a leaf of 28 registers spread
 # over its 150 um left 0.19 ns of clock-pin slew at the typical corner,
 # against the 0.15 ns limit.
-set leaf_master   sky130_fd_sc_hd__clkbuf_16
-set driver_master sky130_fd_sc_hd__clkbuf_16
-
-# A gate or driver with up to 16 leaves, or a gate with six drivers,
-# left 0.6 to 0.9 ns of slew at their loads at the slow corner,
-# against the 0.5 ns limit.
-set gate_leaves   4
-set driver_leaves 12
-set driver_span   300.0
+set leaf_master sky130_fd_sc_hd__clkbuf_16
 set leaf_size   28
 set leaf_span   150.0
 set leaf_bits   4
+
+# A gate drives its leaves itself, with no driver between. Where it
+# has more than gate_leaves, or they spread over more than gate_span
+# um, it is cloned, and each clone takes a part of the leaves. A gate
+# with three leaves over 150 um costs about 0.48 ns at the slow
+# corner, and a clkbuf_16 driver below it about 0.4 ns more.
+set gate_leaves 3
+set gate_span   200.0
 
 # In the canceller, a leaf takes four bits of one ring across all
 # seven positions, so every shift hop of a ring starts and ends on
 # the same leaf.
 set ring_pattern {^u_canceller\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(coef_i|coef_q|window)\\?\[([0-6])\\?\]\\?\[([0-9]+)\\?\]}
 
+# Pins are placed by the centre of their shapes, which for an SRAM is
+# far from the macro's origin.
 proc pin_point {pin} {
-    lassign [[$pin getInst] getLocation] x y
-    list $x $y
+    set box [$pin getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc span_of {pins} {
@@ -178,8 +174,15 @@ proc leaf_buffer {name gate_net pins {master ""}} {
 set leaf_buffers {}
 set ring_leaves  0
 set gate_count   0
+set clone_count  0
+set tips         {}
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
     set gate_net [[$inst findITerm GCLK] getNet]
     if {$gate_net eq "NULL"} continue
     incr gate_count
@@ -215,49 +218,96 @@ foreach inst [$block getInsts] {
         incr index
     }
 
-    # A gate with more than gate_leaves leaves, or leaves spread over
-    # more than leaf_span, drives them through a clkbuf_16 driver at
-    # their centre, because the gate cell itself is weak on a long net.
-    # Where the leaves need several drivers of at most driver_leaves
-    # each, one more clkbuf_16 at the centre drives those. Other gates
-    # drive their leaves directly, which saves a level of about 0.45 ns
-    # at the slow corner.
     set leaves {}
     foreach iterm [$gate_net getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend leaves $iterm
         }
     }
-    lassign [span_of $leaves] span_x span_y
-    if {[llength $leaves] > $gate_leaves || $span_x + $span_y > $leaf_span} {
-        set groups [split_group $leaves $driver_leaves $driver_span]
-        set driver_net $gate_net
-        if {[llength $groups] > 1} {
-            set root clock_gate_driver_${gate_count}_root
-            leaf_buffer $root $gate_net $leaves $driver_master
-            set driver_net [$block findNet ${root}_net]
+
+    # Each gate, clones included, moves to the centre of its leaves.
+    set part 0
+    foreach group [split_group $leaves $gate_leaves $gate_span] {
+        set gate $inst
+        if {$part > 0} {
+            set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$part]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set clone_net [odb::dbNet_create $block [$inst getName]_clone_${part}_gclk]
+            $clone_net setSigType CLOCK
+            [$gate findITerm GCLK] connect $clone_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr clone_count
         }
-        set part 0
-        foreach group $groups {
-            leaf_buffer clock_gate_driver_${gate_count}_$part $driver_net $group $driver_master
-            incr part
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [pin_point $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
+        $gate setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        $gate setPlacementStatus PLACED
+        lappend tips $gate
+        incr part
     }
 }
+# ============================================================
+# Ungated leaves
+# ============================================================
+
+# Registers and SRAM clock pins on core_clk itself get leaves in the
+# same way, and every group of at most gate_leaves leaves gets a driver
+# in place of a gate. Every core register then sits one gate or driver
+# and one leaf below the distribution. A clkbuf_4 driver is used
+# because, with three leaves over 150 um, it costs 0.40 ns at the slow
+# corner against 0.48 ns for the gate, where clkbuf_8 costs 0.31 ns.
+set driver_master sky130_fd_sc_hd__clkbuf_4
+set core_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$core_net getITerms] {
+    if {![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+    }
+}
+set ungated_leaves {}
+set index 0
+foreach group [split_group $sinks $leaf_size $leaf_span] {
+    leaf_buffer clock_leaf_u$index $core_net $group
+    lappend ungated_leaves [[$block findInst clock_leaf_u$index] findITerm A]
+    incr index
+}
+set driver_count 0
+foreach group [split_group $ungated_leaves $gate_leaves $gate_span] {
+    leaf_buffer clock_leaf_driver_$driver_count $core_net $group $driver_master
+    lappend tips [$block findInst clock_leaf_driver_$driver_count]
+    incr driver_count
+}
+
+puts "cts: $gate_count clock gates, $clone_count clones, $driver_count leaf drivers, [expr {[llength $leaf_buffers] - $driver_count}] leaves, $ring_leaves on canceller rings"
+
+# ============================================================
+# Trunks and distributions
+# ============================================================
+
+source flow/clock_trunk.tcl
+
+# Leaves and leaf drivers are kept as built from here on.
 foreach name $leaf_buffers {
     set_dont_touch [get_cells $name]
 }
-set driver_count [llength [lsearch -all $leaf_buffers clock_gate_driver_*]]
-puts "cts: $gate_count clock gates, $driver_count drivers, [expr {[llength $leaf_buffers] - $driver_count}] leaves, $ring_leaves on canceller rings"
 
 # ============================================================
 # Tree
 # ============================================================
 
-# Trees are built below the taps and on the ports of rx_clk and
-# tx_clk. The tree builder balances a tap against the delay behind its
-# gates only when their nets are left out of the list, so trunk,
-# gates and leaves stay as placed.
+# The tree builder serves only the cfg_clk tap and the ports of rx_clk
+# and tx_clk. Every core register is reached by the distributions of
+# clock_trunk.tcl, which stay as built.
 set tree_nets $tap_nets
 lappend tree_nets rx_clk tx_clk
 
@@ -276,14 +326,14 @@ check_placement -verbose
 # Tap balance
 # ============================================================
 
-# The tree builder balances each tap on its own, so a tap over a
-# dense region (the canceller, the trellis decoder) ends later than
-# one over a few registers. Taps that end early get clkbuf_16 pads in
-# a chain after their buffer, which is dont_touch, until the middle
-# of every tap's spread lies within one pad of the latest before
-# padding, at the slow corner. A pad is added only where it fits
-# below that target, so padding never raises the insertion delay.
-# Each round adds the pads that the gap asks for and measures again.
+# Each region, the canceller and the cfg_clk tap end at their own time,
+# the regions nearer the pin earlier. A tap (a region's hub, the
+# canceller's hub or the cfg_clk tap) that ends early gets pads of the
+# trunk's cell in a chain after its buffer, which is dont_touch, until the
+# middle of its spread lies within one pad of the latest before
+# padding, at the slow corner. A pad is added only where it fits below
+# that target, so padding never raises the insertion delay. Each round
+# adds the pads that the gap asks for and measures again.
 #
 # rx_clk and tx_clk are padded at their ports up to 2.8 ns. In shift
 # mode all four clocks are one group and the reset pins reach both
@@ -291,7 +341,7 @@ check_placement -verbose
 # hold cells on the reset paths, which then miss their maximum delay
 # in the functional mode.
 set port_tree_goal 2.80
-set balance_nets [concat $tap_nets rx_clk tx_clk]
+set balance_nets [concat $tap_nets $hub_net_name $region_nets rx_clk tx_clk]
 
 proc tap_of {pin} {
     set net [$pin getNet]
@@ -385,9 +435,15 @@ for {set round 0} {$round < 4} {incr round} {
             }
             lassign [$tap_buffer getLocation] x y
             set pad_net [trunk_buffer clock_pad_$pad_count [expr {$x / double($dbu) + 4.0}] [expr {$y / double($dbu)}] $tap_net]
+            # Loads that are trunk buffers are dont_touch, which
+            # is lifted while they move to the pad.
             foreach iterm $loads {
+                set load [$iterm getInst]
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $pad_net
+                $load setDoNotTouch $kept
             }
             set_dont_touch [get_cells clock_pad_$pad_count]
             dict set pad_ends $tap [$pad_net getName]
@@ -399,6 +455,93 @@ for {set round 0} {$round < 4} {incr round} {
     detailed_placement
 }
 puts "cts: $pad_count tap pads"
+
+# ============================================================
+# Tip trim
+# ============================================================
+
+# Inside a distribution, a gate or leaf driver over light leaves ends
+# early, by up to 0.45 ns where a driver has one leaf of two registers.
+# A tip that ends trim_delay or more before the trim target gets
+# clkbuf_2 trim buffers in front of its input, beside it, one for each
+# trim_delay of the gap. The target lies trim_margin below the latest
+# core register, so that no trimmed tip becomes the latest once the
+# layout is routed. The second round mends what the first left.
+set trim_master sky130_fd_sc_hd__clkbuf_2
+set trim_delay  0.18
+set trim_margin 0.10
+set trim_count  0
+
+proc output_of {inst} {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm X]
+    }
+    return $output
+}
+
+proc input_of {inst} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+    }
+    return $input
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set tip_late {}
+    set latest -1e9
+    foreach tip $tips {
+        set late -1e9
+        foreach leaf_pin [[[output_of $tip] getNet] getITerms] {
+            if {[$leaf_pin isOutputSignal]} continue
+            set leaf_net [[output_of [$leaf_pin getInst]] getNet]
+            foreach pin [get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction==input"] {
+                with_output_to_variable text {report_arrival -scene func_ss -digits 4 $pin}
+                if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late]} {
+                    set late [expr {max($late, ($rise_early + $rise_late) / 2.0)}]
+                }
+            }
+        }
+        dict set tip_late [$tip getName] $late
+        set latest [expr {max($latest, $late)}]
+    }
+    set trimmed 0
+    foreach tip $tips {
+        set needed [expr {int(($latest - $trim_margin - [dict get $tip_late [$tip getName]]) / $trim_delay)}]
+        if {$needed < 1} continue
+        set input [input_of $tip]
+        set net [$input getNet]
+        lassign [$tip getLocation] x y
+        for {set index 0} {$index < $needed} {incr index} {
+            set trim [odb::dbInst_create $block [$db findMaster $trim_master] clock_trim_$trim_count]
+            $trim setLocation [expr {$x - round(($index + 1) * 4.0 * $dbu)}] $y
+            $trim setPlacementStatus PLACED
+            set trim_net [odb::dbNet_create $block clock_trim_${trim_count}_net]
+            $trim_net setSigType CLOCK
+            [$trim findITerm A] connect $net
+            [$trim findITerm X] connect $trim_net
+            set net $trim_net
+            incr trim_count
+        }
+        set kept [$tip isDoNotTouch]
+        $tip setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        $tip setDoNotTouch $kept
+        incr trimmed
+    }
+    puts [format "cts: trim round %d, latest %.3f ns, %d tips trimmed" $round $latest $trimmed]
+    if {!$trimmed} break
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[string match clock_trim_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "cts: $trim_count trim buffers"
 
 # ============================================================
 # Port budgets

@@ -292,8 +292,14 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
 
     global_route -start_incremental
     set before [lmap inst [$block getInsts] {$inst getName}]
+    # Clock cells of the trunk and leaves are dont_touch, which is
+    # lifted while their master changes.
     dict for {name master} $resized {
+        set inst [find_cell $block $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         replace_cell [get_cells $name] $master
+        $inst setDoNotTouch $kept
     }
     place_new_cells $before [dict keys $resized]
     route_again $touched
