@@ -26,7 +26,7 @@ export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
-        picture clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
+        picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
         handoff ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
@@ -200,6 +200,14 @@ fpcheck-bad: $(FLOW_DIR)/2_place.odb
 # Own checks on the latest stage. Clock figures come from the final
 # stage's extracted parasitics, one RC corner a corner.
 CHECK_STAGE ?= 6_final
+
+# Stage delays of the clock cells on the placed block, by corner, for
+# the latency budget of the clocking document
+clock-stages: $(FLOW_DIR)/2_place.odb scripts/characterize_clock.tcl
+	for corner in ss tt ff; do \
+	    CHAR_CORNER=$$corner $(PNR_RUN) scripts/characterize_clock.tcl > build/clock_stages_$$corner.log 2>&1 || exit 1; \
+	done
+	@cat build/clock_stages/clock_stages_ss.rpt
 
 clock-check: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	status=0; for corner in ss tt ff; do \

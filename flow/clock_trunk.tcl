@@ -8,12 +8,12 @@ set dbu    [$block getDbUnitsPerMicron]
 
 set cfg_offset    12.0
 
-# Trunk and canceller buffers are buf_16, which drives a millimetre of
-# trunk in about 0.39 ns at the slow corner against 0.44 ns for
-# clkbuf_16. The per-millimetre cost is nearly flat from 1.0 to 1.5 mm
-# of spacing, and the output slew passes 0.4 ns beyond 1.5 mm, so
-# repeaters go at most 1.2 mm apart, which keeps the slew near 0.35 ns
-# after routing detours.
+# Trunk and canceller buffers are buf_16. On the same placement it took
+# the canceller's latest register from 4.02 to 3.83 ns at the slow
+# corner against clkbuf_16, mostly in the stages with a few loads. A
+# trunk stage costs about 0.45 ns a millimetre from 1.0 to 1.5 mm of
+# spacing, and its output slew reaches 0.45 ns at 1.5 mm, so repeaters
+# go at most 1.2 mm apart, which keeps the slew near 0.35 ns.
 set trunk_master  sky130_fd_sc_hd__buf_16
 set trunk_step    1200.0
 
@@ -21,8 +21,8 @@ set trunk_step    1200.0
 # four quarters of its gates, each through a buffer at the quarter's
 # centre, until a quarter holds at most branch_gates gates, which its
 # buffer drives directly. A buffer with four loads 200 to 400 um out
-# costs 0.35 to 0.45 ns at the slow corner, and one with 14 gates
-# within 150 um about 0.45 ns. Sixteen loads spread over the whole
+# costs 0.35 to 0.50 ns at the slow corner, and one with 14 gates
+# within 150 um about 0.45 ns. Eight loads spread over the whole
 # canceller took 0.75 ns at the hub.
 set branch_gates  14
 set branch_master sky130_fd_sc_hd__buf_16
