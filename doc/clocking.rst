@@ -5,18 +5,31 @@ ceanothus-ecr clock trees
 1 Clock trees
 ============================================================
 
-``core_clk`` and ``cfg_clk`` enter at the northeast corner and reach
-registers across the whole logic band, so they are carried by a placed
-trunk and an H-tree to nine taps, and the tree builder only works below
-the taps. ``rx_clk`` (west edge) and ``tx_clk`` (east edge) serve a few
-hundred registers near their own pins and are built by the tree builder
-from the port. Every clock gate drives leaf buffers that are built
-before the tree, and in the canceller those leaves are sliced by bit so
-that each hop of a rotating register stays on one leaf.
+``core_clk`` and ``cfg_clk`` enter at the northeast corner. The
+canceller, which holds most of the core registers, lies at the west
+edge of the logic band, 3.55 mm from the pins along the routes. The
+core clock is therefore built to a latency budget from the pin to the
+farthest canceller leaf. A placed spine runs from the pin straight to
+a hub at the centre of the canceller's clock gates and carries no other
+load. Below the hub, buffers drive quarters of the gates, and every
+gate drives its leaves directly. The other core registers fall into six
+regions, each fed beside a spine buffer and built the same way, and
+their hubs are padded to the canceller's arrival. ``cfg_clk`` has its
+own trunk down the east side to its registers beside the AXI pins.
+``rx_clk`` (west edge) and ``tx_clk`` (east edge) serve a few hundred
+registers near their pins and are built by the tree builder from the
+port.
 
-The trunk is built by ``flow/clock_trunk.tcl``, and the leaves, the
-tree, the tap balance and the repair after the tree by
-``flow/cts.tcl`` (stage ``3_cts``).
+Every core register, SRAM clock pins included, sits one gate or leaf
+driver and one leaf below the distribution. In the canceller the
+leaves are sliced by bit, so that each hop of a rotating register stays
+on one leaf.
+
+The leaves, gates and drivers are built by ``flow/cts.tcl``, the spine,
+hubs and regions by ``flow/clock_trunk.tcl``, and the tap balance and
+repair again by ``flow/cts.tcl`` (stage ``3_cts``). ``make
+clock-stages`` runs ``scripts/characterize_clock.tcl``, which measures
+the stage delays of section 3 on the placed block.
 
 2 Targets
 ============================================================
@@ -42,7 +55,8 @@ The limits are the specification's and hold at every corner
 
 Two further limits apply. The slew at every register clock pin is at
 most 150 ps at the typical corner, and the skew among the registers of
-one canceller leaf is at most 0.1 ns at the fast corner.
+one canceller leaf is at most 0.1 ns at the fast corner. Every clock
+net is also held to the 0.5 ns slew limit of the constraints.
 
 The latency of a register is taken as the middle of its early and late
 rising arrival, so the 5% derates are not counted twice. Insertion
@@ -51,120 +65,222 @@ less the earliest. ``scripts/report_clocks.tcl`` measures them in one
 session per corner from propagated clocks and prints a FAIL line for
 each missed limit.
 
-3 Trunk
+3 Latency budget
 ============================================================
 
-The core trunk runs from a root buffer under the ``core_clk`` pin south
-to a feed line between the middle macros and the north row,
-west along it to the centre of the band, and down to the band's centre
-line. From there an H-tree spreads over the band: the centre buffer
-drives four half buffers, one in each quarter of the band, and each
-half buffer drives two taps. The legs are laid out so that no leg
-crosses a macro, and a point that falls on a macro moves to its nearest
-free edge.
+The budget is set at the slow corner, where the 4.0 ns limit binds. It
+aims at 3.6 ns with extracted parasitics, which leaves 0.4 ns for
+routing detours and later repair. Stage delays come from
+``make clock-stages``, which adds test structures to the placed block
+and times them with the estimates of the kit's slow RC rules, as listed
+below (buf_16 stages).
 
-Every trunk stage is a ``sky130_fd_sc_hd__clkbuf_16``. At the slow
-corner a stage costs about 0.25 ns of cell delay and a millimetre of
-trunk wire about 0.3 ns more, with the kit's slow RC rules, so the
-trunk carries as few stages as the slew limit allows. A repeater is
-placed at most every 1.5 mm, because the root alone on the 2.5 mm feed
-gave 0.58 ns of slew against the 0.5 ns limit. Each H-tree leg starts
-at its own launch buffer beside the centre buffer: the centre buffer
-driving all four legs (0.57 pF) took 1.06 ns with a 0.85 ns output
-slew. Trunk nets are routed with a non-default rule of twice the width
-and twice the spacing. The stages of the present floorplan are given
-in the table below, with arrivals from the routed layout.
-
-.. list-table:: Trunk stages of core_clk
+.. list-table:: Measured stage delays, ss, estimate
    :header-rows: 1
 
    * - Stage
-     - Position (um)
-     - Drives
-     - Wire to next stage (um)
-     - Arrival at its output, ss (ns)
-   * - root
-     - (2951, 2171)
-     - repeater
-     - 1,240
-     - 0.44
-   * - repeater
-     - (2308, 1575)
-     - centre
-     - 1,245
-     - 0.96
-   * - centre
-     - (1550, 1088)
-     - four launch buffers
-     - ``-``
-     - 1.35
-   * - launch
-     - beside the centre
-     - one half buffer
-     - 1,087
-     - 1.74 to 1.80
-   * - half
-     - (788 or 2314, 764 or 1412)
-     - two taps
-     - 382 each
-     - 2.21 to 2.35
-   * - tap
-     - eight points at x = 405, 1168, 1932, 2696 and y = 764, 1412
-     - tree builder below it
-     - ``-``
-     - 2.49 to 2.66
+     - Load
+     - Delay (ns)
+     - Output slew (ns)
+   * - trunk buffer to the next
+     - 1.00 / 1.25 / 1.50 mm of wire
+     - 0.449 / 0.527 / 0.628
+     - 0.290 / 0.361 / 0.450
+   * - buffer with four loads
+     - on a 150 / 300 um radius
+     - 0.315 / 0.398
+     - 0.229 / 0.344
+   * - buffer with eight loads
+     - on a 150 / 300 um radius
+     - 0.436 / 0.579
+     - 0.394 / 0.597
+   * - ``sdlclkp_4`` gate with leaves
+     - 1 / 3 / 6 leaves over 0 / 150 / 300 um
+     - 0.323 / 0.484 / 0.659
+     - 0.102 / 0.290 / 0.521
+   * - ``clkbuf_4`` leaf driver
+     - 3 leaves over 150 um
+     - 0.398
+     - 0.273
+   * - ``clkbuf_16`` leaf
+     - 28 registers over 150 um
+     - 0.36 to 0.54, with the input slew
+     - 0.10 to 0.17
+   * - ``sdlclkp_4`` gate driving registers itself
+     - 14 / 28 registers over 150 um
+     - 0.477 / 0.658
+     - 0.286 / 0.525
 
-``cfg_clk`` has its own trunk on parallel tracks, 12 um to the south
-and west of the core trunk, through the same root, repeater, centre,
-launch, half and tap stages to the tap nearest its registers (the southeast region).
-Both trees therefore count the same cells and wire at every corner,
-which keeps their offset small across corners. The cfg path is
-slightly faster because its stages drive one leg each, and the tap
-balance of section 5 takes up the difference.
+Three facts set the shape of the tree. A trunk costs about 0.45 ns a
+millimetre whatever its spacing from 1.0 to 1.5 mm, so the spine takes
+the shortest route with repeaters 1.2 mm apart, where the slew stays
+near 0.35 ns. A buffer stage with few loads close by costs 0.3 to
+0.45 ns, and one with many loads spread over a wide area costs much
+more (eight loads over the canceller took 0.75 ns), so the canceller's
+distribution divides its gates by place into quarters. A gate cannot
+drive registers itself, because 14 registers already leave 0.17 ns of
+slew at the typical corner against 0.15 ns, so the gate and the leaf
+together cost at least 0.9 ns.
 
-4 Gated branches and canceller leaves
+The budget and the measured stages on the path to the latest core
+register (a canceller register) are listed below. The estimate is
+that of ``3_cts`` and the extracted figure that of the routed layout
+(stage ``6_final``, parasitics of the kit's slow RC rules).
+
+.. list-table:: Latency budget to the farthest canceller leaf, ss (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Cell and load
+     - Budget
+     - Estimate
+     - Extracted
+   * - pin to root
+     - port wire
+     - 0.07
+     - 0.070
+     - 0.073
+   * - root to repeater 1
+     - buf_16, 1.18 mm
+     - 0.45
+     - 0.352
+     - 0.355
+   * - repeater 1 to repeater 2
+     - buf_16, 1.18 mm and one feed buffer
+     - 0.45
+     - 0.448
+     - 0.443
+   * - repeater 2 to the hub
+     - buf_16, 1.18 mm
+     - 0.45
+     - 0.467
+     - 0.461
+   * - hub to quarter buffer
+     - buf_16, four loads over 297 x 547 um
+     - 0.45
+     - 0.517
+     - 0.515
+   * - quarter to branch buffer
+     - buf_16, four loads over 207 x 299 um
+     - 0.40
+     - 0.457
+     - 0.447
+   * - branch buffer to gate
+     - buf_16, 13 gates over 163 x 267 um
+     - 0.45
+     - 0.441
+     - 0.449
+   * - gate to leaf
+     - ``sdlclkp_4``, three leaves within 120 um
+     - 0.48
+     - 0.542
+     - 0.564
+   * - leaf to register
+     - ``clkbuf_16``, at most 28 registers
+     - 0.40
+     - 0.392
+     - 0.351
+   * - total
+     -
+     - 3.60
+     - 3.687
+     - 3.657
+
+The routed layout misses the 3.6 ns aim by 0.06 ns and meets the limit
+with 0.34 ns to spare. The spine takes 1.33 ns for its 3.55 mm and the
+gate and leaf 0.92 ns, and neither can be shortened with these cells:
+the route is already the shortest, and a gate with fewer leaves or a
+branch with fewer gates only moves delay to the level above (run record
+of the latency budget).
+
+4 Spine and canceller distribution
+============================================================
+
+The spine starts at a root buffer under the ``core_clk`` pin, runs
+south to a line between the middle macros and the north row, west
+along it, and south to the hub. Its three stages are 1.18 mm apart.
+The hub lies at the centre of the canceller's gates and leaf drivers.
+From the hub every buffer drives four buffers, one at the centre of
+each quarter of its loads (the loads are halved across the longer side
+twice), until a quarter holds at most 14 gates or drivers, which its
+buffer drives directly. The canceller's 200 gates and drivers take a
+hub, four quarter buffers and 16 branch buffers.
+
+Spine, hubs and region lines are placed buffers on nets routed at twice
+the normal spacing. At twice the width as well, the router ran each
+horizontal line as a zigzag between two met3 tracks with a met4 jog at
+every met4 power strap (every 27.6 um), and the insertion delay after
+routing rose from 3.66 to 3.91 ns. Trunk and branch buffers are
+``sky130_fd_sc_hd__buf_16``, which took the canceller's latest register
+from 4.02 to 3.83 ns against ``clkbuf_16`` on the same placement.
+
+5 Regions, cfg_clk, rx_clk and tx_clk
+============================================================
+
+The core sinks outside the canceller (gates and leaf drivers, each
+weighted by its leaves) are divided into six regions by k-means. Each
+region is fed beside the nearest spine buffer short of the hub. There
+one ``clkbuf_16`` feed buffer, driven from the same net as the spine
+buffer, drives a launch buffer for each region fed there, and each
+launch buffer drives its region's line to the region's hub. The spine
+net then carries one more buffer input and no stub. Below each region's
+hub the distribution is built as in the canceller.
+
+``cfg_clk`` runs from its pin down the east side of the core to the
+centre of its 112 registers, where the tree builder builds a small
+tree. ``rx_clk`` and ``tx_clk`` are built by the tree builder from
+their ports, with ``clkbuf_8`` and ``clkbuf_16`` to choose from. A lone
+``clkbuf_4`` that it had put 220 um from an SRAM clock pin gave 0.16 ns
+of slew there at the typical corner. The core registers are not given
+to the tree builder. Under six to twenty taps of the same spine it built
+trees of two to seven levels, and the taps over the trellis and RS
+decoders ended later than the canceller.
+
+6 Gates, leaves and leaf drivers
 ============================================================
 
 Every clock gate (``sky130_fd_sc_hd__sdlclkp_4``) drives
 ``sky130_fd_sc_hd__clkbuf_16`` leaves of at most 28 registers and at
-most 150 um of half perimeter. A gate drives at most four leaves
-within 150 um itself. A gate with more leaves drives them through a
-``sky130_fd_sc_hd__clkbuf_16`` driver at their centre, and where they
-need several drivers of at most twelve leaves and 300 um each, one more
-``sky130_fd_sc_hd__clkbuf_16`` at the centre drives the drivers. A
-gated branch is therefore at most four levels below the tap tree.
-Lock-up latches on a gated clock join the leaves like registers.
-
-These sizes follow from the slew limits. With ``clkbuf_8`` leaves the
-clock-pin slew at the typical corner reached 0.19 ns (limit 0.15), and
-gates or drivers with up to 16 leaves, or a gate driving six drivers,
-reached 0.6 to 0.94 ns at the slow corner (limit 0.5).
+most 150 um of half perimeter. A gate with more than three leaves, or
+leaves spread over more than 200 um, is cloned, each clone driving a
+part of the leaves, and every gate and clone is placed at the centre of
+its leaves. Clones share the gate's enable and ``scan_en``, so the
+gated registers keep their function, and the sign-off's equivalence
+check proves them as enables. The 68 gates of the RTL take 220 clones.
 
 In the canceller each leaf takes four bits of one rotating register
 (``coef_i``, ``coef_q`` or ``window`` of ``rtl/ecr_canceller_lane.sv``)
 across all seven positions, which is 28 registers. A slice that is
 spread over more than 150 um is halved by bits, never by position, so
 each shift hop ``coef_i[k+1]`` to ``coef_i[k]`` always starts and ends
-on one leaf. With 12 lanes this gives 217 ring leaves.
+on one leaf. With 12 lanes this gives 244 ring leaves.
 
-The tree builder is given only the tap nets and the ``rx_clk`` and
-``tx_clk`` ports, with ``clkbuf_8`` and ``clkbuf_16`` to choose from. A
-lone ``clkbuf_4`` that it had put 220 um from an SRAM clock pin gave
-0.16 ns of slew there at the typical corner. When the gated nets were
-listed too, the builder did not balance them against the ungated
-registers, and skew rose to 1.7 ns.
+Registers and SRAM clock pins on ``core_clk`` itself get leaves in the
+same way, and every group of at most three leaves within 200 um gets a
+``sky130_fd_sc_hd__clkbuf_4`` leaf driver in place of a gate. With
+three leaves a driver costs 0.40 ns against the gate's 0.48 ns, the
+closest of the clock buffers. Leaves with ``clkbuf_8`` gave 0.19 ns of
+clock-pin slew at the typical corner, against the 0.15 ns limit.
 
-5 Tap balance
+7 Balance
 ============================================================
 
-The builder balances each tap on its own, so a tap over the canceller
-or the trellis decoder ends later than one over a few registers. After
-the tree, the middle of each tap's latency spread is measured at the
-slow corner, and each tap that ends early gets a chain of
-``sky130_fd_sc_hd__clkbuf_16`` pads after its tap buffer, about 0.2 ns
-each, until it lies within one pad of the latest tap. A pad is added
-only where it stays below that target. The target is
-taken once, before any pad, so the pads never raise it.
+Each region, the canceller and the ``cfg_clk`` tap end at their own
+time, the regions nearer the pins earlier. After the trees, the middle
+of each tap's latency spread is measured at the slow corner, and a tap
+that ends early gets a chain of buf_16 pads after its buffer, about
+0.2 ns each, until it lies within one pad of the latest tap. The target
+is taken once, before any pad, so the pads never raise it.
+
+Inside a distribution, a gate or leaf driver over light leaves ends
+early, by up to 0.45 ns where a driver has one leaf of two registers.
+Each gate or driver that ends 0.18 ns or more before the trim target
+gets ``clkbuf_2`` trim buffers in front of its input, one for each
+0.18 ns of the gap, in two rounds. The target lies 0.10 ns below the
+latest core register, so that no trimmed branch becomes the latest
+once the layout is routed. When the target was the latest register
+itself, the latest register of the routed layout sat behind a trim
+buffer, at 4.06 ns against 3.82 ns estimated.
 
 ``rx_clk`` and ``tx_clk`` are padded at their ports up to 2.8 ns at
 the slow corner, which leaves 0.2 ns of their 3.0 ns budget for
@@ -172,26 +288,22 @@ routing. In shift mode all four clocks are one synchronous group, and
 the reset pins reach registers on both sides of each FIFO. With a
 0.6 ns tx tree against a 3.9 ns core tree, hold repair put about 3 ns
 of delay cells on those reset paths, which then missed the 12.5 ns
-maximum delay of the reset pins in the functional mode at the slow
-corner. On the earlier wire estimate the padding took the hold buffers
-after the tree from 292 to 214.
+maximum delay of the reset pins in the functional mode.
 
 The floorplan's inclusive guide regions hold the canceller and the
-regenerator, registers and logic, at the west and east edges during
-global placement. Cells added later join no group, and both the legalizer and
-the tree builder pushed them out of a region onto its edge (a tap
-moved 280 um). The regions are therefore removed at the start of
+regenerator at the west and east edges during global placement. Cells
+added later join no group, and the legalizer pushed them out of a
+region onto its edge, so the regions are removed at the start of
 ``3_cts``, once the registers are placed.
 
-6 Measured figures
+8 Measured figures
 ============================================================
 
-The figures below come from the routed layout of the whole sign-off
-run (stage ``6_final``, 12 canceller lanes, run record of the whole
-sign-off), timed in one session per corner with the parasitics
-extracted by the kit's rules of that RC corner. Every path through an
-SRAM uses its typical view at all corners, so figures that involve an
-SRAM clock pin are estimates.
+The figures below come from the routed layout of the latency-budget
+run (stage ``6_final``, run record of the latency budget), timed in one
+session per corner with the parasitics extracted by the kit's rules of
+that RC corner. Every path through an SRAM uses its typical view at all
+corners, so figures that involve an SRAM clock pin are estimates.
 
 .. list-table:: Insertion delay and skew of the routed layout (ns)
    :header-rows: 1
@@ -203,29 +315,29 @@ SRAM clock pin are estimates.
      - Skew
    * - ``core_clk`` and ``cfg_clk``
      - ss
-     - 4.939
-     - 5.437
-     - 0.497
+     - 3.322
+     - 3.657
+     - 0.335
    * - ``core_clk`` and ``cfg_clk``
      - tt
-     - 2.735
-     - 3.011
-     - 0.277
+     - 1.829
+     - 2.012
+     - 0.183
    * - ``core_clk`` and ``cfg_clk``
      - ff
-     - 1.834
-     - 2.030
-     - 0.196
+     - 1.199
+     - 1.359
+     - 0.160
    * - ``rx_clk``
      - ss / tt / ff
-     - 2.647 / 1.472 / 0.988
-     - 2.731 / 1.521 / 1.024
-     - 0.084 / 0.049 / 0.036
+     - 2.588 / 1.451 / 0.984
+     - 2.657 / 1.501 / 1.026
+     - 0.069 / 0.050 / 0.042
    * - ``tx_clk``
      - ss / tt / ff
-     - 2.706 / 1.502 / 1.016
-     - 2.709 / 1.504 / 1.018
-     - 0.003 / 0.002 / 0.002
+     - 2.673 / 1.521 / 1.043
+     - 2.678 / 1.523 / 1.044
+     - 0.005 / 0.002 / 0.001
 
 The other clock figures of the same layout are listed below.
 
@@ -237,23 +349,14 @@ The other clock figures of the same layout are listed below.
    * - worst clock-pin slew, tt
      - 0.121 ns at a canceller register (limit 0.150)
    * - worst local skew in a canceller leaf, ff
-     - 0.007 ns
-   * - trunk and tap buffers (core and cfg)
-     - 25
-   * - tap pads
-     - 53
-   * - gated leaves and drivers
-     - 610 leaves (250 on canceller rings), 205 drivers
-   * - buffers of the tree builder
-     - 555
+     - 0.008 ns
+   * - spine, hub, region and branch buffers (core and cfg)
+     - 83
+   * - tap pads and trim buffers
+     - 35 and 370
+   * - gate clones, leaves and leaf drivers
+     - 220, 1,002 (244 on canceller rings) and 175
+   * - buffers of the tree builder (cfg, rx, tx)
+     - 40
 
-Skew, the rx and tx limits, the clock-pin slew and the local skew of
-the canceller leaves are met. The ECO stage upsized the leaf drivers of
-two SRAM clock pins, which had reached 0.202 and 0.237 ns at ss, to
-clkbuf_16.
-The insertion delay of ``core_clk`` and ``cfg_clk`` misses the 4.0 ns
-limit at the slow corner by 1.4 ns. The trunk takes 2.5 to 2.7 ns from
-the pin to a tap, and the canceller's gated branches take 2.5 ns more. The launch buffers of section 3 took
-0.33 ns off the estimate. Two ways of feeding the gates from above the
-tap trees made the skew fail and gained nothing, and the slew fixes of
-sections 3 and 4 added about 0.6 ns back.
+Every limit of section 2 is met at every corner.

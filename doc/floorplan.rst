@@ -49,17 +49,22 @@ is 3,007 x 2,148 um. The core is then set on the row and site grid
 (rows 2.72 um, sites 0.46 um) at the nearest height that keeps the
 north SRAM edges on the routing grid offset (section 2).
 
-The routed layout came out with 0.727 mm2 of standard cells, taps,
-clock and hold buffers included, because the tree, its slew repairs
-and the repair of the ``scan_en`` tree took more than the 8% allowed
-for. At the first core width (3,019.90 um) that gave 46.30%. Since the
-height is fixed by the grid offset of the north row, the core was
-widened by 70 sites (32.2 um) to 3,052.10 um, which gives
-(2.292 + 0.727) / 6.583 = 45.86% and an aspect ratio of 1.415 : 1.
-With the kit's DRC-excluded cells kept out, the routed layout of the
-whole sign-off run holds 0.708 mm2 of standard cells, which gives
-45.58% in the same outline. 46.0% would take a core of 3,024.04 x
-2,156.96 um (6,574 sites, 1.402 : 1) in a die of 3,074.64 x 2,206.00 um.
+The first routed layouts came out with more standard-cell area than
+that allowance, because the clock tree, its slew repairs and the
+repair of the ``scan_en`` tree took more than 8%. The whole sign-off
+run of the first full pass (RTL freeze) measured 0.708 mm2 of standard
+cells with taps, clock, repair and hold buffers, and 2.292 mm2 of
+macros. At 46% these need (0.708 + 2.292) / 0.46 = 6.522 mm2 of core.
+The height of 2,156.96 um (793 rows) is kept, because it holds both
+macro rows with the north row's grid offset, so 1.4 : 1 and 46% give a
+width of 3,024.04 um (6,574 sites) and an aspect ratio of 1.402 : 1.
+With the margins below, the die is 3,074.64 x 2,206.00 um
+(6,782,656 um2), within the specification's outline limit of
+6,785,000 um2.
+
+The utilization check (``make util-check``) holds the final layout to
+46% within 0.5 percentage points, and the core to 1.40 : 1 within 0.01,
+because the core is a whole number of sites and rows.
 
 The resulting outline is given in the table below.
 
@@ -69,21 +74,19 @@ The resulting outline is given in the table below.
    * - Item
      - Value
    * - Die
-     - 3,102.70 x 2,206.00 um
+     - 3,074.64 x 2,206.00 um (6,782,656 um2)
    * - Core
-     - (25.30, 24.48) to (3,077.40, 2,181.44) um
+     - (25.30, 24.48) to (3,049.34, 2,181.44) um
    * - Core size
-     - 3,052.10 x 2,156.96 um (6,635 sites x 793 rows)
+     - 3,024.04 x 2,156.96 um (6,574 sites x 793 rows)
    * - Core area
-     - 6.583 mm2
+     - 6.523 mm2
    * - Aspect ratio
-     - 1.415 : 1
+     - 1.402 : 1
    * - Core to die margin
      - 25.30 west, 25.30 east, 24.48 south, 24.56 north
-   * - Utilization after placement
-     - 44.7%
    * - Utilization of the routed layout
-     - 45.58% (target 46%)
+     - 46.37% (target 46% +/- 0.5, run ``latency_tree_3``)
 
 The margin of about 25 um leaves room to reach the port-1 tie-off pins
 of the SRAMs, which face the core edge in both rows.
@@ -212,7 +215,7 @@ The guide regions are listed in the table below (die coordinates, um).
      - (25.3, 700.0) to (680.0, 1,734.0)
      - ``u_canceller``
    * - ``east``
-     - (2,500.0, 600.0) to (3,077.4, 1,700.0)
+     - (2,500.0, 600.0) to (3,049.34, 1,700.0)
      - ``u_regen``, ``u_tx_fifo``, ``u_tx_if``
 
 Rows are cut under each macro with a 2 um halo. A soft placement

@@ -27,3 +27,7 @@ signoff_whole_1,6_final,12,3052x2157,func+shift,1.052,0.000,0.090,none,0,3019220
 signoff_whole_2,6_final,12,3052x2157,func+shift,0.609,0.000,0.087,none,2 (npc.2),3020399,45.88,trellis decode change; rtl still failed; DRC npc.2 at two and2_0 cells
 signoff_whole_3,6_final,12,3052x2157,func+shift,0.718,0.000,0.081,none,0,3000344,45.58,DRC-excluded cells kept out; 28 passed; electrical failed on 2 SRAM address pins (0.546 ns)
 signoff_whole_4,6_final,12,3052x2157,func+shift,0.718,0.000,0.081,none,0,3000394,45.58,ECO extracts each corner into its own scenes and repairs slew; SIGNOFF PASS (29 checks); own clock check misses insertion 5.44 ns
+outline_locked,6_final,12,3024x2157,func+shift,1.100,0.000,0.085,none,0,3021982,46.33,locked outline with the first-pass clock tree; core+cfg insertion ss 4.477 ns skew 0.472
+latency_tree_1,6_final,12,3024x2157,func+shift,0.794,0.000,0.083,none,0,3025896,46.39,spine to the canceller hub and quarter trees; gates cloned; trims to the latest; insertion 4.057 ns skew 0.446
+latency_tree_2,6_final,12,3024x2157,func+shift,0.981,0.000,0.088,none,0,3021330,46.32,regions fed beside the spine buffers; buf_16 branches; insertion 3.951 ns skew 0.523
+latency_tree_3,6_final,12,3024x2157,func+shift,0.946,0.000,0.088,none,0,3024763,46.37,one feed a spine buffer; trims 0.10 ns under the latest; trunk NDR spacing only; insertion 3.657 ns skew 0.335
