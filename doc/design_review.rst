@@ -108,7 +108,7 @@ column gives the result of the run named in section 3.
      - The latency table misses byte assembly and the traceback wait across a field sync.
      - minor
      - Table restated (specification, section 6); the worst-case codeword is a bench case.
-     - bench ``workload`` (codeword ending in the tenth data segment after a field sync)
+     - bench ``workload`` (codeword ending in the tenth data segment after a field sync) and ``margin`` (latency margin of every codeword, 44.3 symbol periods at least)
      - closed
    * - DR-16
      - Coefficient readback has no bound when no slots run.
@@ -137,9 +137,9 @@ column gives the result of the run named in section 3.
    * - DR-20
      - The farthest sink is 4.4 mm from the clock pins, not 3.4 mm, which leaves little of the 4.0 ns insertion budget.
      - minor
-     - Canceller and u_bd_ram in the northwest (about 3.7 mm); trunk budgeted to the farthest sink; at most three levels in the canceller.
-     - insertion-delay script at ss
-     - open
+     - Canceller and u_bd_ram in the northwest (about 3.7 mm); a spine from the pin straight to the canceller's hub, budgeted stage by stage to the farthest leaf; three buffer levels in the canceller above its gates and leaves.
+     - insertion-delay script at ss (run record of the latency budget)
+     - closed
 
 2 Second reading
 ============================================================
@@ -198,10 +198,10 @@ below with the rule that settles it.
 ============================================================
 
 A row is closed when its run exists and passed on the RTL of this
-release: the top-level bench runs (all nine pass), the unit tests, the
+release: the top-level bench runs (all ten pass), the unit tests, the
 fixed-point study, the floorplan check and the early sign-off in CI, and
-on the routed layout (stage ``6_final``) the own utilization (45.58%),
-hold-buffer (0.71%) and skew checks and the whole sign-off run (run
-record of the whole sign-off). DR-20 stays open: core and cfg insertion
-delay is 5.44 ns at the slow corner, extracted, against 4.0 ns, after
-three attempts.
+on the routed layout (stage ``6_final``) the own utilization (46.37%),
+hold-buffer (0.29%), insertion-delay and skew checks (run
+``latency_tree_3``, core and cfg insertion 3.657 ns at the slow
+corner) and the whole sign-off run (run record of the whole
+sign-off).
