@@ -298,17 +298,19 @@ inside, 44,297 symbol periods. The rest is shared out as follows.
    * - total
      - 44,928
 
-The worst case is a codeword whose last byte falls in the tenth data
-segment after a field sync, because its traceback waits across the
-832-symbol field sync segment. It leaves about 54 symbol periods of
-margin with two traceback reads a slot, and is a testbench case.
+The budget takes as its worst case a codeword whose last byte falls in
+the tenth data segment after a field sync, because its traceback waits
+across the 832-symbol field sync segment. The estimate gave it about
+54 symbol periods of margin with two traceback reads a slot. The
+measured margin, given below, is least for codewords a few segments
+earlier, whose bytes also span a field sync.
 
 The units as built differ from the budget as the table below shows. The
 trellis decoder's round of twelve tracebacks takes 96 slots with two
 reads a slot, so its latency exceeds the budget by 47 symbol periods,
 and the RS decoder and the regenerator's lead give some of it back. The
 worst-case codewords are regenerated correctly in the testbench's
-workload run, with little margin left.
+workload run.
 
 .. list-table:: Latency of the units as built
    :header-rows: 1
@@ -325,6 +327,20 @@ workload run, with little margin left.
    * - regenerator lead
      - 45
      - at most 48
+   * - margin, codeword ready to its first read
+     - 66
+     - 44.3 at 80/7 MHz (310 core cycles), 48.0 at 10.762 MHz (357 core cycles)
+
+The margin in the last row is measured by the testbench's ``margin``
+run (seed 1), from the edge that sets a codeword's ready bit in the
+buffer to the re-interleaver's decision on the packet, which is the
+edge of its first read. Every codeword but packet 0 carries ten byte
+errors, and the tx phase is stepped through a whole symbol period. The
+80/7 MHz figure is the run as listed and the 10.762 MHz figure the
+same run with ``+rx_period_ns=92.92``. At 80/7 MHz the least margins
+of the single tx phases fall on packets 264 to 300, whose bytes all
+span a field sync, and the codeword ending in the tenth data segment
+after a field sync (packet 269) keeps at least 45.6 symbol periods.
 
 Received sample to cleaned sample takes exactly seven symbol periods,
 ``rx_clk`` edge to ``rx_clk`` edge, because the front end's timing loop

@@ -101,6 +101,22 @@ module ceanothus_ecr_tb;
         .scan_out       (scan_out)
     );
 
+`ifdef BENCH_PROBES
+    // Bound only in the RTL build, because a netlist has none of these
+    // names. The margin run fails without it.
+    bind ecr_interleave ecr_margin_probe u_margin_probe (
+        .clk           (clk),
+        .plan          (state == PLAN),
+        .decide        (decide),
+        .slot_match    (slot_match),
+        .packet_index  (packet_index),
+        .request_field (request_field),
+        .cw_ready      (cw_ready),
+        .cw_packet     (cw_packet),
+        .cw_field      (cw_field)
+    );
+`endif
+
     // ============================================================
     // Run settings
     // ============================================================
@@ -167,6 +183,20 @@ module ceanothus_ecr_tb;
             #(rx_period_ns / 2);
             clock = 1'b0;
             #(rx_period_ns / 2);
+        end
+    endtask
+
+    // A stretch lengthens one low phase and moves every later edge
+    real tx_stretch_ns = 0.0;
+
+    task automatic run_tx_clock(real start_ns);
+        #(start_ns);
+        forever begin
+            tx_clk = 1'b1;
+            #(rx_period_ns / 2);
+            tx_clk = 1'b0;
+            #(rx_period_ns / 2 + tx_stretch_ns);
+            tx_stretch_ns = 0.0;
         end
     endtask
 
@@ -809,7 +839,7 @@ module ceanothus_ecr_tb;
         fork
             run_core_clock();
             run_symbol_clock(rx_clk, rx_start_ns);
-            run_symbol_clock(tx_clk, rx_start_ns + tx_phase_ns);
+            run_tx_clock(rx_start_ns + tx_phase_ns);
             rx_side();
             tx_side();
         join_none
@@ -1260,6 +1290,204 @@ module ceanothus_ecr_tb;
     endtask
 
     // ============================================================
+    // Codeword buffer margin
+    // ============================================================
+
+    // codewords ending in the first twelve data segments after a field sync
+    localparam int MARGIN_FIRST_PACKET = 260;
+    localparam int MARGIN_LAST_PACKET  = 271;
+    localparam int MARGIN_STEPS        = 8;
+
+    int  margin_phases = MARGIN_STEPS;
+    real margin_floor = 0.0;
+    real phase_from_ns [$];
+    real phase_value_ns [$];
+
+    // A tx reset with the clock moved, so the regenerator loads again at
+    // the new phase
+    task automatic move_tx_phase(real step_ns);
+        tx_checker.gap_allowed = 1'b1;
+        @(posedge tx_clk);
+        #(7.0);
+        tx_rst_n = 1'b0;
+        tx_stretch_ns = step_ns;
+        tx_phase_ns += step_ns;
+        phase_from_ns.push_back($realtime);
+        phase_value_ns.push_back(tx_phase_ns);
+        repeat (30) @(posedge tx_clk);
+        #(7.0);
+        tx_rst_n = 1'b1;
+        note($sformatf("tx reset, tx phase moved to %0.2f ns", tx_phase_ns));
+    endtask
+
+    function automatic int phase_at(real time_ns);
+        int index;
+        index = 0;
+        foreach (phase_from_ns[k]) begin
+            if (phase_from_ns[k] <= time_ns) begin
+                index = k;
+            end
+        end
+        return index;
+    endfunction
+
+    // The re-interleaver takes packet p of a field when the received
+    // stream is about 55 segments past p, in the next field for p >= 258.
+    function automatic int field_of_read(int packet, real time_ns);
+        longint stream;
+        int     field;
+        int     segment;
+        stream = record.stream_at_edge(longint'($floor((time_ns - rx_start_ns) / rx_period_ns)));
+        field = int'(stream / SYMBOLS_PER_FIELD);
+        segment = int'((stream % SYMBOLS_PER_FIELD) / SYMBOLS_PER_SEGMENT);
+        return (segment < packet + 1) ? field - 1 : field;
+    endfunction
+
+    // Segment after a field sync that completes the codeword of packet p
+    // of the field before
+    function automatic int last_byte_segment(int packet);
+        longint stream;
+        stream = air_byte_symbol(0, CODEWORD_BYTES * packet + CODEWORD_BYTES - 1 + INTERLEAVE_DELAY);
+        return int'((stream % SYMBOLS_PER_FIELD) / SYMBOLS_PER_SEGMENT);
+    endfunction
+
+    // A decision that finds the slot not ready sends the whole packet as
+    // the invalid pattern and raises no cwr_req. It is paired with the
+    // ready bit set within four segments after it, as a negative margin.
+    task automatic report_margin();
+        longint        ready_edge [int];
+        buffer_event_t missed [int];
+        longint        window;
+        int            count;
+        longint        least;
+        buffer_event_t least_read;
+        int            phase_count [];
+        longint        phase_least [];
+        int            phase_packet [];
+        int            phase_field [];
+        longint        packet_least [MARGIN_LAST_PACKET - MARGIN_FIRST_PACKET + 1];
+        int            packet_count [MARGIN_LAST_PACKET - MARGIN_FIRST_PACKET + 1];
+        bit            seen [longint];
+        real           symbol_cycles;
+
+        window = longint'(4.0 * SYMBOLS_PER_SEGMENT * rx_period_ns / CORE_PERIOD_NS);
+        symbol_cycles = rx_period_ns / CORE_PERIOD_NS;
+        phase_count = new[phase_from_ns.size()];
+        phase_least = new[phase_from_ns.size()];
+        phase_packet = new[phase_from_ns.size()];
+        phase_field = new[phase_from_ns.size()];
+        count = 0;
+        least = 0;
+        foreach (packet_count[j]) begin
+            packet_count[j] = 0;
+            packet_least[j] = 0;
+        end
+
+        foreach (buffer_events[i]) begin
+            buffer_event_t event_now;
+            buffer_event_t read;
+            int            key;
+            bit            paired;
+            longint        distance;
+            event_now = buffer_events[i];
+            key = (int'(event_now.parity) << 9) | event_now.packet;
+            paired = 1'b0;
+
+            if (event_now.ready) begin
+                if (missed.exists(key) && event_now.edge_index - missed[key].edge_index <= window) begin
+                    read = missed[key];
+                    distance = read.edge_index - event_now.edge_index;
+                    paired = 1'b1;
+                end else begin
+                    ready_edge[key] = event_now.edge_index;
+                end
+                missed.delete(key);
+            end else if (event_now.found) begin
+                if (ready_edge.exists(key)) begin
+                    read = event_now;
+                    distance = event_now.edge_index - ready_edge[key];
+                    paired = 1'b1;
+                    ready_edge.delete(key);
+                end
+            end else if (!missed.exists(key)) begin
+                missed[key] = event_now;
+            end
+
+            if (paired) begin
+                int phase;
+                int field;
+                phase = phase_at(read.time_ns);
+                field = field_of_read(read.packet, read.time_ns);
+                seen[longint'(field) * PACKETS_PER_FIELD + read.packet] = 1'b1;
+                if (count == 0 || distance < least) begin
+                    least = distance;
+                    least_read = read;
+                end
+                if (phase_count[phase] == 0 || distance < phase_least[phase]) begin
+                    phase_least[phase] = distance;
+                    phase_packet[phase] = read.packet;
+                    phase_field[phase] = field;
+                end
+                phase_count[phase]++;
+                count++;
+                if (read.packet >= MARGIN_FIRST_PACKET && read.packet <= MARGIN_LAST_PACKET) begin
+                    int j;
+                    j = read.packet - MARGIN_FIRST_PACKET;
+                    if (packet_count[j] == 0 || distance < packet_least[j]) begin
+                        packet_least[j] = distance;
+                    end
+                    packet_count[j]++;
+                end
+            end
+        end
+
+        if (count == 0) begin
+            fail("latency margin not measured: no codeword buffer ready or read seen");
+            return;
+        end
+
+        // per tx phase
+        foreach (phase_count[k]) begin
+            if (phase_count[k] == 0) begin
+                fail($sformatf("no latency margin measured at tx phase %0.2f ns", phase_value_ns[k]));
+                continue;
+            end
+            note($sformatf("tx phase %0.2f ns: least margin %0.2f symbol periods (%0d core cycles) over %0d codewords, packet %0d of field %0d",
+                           phase_value_ns[k], real'(phase_least[k]) / symbol_cycles, phase_least[k], phase_count[k],
+                           phase_packet[k], phase_field[k]));
+            for (int p = MARGIN_FIRST_PACKET; p <= MARGIN_LAST_PACKET; p++) begin
+                if (!seen.exists(longint'(LOCK_FIELD + k) * PACKETS_PER_FIELD + p)) begin
+                    fail($sformatf("no latency margin measured for packet %0d of field %0d at tx phase %0.2f ns", p,
+                                   LOCK_FIELD + k, phase_value_ns[k]));
+                end
+            end
+        end
+
+        // per packet, over all phases
+        foreach (packet_count[j]) begin
+            note($sformatf("packet %0d (last byte in segment %0d after the field sync): least margin %0.2f symbol periods (%0d core cycles) over %0d fields",
+                           MARGIN_FIRST_PACKET + j, last_byte_segment(MARGIN_FIRST_PACKET + j),
+                           real'(packet_least[j]) / symbol_cycles, packet_least[j], packet_count[j]));
+        end
+
+        begin
+            int    packet;
+            int    field;
+            real   margin;
+            margin = real'(least) / symbol_cycles;
+            packet = least_read.packet;
+            field = field_of_read(packet, least_read.time_ns);
+            note($sformatf("latency margin: %0.2f symbol periods (%0d core cycles), least of %0d codewords, at packet %0d of field %0d (last byte in segment %0d after the field sync), tx phase %0.2f ns",
+                           margin, least, count, packet, field, last_byte_segment(packet),
+                           phase_value_ns[phase_at(least_read.time_ns)]));
+            if (least <= 0 || margin <= margin_floor) begin
+                fail($sformatf("latency margin %0.2f symbol periods at packet %0d of field %0d, must exceed %0.2f", margin,
+                               packet, field, margin_floor));
+            end
+        end
+    endtask
+
+    // ============================================================
     // Runs
     // ============================================================
 
@@ -1314,6 +1542,58 @@ module ceanothus_ecr_tb;
         check_counter(REG_RETIME, 0, "RETIME_COUNT");
         check_counter(REG_LOCK_LOSS, 1, "LOCK_LOSS_COUNT");
         final_checks();
+    endtask
+
+    // The worst-case codewords of one field per tx phase. The phase moves
+    // by an eighth of a period between fields, so eight fields cover it.
+    task automatic run_margin();
+        real step_ns;
+        int  corrected;
+        step_ns = rx_period_ns / real'(MARGIN_STEPS);
+        // Packet 0 is left clean, because a retiming field lock may lose it.
+        for (int k = 0; k < margin_phases; k++) begin
+            for (int p = 1; p < PACKETS_PER_FIELD; p++) begin
+                transmitter.add_errors(LOCK_FIELD + k, p, CORRECTABLE_BYTES);
+            end
+        end
+        phase_from_ns.push_back(0.0);
+        phase_value_ns.push_back(tx_phase_ns);
+        start_clocks_and_resets();
+        check_identity();
+        wait_tx_running(4.0);
+        if (tx_first_valid_edge < 0) begin
+            return;
+        end
+        tx_checker.first_field_lock = field_at_tx_start();
+        tx_checker.field_lock_retime(tx_checker.first_field_lock);
+
+        corrected = 0;
+        for (int k = 0; k < margin_phases; k++) begin
+            int slot;
+            if (k > 0) begin
+                move_tx_phase(step_ns);
+            end
+            tx_checker.worst_case_field = LOCK_FIELD + k;
+            tx_checker.worst_case_seen.delete();
+
+            // regenerated in full 54 segments after the field's worst-case codewords
+            wait_stream(LOCK_FIELD + k + 1, 66);
+            final_checks();
+            if (tx_checker.anchors != k + 1) begin
+                fail($sformatf("%0d starts of the east pins after %0d tx resets", tx_checker.anchors, k));
+            end
+            slot = transmitter.slot_of(LOCK_FIELD + k);
+            for (int p = 1; p < PACKETS_PER_FIELD; p++) begin
+                corrected += transmitter.outcome[slot][p];
+            end
+        end
+
+        check_counter(REG_CORRECTED, corrected, "RS_CORRECTED");
+        check_counter(REG_FAILED, 0, "RS_FAILED");
+        check_counter(REG_RETIME, 0, "RETIME_COUNT");
+        check_counter(REG_LOCK_LOSS, 0, "LOCK_LOSS_COUNT");
+        check_status(32'h1F, "at the end");
+        report_margin();
     endtask
 
     // Eight consecutive missed syncs lose segment lock, seven do not, also
@@ -1679,12 +1959,18 @@ module ceanothus_ecr_tb;
         foreach (tx_log_stamp[i]) begin
             tx_log_stamp[i] = -1;
         end
-        if (test_name == "throughput" || test_name.substr(0, 5) == "reset_") begin
+        if (test_name == "throughput" || test_name == "margin" || test_name.substr(0, 5) == "reset_") begin
             rx_period_ns = FAST_PERIOD_NS;
         end
+        void'($value$plusargs("rx_period_ns=%f", rx_period_ns));
         tx_phase_ns = 5.0 + real'(random.below(800)) / 10.0;
         if (tx_phase_ns > 38.0 && tx_phase_ns < 47.0) begin
             tx_phase_ns += 12.0;
+        end
+        if (test_name == "margin") begin
+            tx_phase_ns = 0.0;
+            void'($value$plusargs("margin_phases=%d", margin_phases));
+            void'($value$plusargs("margin_floor=%f", margin_floor));
         end
 
         transmitter = new(seed_value ^ 64'h5A5A_1234, FIRST_FIELD, SEGMENTS_PER_FIELD - JOIN_SEGMENTS);
@@ -1706,6 +1992,7 @@ module ceanothus_ecr_tb;
             "throughput": limit_ms = 8.0;
             "axi":        limit_ms = 2.0;
             "reset_rx":   limit_ms = 8.0;
+            "margin":     limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
             default:      limit_ms = 5.0;
         endcase
         fork
@@ -1726,6 +2013,7 @@ module ceanothus_ecr_tb;
             "reset_cfg":  run_reset_cfg();
             "fade":       run_fade();
             "axi":        run_axi();
+            "margin":     run_margin();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -65,6 +65,34 @@ package ecr_tb_pkg;
     endfunction
 
     // ============================================================
+    // Codeword buffer events
+    // ============================================================
+
+    // Filled by the RTL probe, and left empty in a netlist build
+    typedef struct {
+        bit     ready;
+        bit     found;
+        int     packet;
+        bit     parity;
+        longint edge_index;
+        real    time_ns;
+    } buffer_event_t;
+
+    buffer_event_t buffer_events [$];
+
+    function automatic void buffer_event(bit ready, bit found, int packet, bit parity, longint edge_index,
+                                         real time_ns);
+        buffer_event_t entry;
+        entry.ready = ready;
+        entry.found = found;
+        entry.packet = packet;
+        entry.parity = parity;
+        entry.edge_index = edge_index;
+        entry.time_ns = time_ns;
+        buffer_events.push_back(entry);
+    endfunction
+
+    // ============================================================
     // Received stream record
     // ============================================================
 

@@ -13,7 +13,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 watchdog=${BENCH_WATCHDOG:-300}
 # short runs first, so a fault is reported early
-all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock workload"
+all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock workload margin"
 
 cd "$root"
 mkdir -p "$build"
@@ -25,7 +25,8 @@ else
     rtl_files=(rtl/*.sv)
 fi
 
-bench_files=(model/ecr_model_pkg.sv tb/ecr_tb_pkg.sv tb/ceanothus_ecr_tb.sv)
+# The probe reads RTL names, so it is built here and never with a netlist
+bench_files=(model/ecr_model_pkg.sv tb/ecr_tb_pkg.sv tb/ecr_margin_probe.sv tb/ceanothus_ecr_tb.sv)
 cell_models=("$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v"
              "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
 
@@ -33,7 +34,7 @@ if [ "${BENCH_REBUILD:-1}" != 0 ] || [ ! -x "$build/obj_dir/Vceanothus_ecr_tb" ]
     verilator --binary --timing -j 4 \
         --top-module ceanothus_ecr_tb \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-        -DFUNCTIONAL -DUNIT_DELAY= \
+        -DFUNCTIONAL -DUNIT_DELAY= -DBENCH_PROBES \
         --Mdir "$build/obj_dir" \
         "${cell_models[@]}" tb/macros/*.v "${rtl_files[@]}" "${bench_files[@]}" \
         > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
@@ -54,9 +55,12 @@ done
 status=0
 for test in "${tests[@]}"; do
     log="$build/$test.log"
+    # the margin run simulates one field for each of eight tx phases
+    limit=$watchdog
+    [ "$test" != margin ] || limit=$((2 * watchdog))
     start=$(date +%s.%N)
     set +e
-    timeout "$watchdog" "$build/obj_dir/Vceanothus_ecr_tb" "+test=$test" "${extra[@]}" +period_ns=12.5 \
+    timeout "$limit" "$build/obj_dir/Vceanothus_ecr_tb" "+test=$test" "${extra[@]}" +period_ns=12.5 \
         +verilator+error+limit+100 \
         > "$log" 2>&1
     code=$?
