@@ -170,9 +170,13 @@ if {[llength $antenna_pins]} {
             puts "eco: antenna pin $cell_name/$pin_name not found"
             continue
         }
+        # The buffer goes to the pin itself. At an SRAM's origin, far
+        # from its address pin, it left 0.8 mm of met4 on the pin's side.
         set iterm [$cell findITerm $pin_name]
         set old_net [$iterm getNet]
-        lassign [$cell getLocation] x y
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         insert_buffer -buffer_cell $shield_master -load_pins [get_pins [$cell getName]/$pin_name] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name antenna_eco -net_name antenna_eco_net
