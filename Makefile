@@ -246,9 +246,11 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) signoff-checks
 
+SIGNOFF_JOBS ?= 10
+
 signoff-checks: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
