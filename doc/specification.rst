@@ -387,10 +387,11 @@ east edge. The registers sit in the southeast corner by their pins.
 
 The ``core_clk`` and ``cfg_clk`` trees start together at the northeast
 corner. The farthest sinks, at the west edge, are about 3.7 mm away, so
-the trunk is designed (placed buffers on a wide, double-spaced route
-along the middle band) and budgeted to the farthest sink, because a
-stock tree would exceed the 4.0 ns insertion budget at the slow corner.
-The canceller's distribution has at most three levels. Its leaves are
+the trunk is designed (placed buffers on a double-spaced route from the
+pin straight to the canceller) and budgeted stage by stage to the
+farthest sink, because a stock tree would exceed the 4.0 ns insertion
+budget at the slow corner. The canceller's distribution has three
+buffer levels above its clock gates and leaves. Its leaves are
 sliced by bit, about 4 bits of I or Q across all seven positions (28
 flops), so that every flop-to-flop hop of a rotating register stays on
 one leaf, with a local skew of at most 0.1 ns at the fast corner. Hold
