@@ -171,3 +171,49 @@ clock-to-output at the fast corner too.
    * - SDC
      - ``ceanothus_ecr_func.sdc``, ``ceanothus_ecr_shift.sdc``
      - constraints of the two modes
+
+7 Closure figures
+============================================================
+
+The figures below come from the sign-off run of the released layout
+(run ``release_1``, ``make signoff`` from a clean checkout), with
+parasitics extracted at each RC corner. Paths through the SRAMs use
+their typical views at every corner and are estimates.
+
+.. list-table:: Worst slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - ss_100C_1v60
+     - +1.209
+     - +0.321
+   * - func
+     - tt_025C_1v80
+     - +4.401
+     - +0.169
+   * - func
+     - ff_n40C_1v95
+     - +4.923
+     - +0.085
+   * - shift
+     - ss_100C_1v60
+     - +11.729
+     - +0.208
+   * - shift
+     - tt_025C_1v80
+     - +15.812
+     - +0.150
+   * - shift
+     - ff_n40C_1v95
+     - +16.938
+     - +0.085
+
+Hold repair over all modes and corners left 279 hold buffers of
+1,902 um2, 0.29% of the standard-cell area (limit 8%). The core and cfg
+clocks reach their registers 3.32 to 3.66 ns after the pins at
+ss_100C_1v60, 1.83 to 2.01 ns at tt_025C_1v80 and 1.20 to 1.36 ns at
+ff_n40C_1v95, which the neighbouring blocks balance against.

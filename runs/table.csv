@@ -31,3 +31,4 @@ outline_locked,6_final,12,3024x2157,func+shift,1.100,0.000,0.085,none,0,3021982,
 latency_tree_1,6_final,12,3024x2157,func+shift,0.794,0.000,0.083,none,0,3025896,46.39,spine to the canceller hub and quarter trees; gates cloned; trims to the latest; insertion 4.057 ns skew 0.446
 latency_tree_2,6_final,12,3024x2157,func+shift,0.981,0.000,0.088,none,0,3021330,46.32,regions fed beside the spine buffers; buf_16 branches; insertion 3.951 ns skew 0.523
 latency_tree_3,6_final,12,3024x2157,func+shift,0.946,0.000,0.088,none,0,3024763,46.37,one feed a spine buffer; trims 0.10 ns under the latest; trunk NDR spacing only; insertion 3.657 ns skew 0.335
+release_1,6_final,12,3024x2157,func+shift,1.209,0.000,0.085,none,0,3024763,46.37,make signoff from a clean checkout of 84cda42; SIGNOFF PASS (30 checks); own checks pass; insertion 3.657 ns skew 0.335

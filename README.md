@@ -10,44 +10,50 @@ samples with 84 complex sign-error LMS taps (12 lanes of seven).
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The whole sign-off run of the routed
-layout, in both modes and at every corner, ended SIGNOFF PASS: DRC,
-LVS, antennas, IR drop, timing, electrical limits, equivalence, the
-register comparison with the RTL and the gate-level bench all pass. The
-project's own clock check still fails: the core and cfg clock insertion
-delay is 5.44 ns at the slow corner against 4.0 ns, which three attempts
-missed, and it stays open in `signoff/pending`. RTL freeze is declared
-at commit 65794f3: after it, an RTL change needs a reason from a
-report, a review or a failing test. The figures come from commit
-f427e21 (RTL and flow as in this release) and from the runs named in
-the table, recorded in `runs/` (`runs/table.csv` gives every layout
-run, and the run record of the whole sign-off gives its report lines).
+The design is **signed off**. `make signoff`, run once from a clean
+checkout of commit 84cda42, rebuilt the block to GDS, and the whole
+sign-off run in both modes at every corner ended SIGNOFF PASS (30
+checks: DRC, LVS, antennas, IR drop, timing, electrical limits,
+equivalence, the register comparison with the RTL, the gate-level bench,
+coverage and mutants among them). The project's own checks that it runs
+after the command (clock insertion and skew, hold-buffer area,
+utilization and outline, scan chains and their shift simulation, the
+four-state reset run) all pass, and nothing stands in
+`signoff/pending`. RTL freeze is declared at commit 65794f3: after it,
+an RTL change needs a reason from a report, a review or a failing test.
+Every layout and sign-off figure below comes from that one run
+(`release_1`, run record *make signoff from a clean checkout*); the
+function rows come from its bench check, the margin from the bench's
+`margin` run in the same clone. `runs/table.csv` gives every layout
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 7 core cycles per symbol | 7.00 | bench `throughput` |
-| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | bench `workload` |
-| Sample to cleaned latency | at most 8 rx periods | 7 in every run | every bench run |
+| Throughput | 7 core cycles per symbol | 7.00 | `release_1`, bench `throughput` |
+| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `release_1`, bench `workload` |
+| Sample to cleaned latency | at most 8 rx periods | 7 in every run | `release_1`, every bench run |
+| Codeword ready to its first read | more than 0 | 44.3 symbol periods at least | bench `margin` in the clone of `release_1` |
 | Canceller lanes | 12 to 20, nearest 37,000 cells | 12 (41,665 cells) | run record *Canceller lanes from the first synthesis* |
-| Setup at ss, func | met, 12.5 ns | +0.54 ns (sign-off slack check: +0.72 ns; paths through SRAMs are estimates) | `signoff_whole_4` |
-| Setup at ss, shift | met, 40 ns | +9.66 ns | `signoff_whole_4` |
-| Hold at ss, tt, ff, func | met | +0.45, +0.19, +0.08 ns | `signoff_whole_4` |
-| Hold at ss, tt, ff, shift | met | +0.44, +0.19, +0.08 ns | `signoff_whole_4` |
-| Insertion delay core/cfg at ss | 4.0 ns | **5.44 ns (missed)** | `signoff_whole_4`, run record of the insertion attempts |
-| Insertion delay rx, tx at ss | 3.0 ns | 2.73, 2.71 ns | `signoff_whole_4` |
-| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.50, 0.08, 0.003 ns | `signoff_whole_4` |
-| Hold buffers | at most 8% of cell area, all modes and corners | 0.71% (666 cells) | `signoff_whole_4` |
-| Utilization | 46%, 1.4:1 outline | 45.58%, 3,052 x 2,157 um core (1.415:1) | `signoff_whole_4` |
-| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `signoff_whole_4` |
-| Slew, capacitance, fanout | 0.5 ns, SDC limits | met | `signoff_whole_4` |
-| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `signoff_whole_4` |
-| Power, workload | no target | 148.0 mW, SRAMs 69.8 mW (estimate) | `signoff_whole_4` |
-| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `signoff_whole_4` |
+| Setup at ss, func | met, 12.5 ns | +1.21 ns (paths through SRAMs are estimates) | `release_1` |
+| Setup at ss, shift | met, 40 ns | +11.73 ns | `release_1` |
+| Hold at ss, tt, ff, func | met | +0.32, +0.17, +0.085 ns | `release_1` |
+| Hold at ss, tt, ff, shift | met | +0.21, +0.15, +0.085 ns | `release_1` |
+| Insertion delay core/cfg at ss | 4.0 ns | 3.66 ns | `release_1`, run record of the latency budget |
+| Insertion delay rx, tx at ss | 3.0 ns | 2.66, 2.68 ns | `release_1` |
+| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.34, 0.07, 0.004 ns | `release_1` |
+| Hold buffers | at most 8% of cell area, all modes and corners | 0.29% (279 cells) | `release_1` |
+| Utilization | 46%, 1.4:1 outline | 46.37%, 3,024 x 2,157 um core (1.402:1) | `release_1` |
+| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `release_1` |
+| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `release_1` |
+| Slew, capacitance, fanout | 0.5 ns, SDC limits | met | `release_1` |
+| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `release_1` |
+| Power, workload | no target | 150.0 mW, SRAMs 69.8 mW, clock 30.0 mW (estimate) | `release_1` |
+| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `release_1` |
 | Flat timing across a hierarchy | met | does not apply: the block is one flat level | |
-| Scan | 8 chains within 5% | 8 chains of 1,407 or 1,408 flops; shift simulation passes on the routed netlist | `signoff_whole_4` |
-| Equivalence, placed netlist to RTL | proved | proved | run record of the placed equivalence |
-| Coverage | 90% of lines and branches | 98.2% lines, 98.0% branches | `signoff_whole_4` |
-| Mutants | both bars | 90.0% of all, 85.0% of control mutants caught; 6 survivors explained | `signoff_whole_4`, verification section 6 |
+| Scan | 8 chains within 5% | 8 chains of 1,407 or 1,408 flops; shift simulation passes on the routed netlist | `release_1` |
+| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `release_1` |
+| Coverage | 90% of lines and branches | 98.2% lines, 98.0% branches | `release_1` |
+| Mutants | both bars | 90.0% of all, 85.0% of control mutants caught; 6 survivors explained | `release_1`, verification section 6 |
 
 ## Test command
 
