@@ -159,27 +159,6 @@ proc trunk_path {prefix points input_net} {
     return [trunk_buffer $prefix $x $y $net]
 }
 
-# Splits a list of {x y item} along its longer side into about equal
-# parts, until each part holds at most size items within span um.
-proc split_points {points size span} {
-    if {![llength $points]} {
-        return {}
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= 1 || ([llength $points] <= $size && $span_x + $span_y <= $span)} {
-        return [list $points]
-    }
-    set parts [expr {max(2, int(ceil([llength $points] / double($size))))}]
-    set axis [expr {$span_x >= $span_y ? 0 : 1}]
-    set sorted [lsort -real -index $axis $points]
-    set first [expr {round([llength $sorted] * double($parts / 2) / $parts)}]
-    concat [split_points [lrange $sorted 0 $first-1] $size $span] \
-           [split_points [lrange $sorted $first end] $size $span]
-}
-
 # ============================================================
 # core_clk sinks
 # ============================================================
