@@ -101,6 +101,69 @@ extracted figures at the slow corner.
      - 0.335
      - +0.946, +0.088
 
+The stages on the path to the latest register of each layout are
+compared with the budget in the table below (extracted, ss, ns). The
+latest register of ``latency_tree_1`` sat behind a trim buffer.
+
+.. list-table:: Stage budget against the extracted stages
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - ``latency_tree_1``
+     - ``latency_tree_2``
+     - ``latency_tree_3``
+   * - pin and root
+     - 0.52
+     - 0.44
+     - 0.47
+     - 0.43
+   * - repeater 1
+     - 0.45
+     - 0.52
+     - 0.54
+     - 0.44
+   * - repeater 2
+     - 0.45
+     - 0.61
+     - 0.55
+     - 0.46
+   * - hub
+     - 0.45
+     - 0.60
+     - 0.58
+     - 0.52
+   * - quarter buffer
+     - 0.40
+     - 0.45
+     - 0.46
+     - 0.45
+   * - branch buffer
+     - 0.45
+     - 0.39
+     - 0.45
+     - 0.45
+   * - trim buffer
+     - ``-``
+     - 0.26
+     - ``-``
+     - ``-``
+   * - gate
+     - 0.48
+     - 0.45
+     - 0.57
+     - 0.56
+   * - leaf
+     - 0.40
+     - 0.33
+     - 0.34
+     - 0.35
+   * - total
+     - 3.60
+     - 4.06
+     - 3.95
+     - 3.66
+
 In the first two layouts the extracted spine was 0.22 ns slower than
 its estimate. The routed spine showed why: at twice the width the
 router had run each horizontal line as a zigzag between two met3
