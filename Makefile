@@ -27,7 +27,7 @@ export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
-        handoff ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -146,19 +146,44 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/gds.sha
 # Hand-off views
 # ============================================================
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR  := build/handoff
+HANDOFF_WORK := $(FLOW_DIR)/handoff
 
+# Constraints first, since the timing models are written from them,
+# then one corner a session for the models, then every view read back.
 handoff: $(FLOW_DIR)/6_final.gds
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in ss tt ff; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_views.tcl \
-	        > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
-	    cp $(FLOW_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
-	done
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	for corner in ss tt ff; do cp $(FLOW_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_sdc.tcl \
+	        > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) $(PNR_RUN) flow/handoff_views.tcl \
+	        > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	$(MAKE) handoff-read
 	ls -l $(HANDOFF_DIR)
+
+# A view that does not read back fails the target. The timing sessions
+# also give the hold slack of each mode and corner.
+handoff-read:
+	@status=0; \
+	run_check() { log=$(HANDOFF_WORK)/read_$$1.log; shift; \
+	    env "$$@" VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) $(PNR_RUN) scripts/read_handoff.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^FAIL|^(abstract|netlist|slack|port|model) |read_handoff" $$log; }; \
+	run_check layout VIEW_CHECK=layout; \
+	for corner in ss tt ff; do run_check liberty_$$corner VIEW_CHECK=liberty VIEW_CORNER=$$corner; done; \
+	for mode in func shift; do for corner in ss tt ff; do \
+	    run_check timing_$${mode}_$$corner VIEW_CHECK=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
+	done; done; \
+	exit $$status
+
+# Each read-back is fed a damaged view and must fail
+handoff-bad:
+	PNR_RUN="$(PNR_RUN)" sh tests/cases/handoff_bad_cases.sh
 
 reports: $(FLOW_DIR)/2_place.odb
 	for mode in func shift; do \
@@ -239,7 +264,7 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # From a clean checkout to the GDS, then the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
-SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x
+SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x handoff
 
 signoff:
 	$(MAKE) clean

@@ -5,11 +5,13 @@ ceanothus-ecr integration notes
 1 Block
 ============================================================
 
-``ceanothus_ecr`` is one flat sky130hd block of 3,074.64 x 2,206 um with
-nine kit SRAMs. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought
-out as met5 straps across the whole core. Signals use met1 to met4
-only, so the top level may route over the block on met5 between the
-straps. The floorplan document gives the macro and pin positions.
+``ceanothus_ecr`` is the echo canceller of the translator: one flat
+sky130hd block of 3,074.64 x 2,206.00 um with nine kit SRAMs, clocked
+at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
+as met5 straps across the whole core. Signals use met1 to met4 only.
+The figures in this document come from run ``release_2`` (``make
+signoff`` from a clean checkout of the release commit, which builds the
+hand-off views as well). The runs are listed in the run table.
 
 2 Pins
 ============================================================
@@ -44,12 +46,14 @@ on met3, pins on the north and south edges on met2.
      - every mode
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
-3 Clocks and modes
+The abstract has 190 signal pins: 54 on the west edge, 8 on the east,
+3 on the north and 125 on the south.
+
+3 Clocks
 ============================================================
 
-The block is timed in two modes. The SDC files are
-``constraints/ceanothus_ecr_func.sdc`` and
-``constraints/ceanothus_ecr_shift.sdc``.
+The block is timed in two modes, ``func`` and ``shift``, with the
+clocks below.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -57,7 +61,7 @@ The block is timed in two modes. The SDC files are
    * - Clock
      - func period (ns)
      - shift period (ns)
-     - Setup / hold uncertainty (ns)
+     - Setup / hold uncertainty in func (ns)
      - Relation in func
    * - ``core_clk``
      - 12.5
@@ -68,7 +72,7 @@ The block is timed in two modes. The SDC files are
      - 25.0
      - 40.0
      - 0.75 / 0.05
-     - ``core_clk`` / 2, same origin, timed both ways with ``core_clk``
+     - ``core_clk`` / 2, edges aligned at the pins, timed both ways with ``core_clk``
    * - ``rx_clk``
      - 92.92
      - 40.0
@@ -81,23 +85,100 @@ The block is timed in two modes. The SDC files are
      - asynchronous
 
 In shift the uncertainty is 1.00 / 0.05 ns on every clock, all four
-clocks are aligned at the pins and are timed as one group, and
-``scan_en`` and ``scan_mode`` are held at 1. In func both are held
-at 0.
+clocks are aligned at the pins and timed as one group, and ``scan_en``
+and ``scan_mode`` are held at 1. In func both are held at 0.
 
 Every path between ``rx_clk`` or ``tx_clk`` and ``core_clk`` runs
-through a Gray-pointer FIFO or a two-flop synchronizer, and is bounded
+through a Gray-pointer FIFO or a two-flop synchronizer and is bounded
 by ``set_max_delay -ignore_clock_latency`` of 12.5 ns with no hold
 check. The reset pins are asynchronous and bounded the same way. All
 timing uses a 5% on-chip variation derate on cells and nets, and 10% on
-the SRAMs, whose views are typical only.
+the SRAMs.
 
-4 Port budgets
+3.1 Insertion delay and skew
+------------------------------------------------------------
+
+The chip's clock tree balances its neighbours against the insertion
+delay from each clock pin to the block's registers. The table gives the
+latest and earliest arrival and their difference at each corner, with
+the parasitics extracted at that corner's RC corner. ``core_clk`` and
+``cfg_clk`` are measured as one group, because their registers exchange
+data.
+
+.. list-table:: Clock arrival at the registers (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest
+     - Earliest
+     - Skew
+     - Limit (insertion / skew)
+   * - ``core_clk``, ``cfg_clk``
+     - ss_100C_1v60
+     - 3.657
+     - 3.322
+     - 0.335
+     - 4.0 / 0.6
+   * - ``core_clk``, ``cfg_clk``
+     - tt_025C_1v80
+     - 2.012
+     - 1.829
+     - 0.183
+     - 4.0 / 0.6
+   * - ``core_clk``, ``cfg_clk``
+     - ff_n40C_1v95
+     - 1.359
+     - 1.199
+     - 0.160
+     - 4.0 / 0.6
+   * - ``rx_clk``
+     - ss_100C_1v60
+     - 2.657
+     - 2.588
+     - 0.069
+     - 3.0 / 0.5
+   * - ``rx_clk``
+     - tt_025C_1v80
+     - 1.501
+     - 1.451
+     - 0.051
+     - 3.0 / 0.5
+   * - ``rx_clk``
+     - ff_n40C_1v95
+     - 1.026
+     - 0.984
+     - 0.042
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - ss_100C_1v60
+     - 2.678
+     - 2.673
+     - 0.004
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - tt_025C_1v80
+     - 1.523
+     - 1.521
+     - 0.002
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - ff_n40C_1v95
+     - 1.044
+     - 1.043
+     - 0.001
+     - 3.0 / 0.5
+
+The clocking document derives the core/cfg figure stage by stage.
+
+4 Port timing
 ============================================================
 
-Port delays count from the mean clock arrival at the block's registers.
-Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output
-drives 20 fF. The functional budgets are listed below.
+Port delays count from the mean clock arrival at the block's
+registers, so a budget below holds at the pin once the chip balances
+the clock to that arrival. Every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF. The
+functional budgets are listed below.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -131,21 +212,161 @@ In shift every port is held to 40% of the 40 ns period (16 ns, minimum
 0) against the clock of its own interface, and ``core_rst_n`` and the
 scan pins against ``core_clk``.
 
-5 Power
+Every budget is met at every corner. The worst port path of each
+interface, read from the hand-off netlist, SPEF and SDC by the timer,
+is given below in ns (setup / hold).
+
+.. list-table:: Worst port slack in func (ns, setup / hold)
+   :header-rows: 1
+
+   * - Interface
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``rx_*`` inputs
+     - 46.341 / 1.947
+     - 47.557 / 1.711
+     - 48.028 / 1.611
+   * - ``rx_clean_*`` outputs
+     - 44.675 / 3.658
+     - 47.786 / 1.415
+     - 48.850 / 0.559
+   * - ``tx_*`` outputs
+     - 38.971 / 3.723
+     - 41.887 / 1.449
+     - 42.909 / 0.566
+   * - ``cfg_*`` inputs
+     - 5.647 / 0.486
+     - 8.877 / 0.200
+     - 10.221 / 0.088
+   * - ``cfg_*`` outputs
+     - 10.391 / 0.943
+     - 11.738 / 0.457
+     - 12.268 / 0.271
+   * - ``scan_in``, ``scan_en``
+     - 2.233 / 0.804
+     - 4.468 / 0.353
+     - 5.390 / 0.191
+   * - ``scan_out``
+     - 5.178 / 1.787
+     - 6.303 / 0.904
+     - 6.732 / 0.573
+
+In shift the worst port slack is 16.397 / 0.447 ns at ss, 19.627 /
+0.200 ns at tt and 20.930 / 0.088 ns at ff, on the ``cfg_*`` and
+``rx_*`` inputs.
+
+5 Resets
 ============================================================
 
-The block is fed through its met5 straps. Each 32-bit SRAM is counted
-at 4 mW and the 1024 x 8 SRAM at 2 mW for IR drop, figures which rest
-on the typical-only SRAM views. The static drop must stay within 3% of
-the supply on each rail.
+Each clock domain has its own active-low reset pin, asserted
+asynchronously and released through a two-stage synchronizer, so a
+domain leaves reset two edges of its clock after the pin rises. Each
+may be asserted alone at any time. The table gives what is seen at the
+ports, and the interface document, section 4, gives the full
+behaviour.
 
-6 Hand-off views
+.. list-table:: One reset alone, at the ports
+   :header-rows: 1
+
+   * - Reset
+     - During
+     - After release
+   * - ``core_rst_n``
+     - ``tx_valid`` and ``rx_clean_valid`` fall at the next ``tx_clk`` and ``rx_clk`` edge; core register and coefficient accesses return SLVERR
+     - east pins restart at the first field lock; control registers at their reset values
+   * - ``rx_rst_n``
+     - ``rx_clean_valid`` = 0; the east pins keep sending, with packets that are not refreshed sent as the invalid-packet pattern
+     - regenerated timing unchanged; invalid-packet pattern for up to one field
+   * - ``tx_rst_n``
+     - ``tx_valid`` = 0
+     - the east pins restart at a segment start with the delay and the echo position unchanged
+   * - ``cfg_rst_n``
+     - every AXI ready and valid output low
+     - registers read the core's copies, which kept their values
+
+No port accepts a transfer while the logic behind it is in reset, and a
+transfer offered in the first cycle after a reset ends is handled
+normally.
+
+6 Scan
+============================================================
+
+Every flop except the 35 first stages of the synchronizers is a mux-D
+scan flop on one of eight chains, as the table shows. Shift runs at
+25 MHz (40 ns) on all four clock pins together, aligned at the pins,
+with ``scan_en`` = 1 and ``scan_mode`` = 1 and every reset pin
+released. ``scan_en`` selects the scan input of every flop and opens
+every clock gate, and ``scan_mode`` lets the reset pins reach the flops
+directly, around the reset synchronizers. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Domains
+     - Lock-up latches
+   * - 0 to 6
+     - 1,407
+     - ``core_clk``
+     - none
+   * - 7
+     - 1,408
+     - ``core_clk``, then ``cfg_clk``, ``rx_clk``, ``tx_clk``
+     - ``scan_lockup_7_0`` to ``scan_lockup_7_2``, one at each change of domain
+
+A lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) holds the launched bit
+for half a period, which covers the skew between the domains' trees.
+The scan document gives the order within each chain and the chain list
+that the layout writes. The shift simulation on the routed netlist
+passes every chain. No test patterns are delivered with the block.
+
+7 Power
+============================================================
+
+The block is fed through its met5 straps (3.2 um wide at a 40.8 um
+pitch, ``VPWR`` and ``VGND`` alternating), which reach met4 straps
+(1.6 um at 55.2 um) over the logic, the met1 rails of the cell rows and
+the met4 rings of the SRAMs. The chip's grid lands on the met5 straps.
+
+The static IR drop of the block, from its met5 straps to the cells, is
+0.841 mV (0.047%) on ``VGND`` and 0.817 mV on ``VPWR``. The
+specification allows 3% of the supply per rail (54 mV) from the chip's
+supply pins to the cells, and the drops of the levels add, so the block
+uses 1.6% of that budget and leaves the rest to the chip's grid. The
+power in the workload run is 150.0 mW, of which the SRAMs take 69.8 mW
+and the clock 30.0 mW. For IR drop each 32-bit SRAM counts 4 mW and the
+1024 x 8 SRAM 2 mW. Both figures are estimates (section 8).
+
+8 SRAM models and estimates
+============================================================
+
+The kit's SRAMs have a typical Liberty view only (tt, 1.8 V, 25 C), and
+every corner uses it, with 10% derate on their arcs. Figures that rest
+on them are estimates: the timing of paths into and out of the SRAMs at
+every corner, the power, and the IR drop. The timing models of the
+block carry the same views. The SRAMs' address and mask pins carry a
+0.04 ns transition limit in those views, which no cell meets, so the
+0.5 ns limit of the same views is applied to every net instead.
+
+9 Registers
+============================================================
+
+The AXI4-Lite slave on ``cfg_clk`` has 32-bit registers at byte
+addresses, with a 12-bit address. The register map, the access types,
+the reset values and the order of accesses that meet on one register
+are given in the interface document, sections 2 and 3.
+
+10 Hand-off views
 ============================================================
 
 ``make handoff`` builds the views below into ``build/handoff`` from the
-final database. The timing models are written in one session a corner,
-because with several corners loaded a model takes the slow corner's
-clock-to-output at the fast corner too.
+final layout, and ``make signoff`` runs it after the sign-off command.
+The timing models are written one corner a session, because with
+several corners loaded a model takes the slow corner's clock-to-output
+at the fast corner too.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -158,62 +379,115 @@ clock-to-output at the fast corner too.
      - final layout with the SRAMs merged
    * - LEF
      - ``ceanothus_ecr.lef``
-     - abstract with pins, met5 supply straps and blocked layers
+     - abstract with the signal pins on their sides, met1 to met4 closed over the die, met5 only as the ``VPWR`` and ``VGND`` pins
    * - Liberty
      - ``ceanothus_ecr_{ss,tt,ff}.lib``
-     - timing model in func mode at each corner, from extracted parasitics
+     - timing model in func at each corner, from the extracted parasitics, without driving cells on the ports
    * - Netlist
      - ``ceanothus_ecr.v``
-     - final netlist with scan chains, tree and repair buffers
+     - final netlist with scan chains, tree and repair buffers, fill and tap cells
    * - SPEF
      - ``ceanothus_ecr_{ss,tt,ff}.spef``
      - parasitics by RC corner (max, nominal, min)
    * - SDC
      - ``ceanothus_ecr_func.sdc``, ``ceanothus_ecr_shift.sdc``
-     - constraints of the two modes
+     - constraints of the two modes, written by the timer after the tree
 
-7 Closure figures
+The committed SDC computes each port budget against the tree's mean
+arrival through a helper of the sign-off command, so it cannot be read
+without that helper. The hand-off SDC is written out by the timer from
+the final layout with the ss parasitics loaded. It sources nothing, and
+differs from the committed one as follows.
+
+* Every port delay names its reference register clock pin
+  (``-reference_pin``), chosen where the committed SDC's helper chose
+  it, so the netlist must be linked for it to read.
+* Clocks are propagated, and every command is expanded to single ports
+  and pins.
+* The timing models are written from the func SDC without its
+  ``set_driving_cell`` lines, because a driving cell on a port would be
+  counted into every arc of the model.
+
+Each view is read back by ``make handoff``, and a view that fails to
+read fails the target. The abstract and netlist are read by the placer,
+which compares their 190 signal pins. Each Liberty model is linked by
+the timer into a one-instance top (190 pins, 328 timing arcs). The
+netlist with each SPEF and each SDC is timed by the timer at every
+corner, which gives the port table of section 4 and the hold table of
+section 11. The hand-off run record gives the lines of each read.
+
+11 Closure figures
 ============================================================
 
-The figures below come from the sign-off run of the released layout
-(run ``release_1``, ``make signoff`` from a clean checkout), with
-parasitics extracted at each RC corner. Paths through the SRAMs use
-their typical views at every corner and are estimates.
+The worst slack of each mode and corner is listed below. The hold
+column comes from the hand-off netlist, SPEF and SDC read back by the
+timer, one corner a session. The sign-off command's own figures in the
+same run are given beside it. Paths through the SRAMs use their typical
+views at every corner and are estimates.
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Hold, hand-off views
+     - Hold, sign-off
+     - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +1.209
+     - +0.337
      - +0.321
+     - +1.209
    * - func
      - tt_025C_1v80
-     - +4.401
+     - +0.177
      - +0.169
+     - +4.401
    * - func
      - ff_n40C_1v95
-     - +4.923
+     - +0.088
      - +0.085
+     - +4.923
    * - shift
      - ss_100C_1v60
-     - +11.729
      - +0.208
+     - +0.208
+     - +11.729
    * - shift
      - tt_025C_1v80
-     - +15.812
+     - +0.148
      - +0.150
+     - +15.812
    * - shift
      - ff_n40C_1v95
-     - +16.938
+     - +0.088
      - +0.085
+     - +16.938
 
-Hold repair over all modes and corners left 279 hold buffers of
-1,902 um2, 0.29% of the standard-cell area (limit 8%). The core and cfg
-clocks reach their registers 3.32 to 3.66 ns after the pins at
-ss_100C_1v60, 1.83 to 2.01 ns at tt_025C_1v80 and 1.20 to 1.36 ns at
-ff_n40C_1v95, which the neighbouring blocks balance against.
+The timer of the hand-off views reads a setup slack of +0.946 ns in
+func at ss, on an adder path of canceller lane 3, which is 0.26 ns
+below the sign-off command's figure on the same layout. The two timers
+calculate delays differently, and the difference was not traced
+further. Both meet the period.
+
+Hold repair over all modes and corners together left 279 hold buffers
+of 1,902 um2, 0.29% of the 662,583 um2 of standard cells (limit 8%),
+as the project's hold-buffer script counts them on the final layout.
+
+12 Not run or not checked
+============================================================
+
+The following were not run on this block, or are covered only as
+stated.
+
+* The SRAMs have no slow or fast view, so no corner is timed with the
+  SRAMs' own slow or fast delays (section 8).
+* No test patterns were generated and no fault coverage was measured.
+  The 35 first synchronizer stages are not on any chain.
+* The timing models hold func only. Shift is timed on the netlist with
+  the shift SDC.
+* The block was not timed in the chip's context. Its drop adds to the
+  chip grid's, and no dynamic IR drop or electromigration analysis was
+  run.
+* The DRC and LVS of the GDS treat the SRAMs as black boxes, as the kit
+  provides them.

@@ -7,7 +7,8 @@ set_thread_count $thread_count
 
 set corner   $::env(VIEW_CORNER)
 set out_dir  $::env(VIEW_DIR)
-file mkdir $out_dir
+set work_dir $::env(VIEW_WORK)
+file mkdir $out_dir $work_dir
 
 # ============================================================
 # Design
@@ -30,9 +31,27 @@ foreach lib $sram_libs {
 read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final_$corner.spef
 
-set ::clock_tree_built 1
-read_sdc constraints/${design_top}_func.sdc
-set_propagated_clock [all_clocks]
+# ============================================================
+# Model constraints
+# ============================================================
+
+# The resolved functional SDC without its driving cells. A driving
+# cell on a port would be counted into every arc of the model, and the
+# chip level adds its own driver in front of the pin.
+set input [open $out_dir/${design_top}_func.sdc]
+set text [string map [list "\\\n" " "] [read $input]]
+close $input
+
+set model_sdc $work_dir/model_$corner.sdc
+set output [open $model_sdc w]
+foreach line [split $text \n] {
+    if {![string match "set_driving_cell *" $line]} {
+        puts $output $line
+    }
+}
+close $output
+
+read_sdc $model_sdc
 
 # ============================================================
 # Views
@@ -40,6 +59,34 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
 
-if {$corner eq "tt"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+if {$corner ne "tt"} {
+    exit
 }
+
+# Every routing layer in use is closed over the die, and the met5 cover
+# is then taken out again, so that met5 shows only the power pins.
+set abstract $work_dir/$design_top.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+set input [open $abstract]
+set lines [split [read $input] \n]
+close $input
+
+set output [open $out_dir/$design_top.lef w]
+set in_obstruction 0
+set skip 0
+foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && $words eq "END"} {
+        set in_obstruction 0
+        set skip 0
+    } elseif {$in_obstruction && [string match "LAYER *" $words]} {
+        set skip [string match "LAYER met5 *" $words]
+    }
+    if {!$skip} {
+        puts $output $line
+    }
+}
+close $output
