@@ -66,3 +66,5 @@ reset-x-bad:
 	    if [ $$status -eq 0 ]; then echo "reset-x-bad: the bad design passed"; exit 1; fi
 
 ci-reset-x: reset-x reset-x-bad
+
+include tools/mutant_proofs.mk
