@@ -752,6 +752,36 @@ module ecr_transmit_tb;
         end
     end
 
+    // Reference strobe in phase 2 only, once per slot
+    int   strobe_slots;
+    int   strobes_in_slot;
+    logic slot_seen;
+
+    initial begin
+        strobe_slots    = 0;
+        strobes_in_slot = 0;
+        slot_seen       = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (core_rst_n) begin
+            if (ref_strobe !== (slot_phase == 3'd2)) begin
+                fail($sformatf("ref_strobe %b in slot phase %0d", ref_strobe, slot_phase));
+            end
+            if (slot_start) begin
+                if (slot_seen && strobes_in_slot != 1) begin
+                    fail($sformatf("%0d reference strobes in one slot", strobes_in_slot));
+                end
+                strobe_slots    = strobe_slots + (slot_seen ? 1 : 0);
+                strobes_in_slot = 0;
+                slot_seen       = 1'b1;
+            end
+            if (ref_strobe) begin
+                strobes_in_slot = strobes_in_slot + 1;
+            end
+        end
+    end
+
     task automatic set_bulk(input int value);
         @(posedge clk);
         bulk_delay <= 10'(value);
@@ -881,7 +911,8 @@ module ecr_transmit_tb;
                  tx_phase, run_kind, starts, underflows, retimes, compares_seen);
         $display("- delay error %0d to %0d ps, %0d data, %0d sync, %0d field syncs, %0d precode symbols checked",
                  delay_min, delay_max, data_checked, sync_checked, field_syncs_checked, precode_checked);
-        $display("- reference: %0d runs, %0d words, D0 %f to %f", word_runs, words_checked, d0_min, d0_max);
+        $display("- reference: %0d runs, %0d words, D0 %f to %f, strobe checked in %0d slots",
+                 word_runs, words_checked, d0_min, d0_max, strobe_slots);
         $display("- position lead: slot paced %0d to %0d, tx paced %0d to %0d",
                  lead_min[0], lead_max[0], lead_min[1], lead_max[1]);
         if (lead_min[0] != 8 || lead_max[0] != 8 || lead_min[1] < 5 || lead_max[1] > 7) begin

@@ -5,6 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/interleave/unit}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seed=${SEED:-1}
@@ -21,11 +22,11 @@ verilator --binary --timing -j 2 \
     -GSEED="$seed" -GACK_WAIT_MAX="$ack_wait" -GREAD_DELAY="$read_delay" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
     "$root"/tb/macros/*.v \
-    "$root/rtl/ecr_sram_32x512.sv" \
-    "$root/rtl/ecr_clock_gate.sv" \
-    "$root/rtl/ecr_interleave_commutator.sv" \
-    "$root/rtl/ecr_deinterleave.sv" \
-    "$root/rtl/ecr_interleave.sv" \
+    "$rtl/ecr_sram_32x512.sv" \
+    "$rtl/ecr_clock_gate.sv" \
+    "$rtl/ecr_interleave_commutator.sv" \
+    "$rtl/ecr_deinterleave.sv" \
+    "$rtl/ecr_interleave.sv" \
     "$root/tests/unit/ecr_interleavers_tb.sv" \
     > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 

@@ -5,6 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/regen/unit}
 mkdir -p "$build"
 
@@ -13,17 +14,17 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     --top-module ecr_transmit_tb \
     -Mdir "$build/obj" -o ecr_transmit_tb \
     "$root/tb/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.v" \
-    "$root/rtl/ecr_sync.sv" \
-    "$root/rtl/ecr_reset_sync.sv" \
-    "$root/rtl/ecr_async_fifo.sv" \
-    "$root/rtl/ecr_sram_8x1024.sv" \
-    "$root/rtl/ecr_slot_timer.sv" \
-    "$root/rtl/ecr_regen_load.sv" \
-    "$root/rtl/ecr_regen_trellis.sv" \
-    "$root/rtl/ecr_regen_sync.sv" \
-    "$root/rtl/ecr_regen.sv" \
-    "$root/rtl/ecr_tx_if.sv" \
-    "$root/rtl/ecr_ref_delay.sv" \
+    "$rtl/ecr_sync.sv" \
+    "$rtl/ecr_reset_sync.sv" \
+    "$rtl/ecr_async_fifo.sv" \
+    "$rtl/ecr_sram_8x1024.sv" \
+    "$rtl/ecr_slot_timer.sv" \
+    "$rtl/ecr_regen_load.sv" \
+    "$rtl/ecr_regen_trellis.sv" \
+    "$rtl/ecr_regen_sync.sv" \
+    "$rtl/ecr_regen.sv" \
+    "$rtl/ecr_tx_if.sv" \
+    "$rtl/ecr_ref_delay.sv" \
     "$root/tests/unit/ecr_transmit_tb.sv" > "$build/build.log" 2>&1 \
     || { tail -40 "$build/build.log"; exit 1; }
 
