@@ -27,7 +27,7 @@ export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
-        handoff handoff-read handoff-bad ci ci-lock-design-bench ci-unit ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -300,11 +300,20 @@ ci:
 	bash scripts/ci.sh
 
 # The bench passes, so its coverage and mutants run in CI too.
-ci-lock-design-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+CI_FUNCTION_JOBS ?= 11
 
+ci-lock-design-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+
+# Two unit tests at a time, each with its own build folder. Every test
+# runs, and the target fails if any of them failed.
 ci-unit:
-	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done
+	@mkdir -p build/ci/unit
+	ls tests/unit/run_*.sh | xargs -P 2 -I {} sh -c \
+	    'name=$$(basename {} .sh); if bash {} > build/ci/unit/$$name.log 2>&1; then echo "PASS $$name"; \
+	     else echo "FAIL $$name"; tail -20 build/ci/unit/$$name.log; exit 1; fi'
+
+ci-mutant-proofs: mutant-proofs
 
 ci-flow: flow-check
 
