@@ -408,6 +408,11 @@ differs from the committed one as follows.
   ``set_driving_cell`` lines, because a driving cell on a port would be
   counted into every arc of the model.
 
+The model writer leaves out exceptions given with ``-through`` or
+``-to``. In func these are the bounds of the clock-domain crossings
+and of the lock-up latches, which lie inside the block and on no port
+arc, so the models are not made tighter by it at the pins.
+
 Each view is read back by ``make handoff``, and a view that fails to
 read fails the target. The abstract and netlist are read by the placer,
 which compares their 190 signal pins. Each Liberty model is linked by
