@@ -173,7 +173,7 @@ below with the rule that settles it.
      - Synchronizer variation can make an unchanged input timing differ by one symbol at relock, which would re-time the output.
      - serious
      - A difference of at most one symbol counts as unchanged.
-     - bench ``relock`` with the tx phase varied
+     - bench ``relock`` with the tx phase varied, bench ``relock_phases`` (no regenerated sync moved at four tx phases)
      - closed
    * - R2-4
      - During loss of lock, old packets are sent again as error-free codewords, which a receiver delivers as good data.

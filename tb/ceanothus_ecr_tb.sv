@@ -1488,6 +1488,163 @@ module ceanothus_ecr_tb;
     endtask
 
     // ============================================================
+    // Sync timing across relock
+    // ============================================================
+
+    localparam int RELOCK_STEPS        = 4;
+    localparam int RELOCK_BEFORE_SYNCS = 200;
+
+    typedef struct {
+        longint edge_index;
+        bit     field;
+    } sync_mark_t;
+
+    int         relock_phases = RELOCK_STEPS;
+    sync_mark_t sync_marks [$];
+
+    // Sampled 1 ns ahead of the transmit monitor, by the tx edge that
+    // launched the flags
+    task automatic record_syncs();
+        forever begin
+            @(posedge tx_clk);
+            #(rx_period_ns - 3.0);
+            if (tx_valid === 1'b1 && (tx_seg_sync === 1'b1 || tx_field_sync === 1'b1)) begin
+                sync_mark_t mark;
+                mark.edge_index = tx_edge;
+                mark.field = (tx_field_sync === 1'b1);
+                sync_marks.push_back(mark);
+            end
+        end
+    endtask
+
+    // Signed distance from the nearest point of a grid
+    function automatic longint grid_offset(longint distance, longint spacing);
+        longint offset;
+        offset = distance % spacing;
+        if (offset < 0) begin
+            offset += spacing;
+        end
+        if (offset > spacing / 2) begin
+            offset -= spacing;
+        end
+        return offset;
+    endfunction
+
+    function automatic longint magnitude(longint value);
+        return (value < 0) ? -value : value;
+    endfunction
+
+    // The timing before the relock is the grid of this phase's segment
+    // syncs. Its field syncs are counted in whole segments from the last
+    // field sync seen, which may belong to the phase before, because a
+    // tx reset moves the syncs by far less than a segment. Returns the
+    // largest shift after the relock, or -1 when the phase is not fully
+    // measured.
+    function automatic longint judge_relock(real phase_ns, longint start_edge, longint split_edge, longint end_edge);
+        longint segment_ref;
+        longint segment_first;
+        longint field_last;
+        longint field_ref;
+        longint field_next;
+        longint field_shift;
+        longint segment_shift;
+        int     syncs_before;
+        int     off_grid;
+        int     syncs_after;
+        int     fields_after;
+        int     expected;
+        int     expected_fields;
+
+        // timing before the relock
+        segment_ref = -1;
+        segment_first = -1;
+        field_last = -1;
+        syncs_before = 0;
+        foreach (sync_marks[i]) begin
+            if (sync_marks[i].edge_index >= split_edge) begin
+                break;
+            end
+            if (sync_marks[i].field) begin
+                field_last = sync_marks[i].edge_index;
+            end
+            if (sync_marks[i].edge_index >= start_edge) begin
+                if (segment_first < 0) begin
+                    segment_first = sync_marks[i].edge_index;
+                end
+                segment_ref = sync_marks[i].edge_index;
+                syncs_before++;
+            end
+        end
+        if (syncs_before < RELOCK_BEFORE_SYNCS || field_last < 0) begin
+            fail($sformatf("timing before the relock at tx phase %0.2f ns not measured: %0d segment syncs, expected at least %0d, %0s field sync",
+                           phase_ns, syncs_before, RELOCK_BEFORE_SYNCS, field_last < 0 ? "no" : "a"));
+            return -1;
+        end
+        field_ref = segment_ref - SYMBOLS_PER_SEGMENT
+                    * ((segment_ref - field_last + SYMBOLS_PER_SEGMENT / 2) / SYMBOLS_PER_SEGMENT);
+
+        off_grid = 0;
+        foreach (sync_marks[i]) begin
+            longint edge_index;
+            edge_index = sync_marks[i].edge_index;
+            if (edge_index < start_edge || edge_index >= split_edge) begin
+                continue;
+            end
+            if (grid_offset(edge_index - segment_ref, SYMBOLS_PER_SEGMENT) != 0
+                || (sync_marks[i].field && grid_offset(edge_index - field_ref, SYMBOLS_PER_FIELD) != 0)) begin
+                off_grid++;
+            end
+        end
+        if (off_grid > 0 || syncs_before != (segment_ref - segment_first) / SYMBOLS_PER_SEGMENT + 1) begin
+            fail($sformatf("regenerated syncs before the relock at tx phase %0.2f ns do not keep one timing: %0d off the grid, %0d of %0d segment syncs seen",
+                           phase_ns, off_grid, syncs_before, (segment_ref - segment_first) / SYMBOLS_PER_SEGMENT + 1));
+            return -1;
+        end
+
+        // syncs after it against that timing
+        syncs_after = 0;
+        fields_after = 0;
+        segment_shift = 0;
+        field_shift = 0;
+        foreach (sync_marks[i]) begin
+            longint edge_index;
+            longint offset;
+            edge_index = sync_marks[i].edge_index;
+            if (edge_index < split_edge || edge_index >= end_edge) begin
+                continue;
+            end
+            syncs_after++;
+            offset = grid_offset(edge_index - segment_ref, SYMBOLS_PER_SEGMENT);
+            if (magnitude(offset) > magnitude(segment_shift)) begin
+                segment_shift = offset;
+            end
+            if (sync_marks[i].field) begin
+                fields_after++;
+                offset = grid_offset(edge_index - field_ref, SYMBOLS_PER_FIELD);
+                if (magnitude(offset) > magnitude(field_shift)) begin
+                    field_shift = offset;
+                end
+            end
+        end
+        expected = int'((end_edge - split_edge + SYMBOLS_PER_SEGMENT / 2) / SYMBOLS_PER_SEGMENT);
+        field_next = field_ref + SYMBOLS_PER_FIELD * ((split_edge - field_ref + SYMBOLS_PER_FIELD - 1) / SYMBOLS_PER_FIELD);
+        expected_fields = (field_next < end_edge) ? 1 : 0;
+
+        note($sformatf("relock at tx phase %0.2f ns: field sync %0d, segment syncs up to %0d symbol periods from the timing before (%0d field and %0d segment syncs after the relock, %0d segment syncs before)",
+                       phase_ns, field_shift, segment_shift, fields_after, syncs_after, syncs_before));
+        if (syncs_after < expected || fields_after < expected_fields) begin
+            fail($sformatf("relock at tx phase %0.2f ns: %0d field and %0d segment syncs after it, expected %0d and %0d",
+                           phase_ns, fields_after, syncs_after, expected_fields, expected));
+            return -1;
+        end
+        if (field_shift != 0 || segment_shift != 0) begin
+            fail($sformatf("relock at tx phase %0.2f ns moved the regenerated syncs: field sync by %0d, segment syncs by up to %0d symbol periods",
+                           phase_ns, field_shift, segment_shift));
+        end
+        return (magnitude(field_shift) > magnitude(segment_shift)) ? magnitude(field_shift) : magnitude(segment_shift);
+    endfunction
+
+    // ============================================================
     // Runs
     // ============================================================
 
@@ -1647,6 +1804,85 @@ module ceanothus_ecr_tb;
         check_counter(REG_RETIME, 1, "RETIME_COUNT");
         if (tx_checker.anchors < 2) begin
             fail("the regenerator was not re-timed to the moved input");
+        end
+    endtask
+
+    // One loss of segment lock and relock at the next field sync per tx
+    // phase, with the input timing unchanged. A tx reset after each
+    // relock moves the phase by a fraction of a period.
+    task automatic run_relock_phases();
+        real    step_ns;
+        longint worst;
+        int     measured;
+        step_ns = rx_period_ns / real'(relock_phases);
+        start_clocks_and_resets();
+        check_identity();
+        fork
+            record_syncs();
+        join_none
+        tx_checker.gap_allowed = 1'b1;
+        wait_tx_running(4.0);
+        if (tx_first_valid_edge < 0) begin
+            return;
+        end
+        tx_checker.first_field_lock = field_at_tx_start();
+        tx_checker.field_lock_retime(tx_checker.first_field_lock);
+
+        worst = 0;
+        measured = 0;
+        for (int k = 0; k < relock_phases; k++) begin
+            int          field;
+            real         phase_ns;
+            string       where;
+            longint      start_edge;
+            longint      split_edge;
+            longint      end_edge;
+            longint      shift;
+            logic [31:0] value;
+            field = LOCK_FIELD + 1 + k;
+            if (k > 0) begin
+                move_tx_phase(step_ns);
+            end
+            phase_ns = tx_phase_ns - rx_period_ns * $floor(tx_phase_ns / rx_period_ns);
+            where = $sformatf("at tx phase %0.2f ns", phase_ns);
+            start_edge = tx_edge;
+
+            // segment lock lost in the erased syncs and found again
+            wait_stream(field - 1, 200);
+            erase_syncs(12);
+            wait_stream(field - 1, 215);
+            check_counter(REG_LOCK_LOSS, k + 1, {"LOCK_LOSS_COUNT ", where});
+            wait_segment_lock(12);
+            check_status(32'h1D, {"before the relock ", where});
+
+            // The split falls mid-segment at the east pins, well before
+            // the relock comparison at symbol 641 of the field sync segment.
+            wait_stream(field - 1, SEGMENTS_PER_FIELD - 1);
+            split_edge = tx_edge + SYMBOLS_PER_SEGMENT / 2;
+            wait_stream(field, 4);
+            read_register(REG_STATUS, value);
+            if (value[1:0] != 2'b11) begin
+                fail($sformatf("no field lock at the field sync after the lost lock %s (STATUS 0x%02x)", where, value & 32'h1F));
+            end
+
+            // regenerated field sync of this field, 54 segments later
+            wait_stream(field, 66);
+            end_edge = tx_edge - SYMBOLS_PER_SEGMENT / 2;
+            shift = judge_relock(phase_ns, start_edge, split_edge, end_edge);
+            if (shift >= 0) begin
+                measured++;
+                if (shift > worst) begin
+                    worst = shift;
+                end
+            end
+            check_counter(REG_RETIME, 0, {"RETIME_COUNT ", where});
+            check_status(32'h1F, {"after the relock ", where});
+        end
+
+        if (measured != relock_phases) begin
+            fail($sformatf("sync timing across relock measured at %0d of %0d tx phases", measured, relock_phases));
+        end else begin
+            $display("FIGURE relock_sync_shift %0d", worst);
         end
     endtask
 
@@ -1959,7 +2195,8 @@ module ceanothus_ecr_tb;
         foreach (tx_log_stamp[i]) begin
             tx_log_stamp[i] = -1;
         end
-        if (test_name == "throughput" || test_name == "margin" || test_name.substr(0, 5) == "reset_") begin
+        if (test_name == "throughput" || test_name == "margin" || test_name == "relock_phases"
+            || test_name.substr(0, 5) == "reset_") begin
             rx_period_ns = FAST_PERIOD_NS;
         end
         void'($value$plusargs("rx_period_ns=%f", rx_period_ns));
@@ -1972,6 +2209,7 @@ module ceanothus_ecr_tb;
             void'($value$plusargs("margin_phases=%d", margin_phases));
             void'($value$plusargs("margin_floor=%f", margin_floor));
         end
+        void'($value$plusargs("relock_phases=%d", relock_phases));
 
         transmitter = new(seed_value ^ 64'h5A5A_1234, FIRST_FIELD, SEGMENTS_PER_FIELD - JOIN_SEGMENTS);
         for (int i = random.below(SYMBOLS_PER_SEGMENT); i > 0; i--) begin
@@ -1987,13 +2225,14 @@ module ceanothus_ecr_tb;
                        tx_phase_ns));
 
         case (test_name)
-            "workload":   limit_ms = 36.0;
-            "relock":     limit_ms = 14.0;
-            "throughput": limit_ms = 8.0;
-            "axi":        limit_ms = 2.0;
-            "reset_rx":   limit_ms = 8.0;
-            "margin":     limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
-            default:      limit_ms = 5.0;
+            "workload":      limit_ms = 36.0;
+            "relock":        limit_ms = 14.0;
+            "throughput":    limit_ms = 8.0;
+            "axi":           limit_ms = 2.0;
+            "reset_rx":      limit_ms = 8.0;
+            "margin":        limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
+            "relock_phases": limit_ms = real'(relock_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
+            default:         limit_ms = 5.0;
         endcase
         fork
             begin
@@ -2004,17 +2243,18 @@ module ceanothus_ecr_tb;
         join_none
 
         case (test_name)
-            "workload":   run_workload();
-            "throughput": run_throughput();
-            "relock":     run_relock();
-            "reset_rx":   run_reset_rx();
-            "reset_core": run_reset_core();
-            "reset_tx":   run_reset_tx();
-            "reset_cfg":  run_reset_cfg();
-            "fade":       run_fade();
-            "axi":        run_axi();
-            "margin":     run_margin();
-            default:      fail($sformatf("unknown test %s", test_name));
+            "workload":      run_workload();
+            "throughput":    run_throughput();
+            "relock":        run_relock();
+            "relock_phases": run_relock_phases();
+            "reset_rx":      run_reset_rx();
+            "reset_core":    run_reset_core();
+            "reset_tx":      run_reset_tx();
+            "reset_cfg":     run_reset_cfg();
+            "fade":          run_fade();
+            "axi":           run_axi();
+            "margin":        run_margin();
+            default:         fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end

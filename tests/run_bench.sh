@@ -13,7 +13,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 watchdog=${BENCH_WATCHDOG:-300}
 # short runs first, so a fault is reported early
-all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock workload margin"
+all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock workload relock_phases margin"
 
 cd "$root"
 mkdir -p "$build"
