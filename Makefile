@@ -26,7 +26,7 @@ export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
-        picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks clean FORCE \
+        picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
         handoff handoff-read handoff-bad ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
@@ -273,11 +273,24 @@ signoff:
 
 SIGNOFF_JOBS ?= 10
 
+# The bench figures need their own build of the testbench with the
+# codeword buffer probe, which takes about 13 minutes on four cores, so
+# it runs beside the sign-off command.
 signoff-checks: $(FLOW_DIR)/6_final.gds
 	status=0; \
+	$(MAKE) bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$figures || status=1; \
+	grep -E "^(margin|relock_phases) |latency margin:|FIGURE" build/bench_figures.log; \
 	exit $$status
+
+# Latency margin of the codeword buffer and sync timing across relock
+BENCH_FIGURES_DIR := build/bench_figures
+
+bench-figures:
+	BENCH_BUILD=$(BENCH_FIGURES_DIR) bash tests/run_bench.sh margin relock_phases
+	@grep -h "latency margin:\|^FIGURE" $(BENCH_FIGURES_DIR)/margin.log $(BENCH_FIGURES_DIR)/relock_phases.log
 
 scan-shift: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	bash scripts/run_scan_shift.sh --netlist $(FLOW_DIR)/$(CHECK_STAGE).v --chains $(FLOW_DIR)/scan_chains.txt
