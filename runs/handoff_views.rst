@@ -11,7 +11,9 @@ the timer. It wrote the func and shift SDC with every port budget
 resolved, one timing model a corner from that SDC without driving
 cells, the abstract at tt, and copied the GDS, netlist and SPEF. Every
 view was then read back, and ``make handoff-bad`` fed four damaged
-views to the same read-back.
+views to the same read-back. ``make signoff`` of release 1.0 (run
+``release_2``) built the views again on the same layout and read them
+back with the same lines as below.
 
 2 Cause
 ============================================================

@@ -32,3 +32,4 @@ latency_tree_1,6_final,12,3024x2157,func+shift,0.794,0.000,0.083,none,0,3025896,
 latency_tree_2,6_final,12,3024x2157,func+shift,0.981,0.000,0.088,none,0,3021330,46.32,regions fed beside the spine buffers; buf_16 branches; insertion 3.951 ns skew 0.523
 latency_tree_3,6_final,12,3024x2157,func+shift,0.946,0.000,0.088,none,0,3024763,46.37,one feed a spine buffer; trims 0.10 ns under the latest; trunk NDR spacing only; insertion 3.657 ns skew 0.335
 release_1,6_final,12,3024x2157,func+shift,1.209,0.000,0.085,none,0,3024763,46.37,make signoff from a clean checkout of 84cda42; SIGNOFF PASS (30 checks); own checks pass; insertion 3.657 ns skew 0.335
+release_2,6_final,12,3024x2157,func+shift,1.209,0.000,0.085,none,0,3024763,46.37,make signoff of release 1.0 (f6ae0d7) from a clean checkout; SIGNOFF PASS (30 checks); own checks and hand-off read-back pass; relock shift 0; margin 44.29; DEF equal to release_1
