@@ -27,7 +27,7 @@ export FLOW_NETLIST := $(NETLIST)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -66,6 +66,12 @@ $(STAMP_DIR)/eco.sha: FORCE
 
 $(STAMP_DIR)/final.sha: FORCE
 	$(call content_stamp,flow/finish.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+$(STAMP_DIR)/spef.sha: FORCE
+	$(call content_stamp,scripts/extract_spef.tcl flow/config.tcl)
+
+$(STAMP_DIR)/final_timing.sha: FORCE
+	$(call content_stamp,flow/final_timing.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 $(STAMP_DIR)/gds.sha: FORCE
 	$(call content_stamp,scripts/stream_gds.py)
@@ -131,11 +137,29 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/4_route.odb $(FLOW_DIR)/4_route_antenna.txt $
 	ECO_ANTENNA_PINS=$(FLOW_DIR)/4_route_antenna.txt \
 	    $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/5_eco.log; exit 1)
 
-final: $(FLOW_DIR)/6_final.odb
+final: $(FLOW_DIR)/reports/6_timing.rpt
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb $(STAMP_DIR)/final.sha
 	$(PNR_RUN) flow/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -20 $(FLOW_DIR)/6_final.log; exit 1)
-	@cat $(FLOW_DIR)/reports/6_timing.rpt
+	@grep "^finish:" $(FLOW_DIR)/6_final.log
+
+# Parasitics of each RC corner from the extractor that sign-off uses,
+# the three corners side by side. Timing reports, own checks and the
+# hand-off views all read these.
+SPEF_STAMP := $(FLOW_DIR)/6_final_spef.stamp
+
+$(SPEF_STAMP): $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/spef.sha
+	pids=""; for corner in ss tt ff; do \
+	    SPEF_DEF=$(FLOW_DIR)/6_final.def SPEF_CORNER=$$corner SPEF_OUT=$(FLOW_DIR)/6_final_$$corner.spef \
+	        $(OPENROAD) -exit -no_init -threads 4 scripts/extract_spef.tcl > $(FLOW_DIR)/6_final_spef_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/6_final_spef_*.log; exit 1; fi
+	@touch $@
+
+$(FLOW_DIR)/reports/6_timing.rpt: $(SPEF_STAMP) $(STAMP_DIR)/final_timing.sha
+	$(PNR_RUN) flow/final_timing.tcl > $(FLOW_DIR)/6_timing.log 2>&1 || (tail -20 $(FLOW_DIR)/6_timing.log; exit 1)
+	@cat $@
 
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -151,7 +175,7 @@ HANDOFF_WORK := $(FLOW_DIR)/handoff
 
 # Constraints first, since the timing models are written from them,
 # then one corner a session for the models, then every view read back.
-handoff: $(FLOW_DIR)/6_final.gds
+handoff: $(FLOW_DIR)/6_final.gds $(SPEF_STAMP)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
@@ -234,7 +258,7 @@ clock-stages: $(FLOW_DIR)/2_place.odb scripts/characterize_clock.tcl
 	done
 	@cat build/clock_stages/clock_stages_ss.rpt
 
-clock-check: $(FLOW_DIR)/$(CHECK_STAGE).odb
+clock-check: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
 	status=0; for corner in ss tt ff; do \
 	    CLOCK_STAGE=$(CHECK_STAGE) CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(FLOW_DIR)/$(CHECK_STAGE)_$$corner.spef \
 	        $(PNR_RUN) scripts/report_clocks.tcl > $(FLOW_DIR)/clock_check_$$corner.log 2>&1 || status=1; \
@@ -268,7 +292,7 @@ SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds
+	$(MAKE) gds final
 	$(MAKE) signoff-checks
 
 SIGNOFF_JOBS ?= 10

@@ -388,7 +388,7 @@ at the fast corner too.
      - final netlist with scan chains, tree and repair buffers, fill and tap cells
    * - SPEF
      - ``ceanothus_ecr_{ss,tt,ff}.spef``
-     - parasitics by RC corner (max, nominal, min)
+     - parasitics by RC corner (max, nominal, min), extracted by OpenROAD with the kit's rules, as the sign-off command extracts
    * - SDC
      - ``ceanothus_ecr_func.sdc``, ``ceanothus_ecr_shift.sdc``
      - constraints of the two modes, written by the timer after the tree
@@ -469,11 +469,21 @@ views at every corner and are estimates.
      - +0.085
      - +16.938
 
-The timer of the hand-off views reads a setup slack of +0.946 ns in
-func at ss, on an adder path of canceller lane 3, which is 0.26 ns
-below the sign-off command's figure on the same layout. The two timers
-calculate delays differently, and the difference was not traced
-further. Both meet the period.
+The block's figures are reproduced from the hand-off views by linking
+``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
+corner and the SRAMs' typical views, then reading the SPEF of the same
+corner and the SDC of the mode. The SDC propagates the clocks and sets
+the uncertainties and derates, so nothing is added to it. The timer
+must run on-chip-variation analysis with clock reconvergence pessimism
+removed, which is the default of OpenSTA and OpenROAD. A timer left at
+single analysis read 0.106 ns more setup slack at ss and 0.018 ns more
+hold slack at ff on the release 1.0 layout. Parasitics extracted again
+by another tool can differ. The router's own extractor read 8.8% more
+capacitance with the same rules and 0.26 ns less setup slack at ss,
+which is why the hand-off SPEF now comes from the sign-off extractor
+(run record *Hand-off timing against sign-off*). At tt the setup slack
+can read up to 0.03 ns below the sign-off figure, because the SDC
+counts each port budget from one reference register at every corner.
 
 Hold repair over all modes and corners together left 279 hold buffers
 of 1,902 um2, 0.29% of the 662,583 um2 of standard cells (limit 8%),

@@ -34,7 +34,6 @@ read_db $build_dir/$source_stage.odb
 # Final views
 # ============================================================
 
-# Written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
@@ -48,68 +47,4 @@ check_placement -verbose
 set antenna_count [check_antennas -report_file $report_dir/6_antenna.rpt]
 detailed_route -check_only -output_drc $report_dir/6_drc.rpt
 report_design_area
-
-# ============================================================
-# Timing by mode and corner
-# ============================================================
-
-# One extraction per RC corner with the kit's rules, each written as
-# SPEF and read back under its corner's name.
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner rc} {ss max tt nom ff min} {
-    set_extraction_rules_file $rcx_rules.$rc.calibre
-    extract_parasitics -for_timing
-    write_spef $build_dir/6_final_$corner.spef
-}
-
-set sram_lib_names {}
-foreach lib $sram_libs {
-    lappend sram_lib_names [file rootname [file tail $lib]]_lib
-}
-foreach corner {ss tt ff} {
-    read_spef -name $corner $build_dir/6_final_$corner.spef
-}
-set ::clock_tree_built 1
-read_sdc -mode func  constraints/${design_top}_func.sdc
-read_sdc -mode shift constraints/${design_top}_shift.sdc
-set scenes {}
-foreach mode {func shift} {
-    foreach {corner library} {ss sky130_fd_sc_hd__ss_100C_1v60 tt sky130_fd_sc_hd__tt_025C_1v80 ff sky130_fd_sc_hd__ff_n40C_1v95} {
-        define_scene ${mode}_$corner -mode $mode -liberty [list $library {*}$sram_lib_names] -spef $corner
-        lappend scenes ${mode}_$corner
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-
-set summary [open $report_dir/6_timing.rpt w]
-puts $summary [format "%-10s %9s %10s %9s %10s" scene setup_wns setup_tns hold_wns hold_tns]
-foreach scene $scenes {
-    set values {}
-    foreach side {max min} {
-        set worst 1e9
-        set total 0.0
-        foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
-                              -endpoint_path_count 1 -slack_max 0.0] {
-            set slack [sta::time_sta_ui [$path_end slack]]
-            set worst [expr {min($worst, $slack)}]
-            set total [expr {$total + $slack}]
-        }
-        if {$worst == 1e9} {
-            foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
-                set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
-            }
-        }
-        lappend values $worst $total
-    }
-    puts $summary [format "%-10s %9.3f %10.3f %9.3f %10.3f" $scene {*}$values]
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-        > $report_dir/6_${scene}_setup.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 3 \
-        > $report_dir/6_${scene}_hold.rpt
-}
-puts $summary "antenna violations $antenna_count"
-close $summary
-
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_drv.rpt
-puts [exec cat $report_dir/6_timing.rpt]
+puts "finish: $antenna_count antenna violations"
