@@ -53,7 +53,7 @@ $(STAMP_DIR)/floorplan.sha: FORCE
 	$(call content_stamp,flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/config.tcl $(FUNC_SDC))
 
 $(STAMP_DIR)/place.sha: FORCE
-	$(call content_stamp,flow/place.tcl flow/scan_stitch.tcl flow/config.tcl $(FUNC_SDC))
+	$(call content_stamp,flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/reset_tree.tcl flow/spare_cells.tcl flow/config.tcl $(FUNC_SDC))
 
 $(STAMP_DIR)/cts.sha: FORCE
 	$(call content_stamp,flow/cts.tcl flow/clock_trunk.tcl flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC))
@@ -240,11 +240,16 @@ early: $(FLOW_DIR)/2_place.odb
 fpcheck: $(FLOW_DIR)/2_place.odb
 	FPCHECK_DEF=$(FLOW_DIR)/2_place.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# The bad case edits a good placed design and must fail.
+# Each bad case edits a good placed design and must fail, the second
+# on its spare groups.
 fpcheck-bad: $(FLOW_DIR)/2_place.odb
 	FPCHECK_DEF=$(FLOW_DIR)/2_place.def FPCHECK_EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fpcheck_bad.log 2>&1; status=$$?; grep "^FAIL" $(FLOW_DIR)/fpcheck_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "fpcheck-bad: the bad floorplan passed"; exit 1; fi
+	FPCHECK_DEF=$(FLOW_DIR)/2_place.def FPCHECK_EDIT=tests/cases/floorplan_no_spares.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/fpcheck_no_spares.log 2>&1; status=$$?; grep "^FAIL" $(FLOW_DIR)/fpcheck_no_spares.log; \
+	    if [ $$status -eq 0 ] || ! grep -q "^FAIL spare groups" $(FLOW_DIR)/fpcheck_no_spares.log; then \
+	        echo "fpcheck-bad: the floorplan without spares did not fail on its spare groups"; exit 1; fi
 
 # Own checks on the latest stage. Clock figures come from the final
 # stage's extracted parasitics, one RC corner a corner.
@@ -328,6 +333,26 @@ equiv: $(FLOW_DIR)/2_place.odb
 	EQUIV_STAGE=2_place EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
 	    $(PNR_RUN) scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(call equiv_run,$(EQUIV_DIR),$(RTL_SOURCES))
+
+# The final netlist against the RTL in the same way. This proof covers
+# every compare point, those that sign-off's comparison with the RTL
+# leaves to random cycles included.
+EQUIV_FINAL_DIR := $(FLOW_DIR)/equiv_final
+
+equiv-final: $(FLOW_DIR)/6_final.odb
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	EQUIV_STAGE=6_final EQUIV_NETLIST=$(EQUIV_FINAL_DIR)/in/net.v \
+	    $(PNR_RUN) scripts/equiv_netlist.tcl > $(EQUIV_FINAL_DIR)/netlist.log 2>&1
+	$(call equiv_run,$(EQUIV_FINAL_DIR),$(RTL_SOURCES))
+
+# Depth, delay, recovery and removal slack of each reset distribution,
+# in the functional mode at every corner
+reset-report: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
+	status=0; for corner in ss tt ff; do \
+	    RESET_STAGE=$(CHECK_STAGE) RESET_CORNER=$$corner RESET_PARASITICS=$(FLOW_DIR)/$(CHECK_STAGE)_$$corner.spef \
+	        $(PNR_RUN) scripts/report_resets.tcl > $(FLOW_DIR)/resets_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(FAIL|synchronizer|u_)|report_resets" $(FLOW_DIR)/resets_$$corner.log; \
+	done; exit $$status
 
 # ============================================================
 # Continuous integration

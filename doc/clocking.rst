@@ -218,8 +218,14 @@ from 4.02 to 3.83 ns against ``clkbuf_16`` on the same placement.
 ============================================================
 
 The core sinks outside the canceller (gates and leaf drivers, each
-weighted by its leaves) are divided into six regions by k-means. Each
-region is fed beside the nearest spine buffer short of the hub. There
+weighted by its leaves) are divided into six regions by k-means, run
+twelve rounds from four starts (the sinks spread evenly by x, by y and
+along both diagonals), and the regions with the least weighted distance
+to their centres are kept. From one start alone the regions moved with
+small changes of the placement. Adding the reset trees turned one region
+into a strip from the south SRAM row to the trellis decoder, and the
+latest leaf came 0.2 ns later (3.93 against 3.73 ns before routing).
+Each region is fed beside the nearest spine buffer short of the hub. There
 one ``clkbuf_16`` feed buffer, driven from the same net as the spine
 buffer, drives a launch buffer for each region fed there, and each
 launch buffer drives its region's line to the region's hub. The spine

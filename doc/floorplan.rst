@@ -297,10 +297,11 @@ They take about 0.07 mm2 (57,021 taps).
 ============================================================
 
 ``scripts/check_floorplan.tcl`` holds each placed design to this
-floorplan, with the tolerances given in the table below. A case that
-must fail (``tests/cases/floorplan_bad.tcl``: a macro turned, one lifted
-off its edge, a pin moved to the wrong side and a broken chain) is run
-beside it.
+floorplan, with the tolerances given in the table below. Two cases
+that must fail are run beside it: ``tests/cases/floorplan_bad.tcl`` (a
+macro turned, one lifted off its edge, a pin moved to the wrong side
+and a broken chain) and ``tests/cases/floorplan_no_spares.tcl`` (every
+spare cell removed), which must fail on its spare groups.
 
 .. list-table:: Floorplan checks
    :header-rows: 1
@@ -328,3 +329,214 @@ beside it.
        on the supplies
    * - Scan
      - eight chains from ``scan_in`` to ``scan_out``, lengths within 5%
+   * - Spare groups
+     - 41 groups, each with the whole mix and every input on its tie
+       cell (section 8)
+   * - Spare reach
+     - every point of the logic band within 300 um of a group centre,
+       sampled every 10 um (section 8)
+
+8 Spare cells
+============================================================
+
+The layout carries 41 groups of spare cells, so that a logic change
+after masks needs new metal and via masks only. This section derives
+their mix, count and placement; the figures are from the development
+placement ``spares_dev`` and are estimates until the release run.
+
+8.1 Changes provided for
+------------------------------------------------------------
+
+The mix follows from the changes that this block is likely to need,
+listed in the table below.
+
+.. list-table:: Likely changes after masks
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Cells it takes
+   * - control or status bit
+     - ``u_regs``
+     - one flop, a write-enable gate, a read multiplexer
+   * - gate or multiplexer in a control path
+     - ``u_sync_detect`` (sync detection, lock state), ``u_regen``
+       (sync insertion), ``u_canceller`` outside its lanes (step and
+       adaptation controls)
+     - one or two gates, an AOI or OAI, a multiplexer, an inverter
+   * - flop added to a pipeline
+     - any unit
+     - one flop, a buffer for its load
+
+8.2 Group
+------------------------------------------------------------
+
+Each group holds the cells listed in the table below, in one row. Every
+master is in the kit's cell LEF and outside the flow's dont_use list,
+which includes the kit's DRC exclusion list; the placement script stops
+if either is not so. Drive 2 and the 4x buffer are chosen because a
+spare drives a new wire of up to a few hundred um to its change.
+
+.. list-table:: Spare group mix
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Width (um)
+     - Use
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 2
+     - 9.20
+     - flop with reset: register bit or pipeline stage
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+     - 2.30
+     - gate, write enable
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+     - 2.30
+     - gate
+   * - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+     - 3.22
+     - AND-OR term, read path
+   * - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+     - 3.22
+     - OR-AND term
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 2
+     - 4.14
+     - multiplexer, read data or select
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - 1.38
+     - inversion
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 1
+     - 2.76
+     - load of a new flop or gate
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - 1.38
+     - tie cell of the group
+   * - Group
+     - 14
+     - 49.22
+     - 133.88 um2 (one 2.72 um row)
+
+There is no clock gate. A new gated branch would need its own leaf
+buffer and balancing against the tree, which a metal-only change
+cannot give.
+
+Every input is held low by the group's tie cell (its ``LO`` output, on
+one net a group, ``spare_<group>_lo``): data, select, the flops'
+``CLK`` and ``RESET_B``. Low on ``RESET_B`` holds ``Q`` at 0, so each
+spare flop is in a defined state. Outputs are left open. Every spare
+cell, tie cell and tie net is dont_touch, so that repair neither
+buffers, resizes nor removes them. The spare flops are non-scan
+``dfrtp`` cells added after scan stitching, so they are on no chain.
+
+The clock pin of a spare flop is tied low now, and the change itself
+connects it to the nearest clock leaf net. A clocked spare would load
+the leaves and join skew balancing, scan and hold repair. A leaf
+(``clkbuf_16``, at most 28 registers over 150 um, clocking document
+section 6) takes one more pin of 1.7 fF, and the change's own timing
+run checks it.
+
+8.3 Count and placement
+------------------------------------------------------------
+
+The spare area, tie cells included, must keep the routed layout within
+46.5% utilization (section 1). Release 1.0 stood at 46.37%, and the
+reset trees of the clocking document, section 9, add about 5,000 um2.
+With 44 groups (5,891 um2) the routed development layout reached
+46.47% (run ``reset_spares_2``), too close to the bound to absorb the
+spread of repair between runs, so the set was cut to 41 groups
+(5,489 um2) by taking one group off ``u_regs``, ``u_regen`` and the
+canceller. They are placed right after global placement and scan
+stitching, as the table below lists.
+
+.. list-table:: Group placement
+   :header-rows: 1
+
+   * - Groups
+     - Where
+     - Rule
+   * - 35
+     - logic band
+     - 11 x 5 grid over the core, pitch 274.9 x 431.4 um; a point whose
+       row would touch a macro or its halo is skipped, and one in a
+       west channel moves out of it by the shortest way
+   * - 2
+     - ``u_regs``
+     - the unit's cells cut into equal slices along the longer side of
+       their box, a group at the median of each slice
+   * - 2
+     - ``u_sync_detect``
+     - as above
+   * - 1
+     - ``u_regen``
+     - as above
+   * - 1
+     - ``u_canceller``, lanes (``g_lane``) left out
+     - as above
+
+The cells of a group are set side by side from their tie cell, and the
+detailed placer legalizes them. A group that lies in a guide region
+(section 3) joins the region's group, since the legalizer pushes any
+other cell out of a region. Instances are named
+``spare_<group>_<cell>``, with grid groups named by column and row
+(``c04r2``) and unit groups by unit (``regs0``, ``sync1``, ``regen0``,
+``canc1``).
+
+The reach of the set is the largest distance from a point of the logic
+band to the nearest group centre. The band is the core outside the
+macros with their 2 um halos and outside the placement blockages of the
+west channels, which hold no logic; it is sampled every 10 um. Its
+bound is 300 um, so a change anywhere in the band finds a group within
+about 425 um of Manhattan route.
+
+8.4 Figures
+------------------------------------------------------------
+
+The figures of the development placement ``spares_dev`` (the groups
+added to the release's placed design and legalized) are given in the
+table below. They are estimates, to be replaced by the release run.
+
+.. list-table:: Spare cell figures (``spares_dev``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Groups
+     - 44 (35 on the grid, 9 at control units)
+   * - Cells
+     - 616 (572 spares, 44 tie cells)
+   * - Spare area
+     - 5,891 um2 (0.090% of the core)
+   * - Utilization, placed design
+     - 45.09% without, 45.18% with the groups
+   * - Utilization, routed release layout
+     - 46.37% without, 46.46% with the groups (target 46% +/- 0.5)
+   * - Hold buffers, routed release layout
+     - 0.29% without, 0.28% with the groups; spares are not hold
+       buffers (the check counts only cells named ``hold<N>`` and
+       ``hold_eco<N>``)
+   * - Group size after legalization
+     - at most 52.9 x 13.6 um; largest cell move 8.2 um
+   * - Reach
+     - 265 um, at (1,680, 899) south of ``u_cw_ram``, over 39,840 band
+       points (bound 300 um)
+   * - Reach with the west channels
+     - 659 um, at the north end of the ``u_bd_ram`` channel
+   * - Group to nearest clock leaf, routed release layout
+     - 27 um at most for the 9 unit groups; median 32 um, at most
+       548 um (northeast corner) for all 44
+   * - Scan chains
+     - eight, 1,407 to 1,408 flops, unchanged
+
+The groups are shown below, each cell marked 10 um larger than it is.
+
+.. image:: spares.png
+   :width: 100%

@@ -302,25 +302,51 @@ proc nearest {x y points} {
     return $best
 }
 
-set sorted [lsort -real -index 0 $weighted]
-set centres {}
-for {set index 0} {$index < $region_count} {incr index} {
-    set point [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $region_count)}]]
-    lappend centres [lrange $point 0 1]
-}
-for {set round 0} {$round < 12} {incr round} {
-    set sums [lrepeat [llength $centres] {0.0 0.0 0.0}]
+# Twelve rounds from each of four starts, the sinks spread evenly by
+# x, by y and along both diagonals, and the regions of the least
+# weighted distance are kept. From the start by x alone, a few buffers
+# more in the reset trees moved the regions so that one reached from
+# the south SRAM row to the trellis decoder, and the latest leaf came
+# 0.2 ns later.
+proc region_centres {weighted starts} {
+    for {set round 0} {$round < 12} {incr round} {
+        set sums [lrepeat [llength $starts] {0.0 0.0 0.0}]
+        foreach point $weighted {
+            lassign $point x y weight
+            set index [nearest $x $y $starts]
+            lassign [lindex $sums $index] sum_x sum_y sum_weight
+            lset sums $index [list [expr {$sum_x + $weight * $x}] [expr {$sum_y + $weight * $y}] [expr {$sum_weight + $weight}]]
+        }
+        set starts [lmap sum $sums {
+            lassign $sum sum_x sum_y sum_weight
+            if {$sum_weight == 0.0} continue
+            list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]
+        }]
+    }
+    set cost 0.0
     foreach point $weighted {
         lassign $point x y weight
-        set index [nearest $x $y $centres]
-        lassign [lindex $sums $index] sum_x sum_y sum_weight
-        lset sums $index [list [expr {$sum_x + $weight * $x}] [expr {$sum_y + $weight * $y}] [expr {$sum_weight + $weight}]]
+        lassign [lindex $starts [nearest $x $y $starts]] centre_x centre_y
+        set cost [expr {$cost + $weight * (abs($x - $centre_x) + abs($y - $centre_y))}]
     }
-    set centres [lmap sum $sums {
-        lassign $sum sum_x sum_y sum_weight
-        if {$sum_weight == 0.0} continue
-        list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]
-    }]
+    list $cost $starts
+}
+
+set best_cost 1e18
+foreach order {{1 0} {0 1} {1 1} {1 -1}} {
+    lassign $order along_x along_y
+    set keyed [lmap point $weighted {concat [expr {$along_x * [lindex $point 0] + $along_y * [lindex $point 1]}] $point}]
+    set sorted [lmap item [lsort -real -index 0 $keyed] {lrange $item 1 end}]
+    set starts {}
+    for {set index 0} {$index < $region_count} {incr index} {
+        lappend starts [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $region_count)}]] 0 1]
+    }
+    lassign [region_centres $weighted $starts] cost found
+    puts [format "clock_trunk: regions from start %s, weighted distance %.0f" $order $cost]
+    if {$cost < $best_cost} {
+        set best_cost $cost
+        set centres $found
+    }
 }
 set members [lrepeat [llength $centres] {}]
 foreach point $weighted {

@@ -127,3 +127,34 @@ set cell_pad        1
 set slew_margin     20
 set cap_margin      20
 set setup_margin    0.0
+
+# ============================================================
+# Spare cells
+# ============================================================
+
+# Derived in the floorplan document, section 8. Each group is this mix
+# in one row, with one tie cell that holds every input low.
+set spare_mix {
+    sky130_fd_sc_hd__dfrtp_1  2
+    sky130_fd_sc_hd__nand2_2  2
+    sky130_fd_sc_hd__nor2_2   2
+    sky130_fd_sc_hd__a21oi_2  1
+    sky130_fd_sc_hd__o21ai_2  1
+    sky130_fd_sc_hd__mux2_2   2
+    sky130_fd_sc_hd__inv_2    2
+    sky130_fd_sc_hd__buf_4    1
+}
+
+# Grid over the core (columns, rows), then groups at control units:
+# name, instance pattern and slices
+set spare_grid        {11 5}
+set spare_units {
+    regs   u_regs.*         2
+    sync   u_sync_detect.*  2
+    regen  u_regen*         1
+    canc   u_canceller.*    1
+}
+set spare_unit_skip   u_canceller.g_lane*
+set spare_group_count 41
+set spare_reach       300.0
+set spare_sample      10.0

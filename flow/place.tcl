@@ -3,6 +3,9 @@
 # ============================================================
 
 source flow/config.tcl
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+}
 set_thread_count $thread_count
 
 # ============================================================
@@ -49,6 +52,13 @@ source flow/scan_stitch.tcl
 # The constraints are read again so that exceptions on the lock-up
 # latches, which did not exist before, find them.
 read_sdc $::env(FLOW_SDC)
+
+# ============================================================
+# Reset trees and spare cells
+# ============================================================
+
+source flow/reset_tree.tcl
+source flow/spare_cells.tcl
 
 # ============================================================
 # Repair and legalization

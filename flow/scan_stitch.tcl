@@ -272,150 +272,21 @@ close $chain_file
 # The net is under case analysis in the functional constraints, so
 # repair leaves it alone: its tree is built here. Buffers and inverter
 # pairs that placement already put on it are taken out first.
-proc single_input_cell {cell} {
-    set inputs 0
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr inputs
-        }
-    }
-    if {$inputs != 1 || [$cell findITerm A] eq "NULL"} {
-        return ""
-    }
-    foreach pin {X Y} {
-        set output [$cell findITerm $pin]
-        if {$output ne "NULL"} {
-            return $output
-        }
-    }
-    return ""
-}
+source flow/fanout_tree.tcl
 
-set scan_en_net [[$block findBTerm scan_en] getNet]
-set scan_en_loads {}
-set old_buffers {}
-set pending [list $scan_en_net 0]
-while {[llength $pending] > 0} {
-    lassign $pending net inverted
-    set pending [lrange $pending 2 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set cell [$iterm getInst]
-        set output [single_input_cell $cell]
-        if {$output ne ""} {
-            lappend old_buffers $cell
-            lappend pending [$output getNet] [expr {$inverted ^ ([[$output getMTerm] getName] eq "Y")}]
-        } elseif {$inverted} {
-            error "scan_stitch: [$cell getName] takes scan_en inverted"
-        } else {
-            lappend scan_en_loads $iterm
-        }
-    }
-}
-foreach cell $old_buffers {
-    set net [[single_input_cell $cell] getNet]
-    foreach iterm [$cell getITerms] {
-        $iterm disconnect
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-}
-foreach iterm $scan_en_loads {
-    $iterm disconnect
-    $iterm connect $scan_en_net
-}
+set scan_en_net   [[$block findBTerm scan_en] getNet]
+set scan_en_loads [gather_loads $scan_en_net]
 
-# Loads are split across the longer side of their box until a group
-# fits one buffer, and each group gets a buffer at its
-# centre, sized by the group's spread. The buffers are kept from
-# repair, which sees only a constant net in functional mode and would
-# take them out.
-proc split_loads {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set points [lsort -integer -index $index $points]
-    set groups [expr {([llength $points] + $limit - 1) / $limit}]
-    set cut [expr {[llength $points] * ($groups / 2) / $groups}]
-    concat [split_loads [lrange $points 0 [expr {$cut - 1}]] $limit] \
-           [split_loads [lrange $points $cut end] $limit]
-}
-
-set leaf_fanout  20
-set trunk_fanout 4
-set level        0
-set loads        $scan_en_loads
-set tree         {}
-
-while {[llength $loads] > 1} {
-    set points {}
-    foreach iterm $loads {
-        lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
-    }
-    set next_loads {}
-    foreach group [split_loads $points [expr {$level ? $trunk_fanout : $leaf_fanout}]] {
-        set xs [lmap point $group {lindex $point 0}]
-        set ys [lmap point $group {lindex $point 1}]
-        set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-        if {$spread < 200} {
-            set master sky130_fd_sc_hd__buf_4
-        } elseif {$spread < 1000} {
-            set master sky130_fd_sc_hd__buf_8
-        } else {
-            set master sky130_fd_sc_hd__buf_12
-        }
-        set index [llength $next_loads]
-        set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_buffer_${level}_$index]
-        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $buffer setPlacementStatus PLACED
-        lappend tree $buffer
-        set net [odb::dbNet_create $block scan_en_${level}_$index]
-        [$buffer findITerm X] connect $net
-        [$buffer findITerm A] connect $scan_en_net
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend next_loads [$buffer findITerm A]
-    }
-    set loads $next_loads
-    incr level
-}
-
-# Repeaters every 800 um or less from the pin to the root, so the
-# port drives no long wire
-set load     [lindex $loads 0]
+# Each group of loads gets a buffer at its centre, sized by the
+# group's spread, and the port drives no long wire. The buffers are
+# kept from repair, which sees only a constant net in functional mode
+# and would take them out.
 set core     [$block getCoreArea]
 set pin_box  [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set start_x  [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
 set start_y  [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
-lassign [[$load getInst] getLocation] end_x end_y
-set distance [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
-set repeaters [expr {int($distance / 800.0) + 1}]
-
-for {set step [expr {$repeaters - 1}]} {$step >= 0} {incr step -1} {
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] scan_en_repeater_$step]
-    $buffer setLocation [expr {$start_x + ($end_x - $start_x) * $step / $repeaters}] \
-                        [expr {$start_y + ($end_y - $start_y) * $step / $repeaters}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_en_trunk_$step]
-    $load disconnect
-    $load connect $net
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $scan_en_net
-    set load [$buffer findITerm A]
-    lappend tree $buffer
-}
-
-foreach buffer $tree {
-    $buffer setDoNotTouch 1
-}
+set scan_en_masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
+lassign [build_fanout_tree scan_en $scan_en_net $scan_en_loads $start_x $start_y 20 4 $scan_en_masters] tree level
 
 puts "scan_stitch: $flop_count flops in $scan_chain_count chains,\
     [llength $scan_en_loads] scan_en loads on [llength $tree] buffers in $level levels"

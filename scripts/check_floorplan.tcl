@@ -306,5 +306,116 @@ if {[lsort -unique $lengths] in {{} 0}} {
         [format "scan chain lengths %s within %.1f%% (at most %.0f%%)" $lengths $spread $chain_spread_limit]
 }
 
+# ============================================================
+# Spare cells
+# ============================================================
+
+# A group is the cells named spare_<group>_, and counts when it holds
+# the whole mix and one tie cell.
+set spare_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $inst
+    }
+}
+set spare_expected [list $tie_cell 1]
+foreach {name count} $spare_mix {
+    dict incr spare_expected $name $count
+}
+set spare_expected [lsort -stride 2 -index 0 $spare_expected]
+
+set complete 0
+set loose_inputs 0
+set spare_centres {}
+dict for {group insts} $spare_groups {
+    set mix {}
+    set tie_net NULL
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        set name [[$inst getMaster] getName]
+        dict incr mix $name
+        if {$name eq $tie_cell} {
+            set tie_net [[$inst findITerm LO] getNet]
+        }
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {[lsort -stride 2 -index 0 $mix] eq $spare_expected} {
+        incr complete
+    }
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ($tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
+                incr loose_inputs
+            }
+        }
+    }
+    lappend spare_centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+                          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+}
+result [expr {[dict size $spare_groups] == $spare_group_count && $complete == $spare_group_count}] \
+    "spare groups: [dict size $spare_groups], $complete with the whole mix (designed $spare_group_count)"
+result [expr {[dict size $spare_groups] > 0 && $loose_inputs == 0}] \
+    "every spare input tied to its group's tie cell ($loose_inputs loose)"
+
+# The logic band is the core outside the macros with their halos and
+# the placement blockages of the west channels, which hold no logic.
+# Each sample point of it is measured to the nearest group centre.
+set spare_macros {}
+set spare_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [macro_box $inst] x0 y0 x1 y1
+        lappend spare_macros [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                                   [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spare_blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set samples 0
+set reach 0.0
+set reach_point {}
+set channel_reach 0.0
+for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_sample}]} {
+    for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_sample}]} {
+        if {[inside_any $x $y $spare_macros]} continue
+        set nearest 1e9
+        foreach {cx cy} $spare_centres {
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        if {[inside_any $x $y $spare_blockages]} {
+            set channel_reach [expr {max($channel_reach, $nearest)}]
+            continue
+        }
+        incr samples
+        if {$nearest > $reach} {
+            set reach $nearest
+            set reach_point [format "(%.0f, %.0f)" $x $y]
+        }
+    }
+}
+if {![llength $spare_centres] || $samples == 0} {
+    result 0 "spare reach: $samples band points, [expr {[llength $spare_centres] / 2}] groups"
+} else {
+    result [expr {$reach <= $spare_reach}] \
+        [format "spare reach %.0f um at %s over %d band points (at most %.0f)" $reach $reach_point $samples $spare_reach]
+    puts [format "  spare reach %.0f um with the west channels" $channel_reach]
+}
+
 puts "check_floorplan: $failures failures"
 exit [expr {$failures > 0}]

@@ -265,8 +265,11 @@ if {[llength $lengths] > 0} {
 # Flops left out
 # ============================================================
 
+# Spare flops have their clock tied off until a change uses them, so
+# they stay off the chains.
 set scanned  0
 set excluded 0
+set spares   0
 set missing  0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -277,6 +280,13 @@ foreach inst [$block getInsts] {
             fail "synchronizer first stage $name is on chain [dict get $on_chain $inst]"
         }
         incr excluded
+        continue
+    }
+    if {[string match spare_* $name]} {
+        if {[dict exists $on_chain $inst]} {
+            fail "spare flop $name is on chain [dict get $on_chain $inst]"
+        }
+        incr spares
         continue
     }
     if {![dict exists $on_chain $inst]} {
@@ -374,6 +384,7 @@ if {$widest > $fanout_limit} {
 puts ""
 puts [format "%-28s %8d" "flops on chains"         $scanned]
 puts [format "%-28s %8d" "synchronizer first stages" $excluded]
+puts [format "%-28s %8d" "spare flops"             $spares]
 puts [format "%-28s %8d" "canceller rings"         [dict size $rings]]
 puts [format "%-28s %8d" "scan_en buffers"         $tree_buffers]
 puts [format "%-28s %8d" "scan_en levels"          $tree_depth]

@@ -3,6 +3,9 @@
 # ============================================================
 
 source flow/config.tcl
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -40,6 +43,30 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         odb::dbInst_destroy $inst
     }
+}
+
+# The tree stage clones clock gates, each clone on the same clock,
+# enable and test enable as its original. Their registers go back onto
+# the original gate, so that each gate has its partner in the RTL.
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_clone_[0-9]+$} [$inst getName] -> original_name]} continue
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original getMaster] getName] ne [[$inst getMaster] getName]} {
+        puts "equiv_netlist: clone [$inst getName] has no original"
+        exit 1
+    }
+    set clone_net [[$inst findITerm GCLK] getNet]
+    set gate_net  [[$original findITerm GCLK] getNet]
+    foreach iterm [$clone_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
 }
 
 write_verilog $::env(EQUIV_NETLIST)
