@@ -293,7 +293,7 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # From a clean checkout to the GDS, then the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
-SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x handoff
+SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff
 
 signoff:
 	$(MAKE) clean
@@ -302,15 +302,23 @@ signoff:
 
 SIGNOFF_JOBS ?= 10
 
+# A release run judges every check with nothing open. With a row in
+# signoff/pending, SIGNOFF_RELEASE= runs without the release bars.
+SIGNOFF_RELEASE ?= --release
+
 # The bench figures need their own build of the testbench with the
 # codeword buffer probe, which takes about 13 minutes on four cores, so
-# it runs beside the sign-off command.
+# it runs beside the sign-off command. The proof of the final netlist
+# runs beside the own checks.
 signoff-checks: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(MAKE) bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -o $(FLOW_DIR)/6_final.odb equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	wait $$figures || status=1; \
+	wait $$proof || status=1; \
+	tail -1 build/equiv_final.log; \
 	grep -E "^(margin|relock_phases) |latency margin:|FIGURE" build/bench_figures.log; \
 	exit $$status
 

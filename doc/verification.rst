@@ -871,3 +871,27 @@ that changes no file, or a test that passes on its mutant, fails the
 script. Pairing the debt mutant with the FIFO test, which does not
 contain the regenerator, gave ``FAIL regen_debt: run_clean_fifo.sh
 passed``. Most of the time of each run is the Verilator build.
+
+7 Netlist equivalence
+============================================================
+
+Three proofs tie the netlists to the RTL. The sign-off command proves
+the final netlist equal to the synthesized one, register by register
+with each register's clock, edge, reset and set. Its comparison of the
+final netlist with the RTL is a proof for most compare points only. On
+the release 1.0 layout it proved 10,709 of 11,293 registers' next states
+and left 584 of 34,451 compare points, the canceller's ``estimate_i``
+and ``estimate_q`` sums among them, to 64 random runs of 20,000 cycles,
+as its own note says.
+
+The project's own equivalence check proves each netlist against the RTL
+at every compare point, those 584 included. ``make equiv`` proves the
+placed netlist in CI, and ``make equiv-final``, which ``make signoff``
+runs, proves the final netlist. Both hold ``scan_en`` low, take the scan
+outputs off both sides, bridge the lock-up latches and start from all
+four resets. For the final netlist the clones of each clock gate, which
+share its clock, enable and test enable, are merged back into the gate
+before the proof, so that each gate pairs with its RTL gate. Without
+the merge the check found 285 registers with no partner and stopped at
+its 30 minute budget without an answer. With it, the release 1.0
+netlist was proved equivalent in about two minutes.

@@ -105,7 +105,63 @@ and are estimates.
    * - Coverage, mutants
      - 98.2% lines, 98.0% branches; 90.0% and 85.0%
 
-5 Not run
+5 Worst paths
+============================================================
+
+The three worst paths of each path group in the functional mode follow,
+setup at ss and hold at ff, as the sign-off command reported them. They
+come from its run ``record_final`` (``--only``, without the decks), whose
+DEF is byte for byte the one of ``release_1`` and ``release_2``. Each
+line gives the group, the slack in ns, the startpoint and the endpoint.
+
+Setup at ss (``timing/func/ss_100C_1v60/setup.rpt``):
+
+::
+
+    asynchronous      3.337  u_core_reset.held$_DFF_PN0_  ->  u_rs_dec.cw_packet[2]$_DFFE_PP0P_
+    asynchronous      3.350  u_core_reset.held$_DFF_PN0_  ->  u_rs_dec.cw_ready[0]$_DFFE_PP0P_
+    asynchronous      3.350  u_core_reset.held$_DFF_PN0_  ->  u_rs_dec.cw_packet[29]$_DFFE_PP0P_
+    path              2.321  core_rst_n  ->  _61566_/A0
+    path              2.321  core_rst_n  ->  _34736_/A1
+    path              2.675  core_rst_n  ->  _61542_/A0
+    cfg_clk           5.747  cfg_araddr[11]  ->  u_regs.rdata[17]$_DFFE_PP0P_
+    cfg_clk           5.848  cfg_araddr[11]  ->  u_regs.rdata[20]$_DFFE_PP0P_
+    cfg_clk           5.869  cfg_araddr[11]  ->  u_regs.rdata[26]$_DFFE_PP0P_
+    core_clk          1.209  u_canceller.sum_first$_DFF_PP0_  ->  u_canceller.g_lane[3].u_lane.lane_sum_i[22]$_DFF_P_
+    core_clk          1.228  u_sync_detect.pn63_first$_DFFE_PP0P_  ->  u_sync_detect.pn63_acc[12]$_DFFE_PP0P_
+    core_clk          1.236  u_canceller.g_lane[2].u_lane.lane_sum_i[0]$_DFF_P_  ->  u_canceller.group_i[0][23]$_DFFE_PP_
+    rx_clk           43.792  u_rx_if.in_sample_i[4]$_DFF_P_  ->  scan_lockup_7_2
+    rx_clk           44.802  u_rx_if.rx_clean_q[6]$_DFF_PP0_  ->  rx_clean_q[6]
+    rx_clk           44.985  u_rx_if.rx_clean_q[7]$_DFF_PP0_  ->  rx_clean_q[7]
+    tx_clk           39.018  u_tx_if.tx_seg_sync$_DFF_PP0_  ->  tx_seg_sync
+    tx_clk           39.102  u_tx_if.tx_symbol[2]$_DFF_PP0_  ->  tx_symbol[2]
+    tx_clk           39.186  u_tx_if.tx_symbol[1]$_DFF_PP0_  ->  tx_symbol[1]
+
+Hold at ff (``timing/func/ff_n40C_1v95/hold.rpt``):
+
+::
+
+    asynchronous      0.103  u_clean_fifo.u_rd_reset.held$_DFF_PN0_  ->  u_clean_fifo.g_sync[0].u_wr_to_rd.meta$_DFF_PP0_
+    asynchronous      0.104  u_clean_fifo.u_rd_reset.held$_DFF_PN0_  ->  u_clean_fifo.g_sync[3].u_wr_to_rd.meta$_DFF_PP0_
+    asynchronous      0.104  u_clean_fifo.u_rd_reset.held$_DFF_PN0_  ->  u_clean_fifo.g_sync[2].u_wr_to_rd.meta$_DFF_PP0_
+    cfg_clk           0.086  cfg_wstrb[1]  ->  u_regs.w_strobe[1]$_DFFE_PP0P_
+    cfg_clk           0.091  cfg_rready  ->  u_regs.rvalid$_DFFE_PP0P_
+    cfg_clk           0.094  cfg_araddr[4]  ->  u_regs.coef_index[2]$_DFFE_PP_
+    core_clk          0.093  u_canceller.g_lane[6].u_lane.lane_sum_i[23]$_DFF_P_  ->  u_canceller.g_lane[6].u_lane.lane_sum_i[22]$_DFF_P_
+    core_clk          0.094  u_canceller.g_lane[3].u_lane.product_q[12]$_DFF_P_  ->  u_canceller.g_lane[3].u_lane.product_q[13]$_DFF_P_
+    core_clk          0.103  u_canceller.g_lane[8].u_lane.lane_sum_i[8]$_DFF_P_  ->  u_canceller.g_lane[8].u_lane.product_i[10]$_DFF_P_
+    rx_clk            0.194  u_clean_fifo.u_rd_reset.meta$_DFF_PN0_  ->  u_clean_fifo.u_rd_reset.held$_DFF_PN0_
+    rx_clk            0.194  u_rx_fifo.g_sync[0].u_rd_to_wr.meta$_DFF_PP0_  ->  u_rx_fifo.g_sync[0].u_rd_to_wr.q$_DFF_PP0_
+    rx_clk            0.194  u_rx_fifo.mem[5][28]$_DFFE_PP_  ->  u_rx_fifo.mem[4][28]$_DFFE_PP_
+    tx_clk            0.198  u_tx_fifo.u_rd_reset.meta$_DFF_PN0_  ->  u_tx_fifo.u_rd_reset.held$_DFF_PN0_
+    tx_clk            0.199  u_tx_fifo.g_sync[2].u_wr_to_rd.meta$_DFF_PP0_  ->  u_tx_fifo.g_sync[2].u_wr_to_rd.q$_DFF_PP0_
+    tx_clk            0.199  u_tx_fifo.g_sync[3].u_wr_to_rd.meta$_DFF_PP0_  ->  u_tx_fifo.g_sync[3].u_wr_to_rd.q$_DFF_PP0_
+
+The routed layout of the release is shown below.
+
+.. image:: layout_v1_0.png
+
+6 Not run
 ============================================================
 
 The run did not use ``signoff run --release``, which was not tried on
