@@ -124,8 +124,13 @@ set signal_rc_layer met2
 set clock_rc_layer  met3
 set place_density   0.60
 set cell_pad        1
-set slew_margin     20
-set cap_margin      20
+# Repair keeps 10% of each slew and load limit in hand, as the ECO
+# stage does for routed slews (0.45 ns). With 20%, one layout with the
+# reset trees and spare groups carried 29,800 um2 of slew buffers and
+# reached 46.65% utilization, over the 46.5% bound; with 10% the next
+# carried 16,600 um2 and reached 46.46%.
+set slew_margin     10
+set cap_margin      10
 set setup_margin    0.0
 
 # ============================================================
