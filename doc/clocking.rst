@@ -1,5 +1,5 @@
 ============================================================
-ceanothus-ecr clock trees
+ceanothus-ecr clock and reset trees
 ============================================================
 
 1 Clock trees
@@ -366,3 +366,75 @@ The other clock figures of the same layout are listed below.
      - 40
 
 Every limit of section 2 is met at every corner.
+
+9 Reset trees
+============================================================
+
+Every reset synchronizer ends in its scan bypass multiplexer, whose
+output drives the asynchronous reset and set pins of its domain. There
+are ten: ``core``, ``cfg``, ``rx`` and ``tx``, and the write and read
+sides of the three FIFOs. The core reset reaches 3,348 pins across the
+whole die. Left to repair, it became a chain of 24 buffers, each
+driving six to seventeen loads and the next, 7.95 ns deep at ss.
+
+Each multiplexer output now gets a tree at placement, after scan
+stitching, built by ``flow/reset_tree.tcl`` from the pins' locations
+with the same builder as the ``scan_en`` tree. The rules are listed
+below.
+
+.. list-table:: Reset tree rules
+   :header-rows: 1
+
+   * - Level
+     - Rule
+   * - leaf
+     - ``buf_8`` over at most 24 reset pins (3.3 fF each at ss) within a
+       250 um half perimeter
+   * - upper levels
+     - four branches a buffer, ``buf_12``, or ``buf_16`` where the
+       branches spread over 1,000 um or more
+   * - branch
+     - a ``buf_8`` repeater every 300 um, so that no buffer drives much
+       more than 1,200 um of wire
+   * - multiplexer to root
+     - a ``buf_8`` repeater every 600 um, the first beside the multiplexer
+   * - repair
+     - buffers and nets are dont_touch, and only the ECO stage's slew
+       check may resize a tree buffer
+
+The nets are kept from repair as well. With only the buffers kept, the
+tree stage saw the long branches as too slow and the leaves as open to
+their neighbours' switching, and put 46 buffers on the core tree, up to
+18 stages deep. The core tree holds 271 buffers in five levels of
+grouping, eleven stages from the multiplexer to the farthest pin.
+
+The measured figures of the core reset, before and after, are listed
+below. Delay runs from the multiplexer output to the reset pins, and
+the slack is that of the recovery and removal checks at those pins in
+func. Both layouts are timed with the sign-off extraction, one corner a
+session, by ``make reset-report``.
+
+.. list-table:: Core reset distribution (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Stages
+     - Delay
+     - Recovery
+     - Removal
+   * - release 1.0
+     - ss / tt / ff
+     - 24
+     - 0.38-7.95 / 0.21-4.42 / 0.14-2.92
+     - +3.337 / +7.262 / +8.903
+     - +0.433 / +0.209 / +0.123
+   * - reset trees
+     - ss / tt / ff
+     - 11
+     - 2.28-3.36 / 1.26-1.88 / 0.82-1.24
+     - +7.724 / +9.698 / +10.499
+     - +1.972 / +1.034 / +0.670
+
+The run record of the reset trees gives every domain and the runs that
+led to these rules.

@@ -341,8 +341,7 @@ spare cell removed), which must fail on its spare groups.
 
 The layout carries 41 groups of spare cells, so that a logic change
 after masks needs new metal and via masks only. This section derives
-their mix, count and placement; the figures are from the development
-placement ``spares_dev`` and are estimates until the release run.
+their mix, count and placement.
 
 8.1 Changes provided for
 ------------------------------------------------------------
@@ -500,39 +499,34 @@ about 425 um of Manhattan route.
 8.4 Figures
 ------------------------------------------------------------
 
-The figures of the development placement ``spares_dev`` (the groups
-added to the release's placed design and legalized) are given in the
-table below. They are estimates, to be replaced by the release run.
+The figures of the spare set are given in the table below. Reach comes
+from the floorplan check on the placed design, the rest from the routed
+layout (run ``reset_spares_5``).
 
-.. list-table:: Spare cell figures (``spares_dev``)
+.. list-table:: Spare cell figures
    :header-rows: 1
 
    * - Item
      - Value
    * - Groups
-     - 44 (35 on the grid, 9 at control units)
+     - 41 (35 on the grid, 6 at control units)
    * - Cells
-     - 616 (572 spares, 44 tie cells)
+     - 574 (533 spares, 41 tie cells)
    * - Spare area
-     - 5,891 um2 (0.090% of the core)
-   * - Utilization, placed design
-     - 45.09% without, 45.18% with the groups
-   * - Utilization, routed release layout
-     - 46.37% without, 46.46% with the groups (target 46% +/- 0.5)
-   * - Hold buffers, routed release layout
-     - 0.29% without, 0.28% with the groups; spares are not hold
-       buffers (the check counts only cells named ``hold<N>`` and
-       ``hold_eco<N>``)
-   * - Group size after legalization
-     - at most 52.9 x 13.6 um; largest cell move 8.2 um
+     - 5,489 um2 (0.084% of the core, 0.82% of the standard-cell area)
+   * - Utilization, routed layout
+     - 46.46% with the groups, 46.38% without them (target 46% +/- 0.5)
+   * - Hold buffers, routed layout
+     - 0.28%; spares are not hold buffers (the check counts only cells
+       named ``hold<N>`` and ``hold_eco<N>``)
    * - Reach
-     - 265 um, at (1,680, 899) south of ``u_cw_ram``, over 39,840 band
+     - 265 um, at (1,670, 899) south of ``u_cw_ram``, over 39,840 band
        points (bound 300 um)
    * - Reach with the west channels
      - 659 um, at the north end of the ``u_bd_ram`` channel
-   * - Group to nearest clock leaf, routed release layout
-     - 27 um at most for the 9 unit groups; median 32 um, at most
-       548 um (northeast corner) for all 44
+   * - Group to nearest clock leaf
+     - at most 42 um for the 6 unit groups; median 45 um, at most
+       575 um (grid group ``c10r3``, east edge) for all 41
    * - Scan chains
      - eight, 1,407 to 1,408 flops, unchanged
 

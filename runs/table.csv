@@ -33,3 +33,8 @@ latency_tree_2,6_final,12,3024x2157,func+shift,0.981,0.000,0.088,none,0,3021330,
 latency_tree_3,6_final,12,3024x2157,func+shift,0.946,0.000,0.088,none,0,3024763,46.37,one feed a spine buffer; trims 0.10 ns under the latest; trunk NDR spacing only; insertion 3.657 ns skew 0.335
 release_1,6_final,12,3024x2157,func+shift,1.209,0.000,0.085,none,0,3024763,46.37,make signoff from a clean checkout of 84cda42; SIGNOFF PASS (30 checks); own checks pass; insertion 3.657 ns skew 0.335
 release_2,6_final,12,3024x2157,func+shift,1.209,0.000,0.085,none,0,3024763,46.37,make signoff of release 1.0 (f6ae0d7) from a clean checkout; SIGNOFF PASS (30 checks); own checks and hand-off read-back pass; relock shift 0; margin 44.29; DEF equal to release_1
+reset_spares_1,6_final,12,3024x2157,func+shift,0.943,0.000,0.088,none,0,3039515,46.60,reset trees (leaves of 20 within 250 um; repeaters every 600 um) and 44 spare groups; repair added 54 slew buffers to the core tree; k-means regions moved and latest leaf 3.93 ns before routing; utilization over 46.5
+reset_spares_2,6_final,12,3024x2157,func+shift,1.177,0.000,0.094,none,0,3031171,46.47,repeaters every 300 um; clock regions from four k-means starts (insertion 3.665 ns); repair added 46 buffers to the core tree (18 stages; 5.13 ns at ss)
+reset_spares_3,3_cts,12,3024x2157,func+shift,n/a,n/a,n/a,not routed,not routed,n/a,n/a,buf_4 leaves of 16 within 200 um; core reset 15 stages and 4.28 ns at placement; stopped
+reset_spares_4,6_final,12,3024x2157,func+shift,0.980,0.000,0.086,none,0,3042705,46.65,leaves of 24 within 250 um; tree nets kept from repair; core reset 11 stages 3.45 ns; 29800 um2 of slew buffers; utilization over 46.5
+reset_spares_5,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,repair margin 10%; 41 spare groups; core reset 11 stages 3.36 ns; insertion 3.686 ns skew 0.391; own checks pass
