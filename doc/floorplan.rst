@@ -501,7 +501,8 @@ about 425 um of Manhattan route.
 
 The figures of the spare set are given in the table below. Reach comes
 from the floorplan check on the placed design, the rest from the routed
-layout (run ``reset_spares_5``).
+layout of run ``reset_spares_5``, whose placed and routed DEF files the
+release run ``release_3`` rebuilt byte for byte.
 
 .. list-table:: Spare cell figures
    :header-rows: 1

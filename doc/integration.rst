@@ -9,9 +9,11 @@ ceanothus-ecr integration notes
 sky130hd block of 3,074.64 x 2,206.00 um with nine kit SRAMs, clocked
 at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
-The figures in this document come from run ``release_2`` (``make
-signoff`` from a clean checkout of the release commit, which builds the
-hand-off views as well). The runs are listed in the run table.
+The layout carries 41 spare cell groups for metal-only changes, as the
+floorplan document, section 8, describes. The figures in this document
+come from run ``release_3`` (``make signoff`` from a clean checkout of
+commit 9e31357, which builds the hand-off views as well). The runs are
+listed in the run table.
 
 2 Pins
 ============================================================
@@ -116,57 +118,57 @@ data.
      - Limit (insertion / skew)
    * - ``core_clk``, ``cfg_clk``
      - ss_100C_1v60
-     - 3.657
-     - 3.322
-     - 0.335
+     - 3.686
+     - 3.295
+     - 0.391
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - tt_025C_1v80
-     - 2.012
-     - 1.829
-     - 0.183
+     - 2.115
+     - 1.866
+     - 0.248
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - ff_n40C_1v95
-     - 1.359
-     - 1.199
-     - 0.160
+     - 1.407
+     - 1.226
+     - 0.181
      - 4.0 / 0.6
    * - ``rx_clk``
      - ss_100C_1v60
-     - 2.657
-     - 2.588
+     - 2.803
+     - 2.734
      - 0.069
      - 3.0 / 0.5
    * - ``rx_clk``
      - tt_025C_1v80
-     - 1.501
-     - 1.451
-     - 0.051
+     - 1.592
+     - 1.549
+     - 0.043
      - 3.0 / 0.5
    * - ``rx_clk``
      - ff_n40C_1v95
-     - 1.026
-     - 0.984
-     - 0.042
+     - 1.083
+     - 1.050
+     - 0.033
      - 3.0 / 0.5
    * - ``tx_clk``
      - ss_100C_1v60
-     - 2.678
-     - 2.673
-     - 0.004
+     - 2.682
+     - 2.668
+     - 0.014
      - 3.0 / 0.5
    * - ``tx_clk``
      - tt_025C_1v80
-     - 1.523
-     - 1.521
-     - 0.002
+     - 1.529
+     - 1.519
+     - 0.010
      - 3.0 / 0.5
    * - ``tx_clk``
      - ff_n40C_1v95
-     - 1.044
+     - 1.049
      - 1.043
-     - 0.001
+     - 0.006
      - 3.0 / 0.5
 
 The clocking document derives the core/cfg figure stage by stage.
@@ -224,37 +226,38 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.341 / 1.947
-     - 47.557 / 1.711
-     - 48.028 / 1.611
+     - 46.210 / 1.939
+     - 47.470 / 1.702
+     - 47.975 / 1.609
    * - ``rx_clean_*`` outputs
-     - 44.675 / 3.658
-     - 47.786 / 1.415
-     - 48.850 / 0.559
+     - 44.804 / 3.641
+     - 47.744 / 1.384
+     - 48.813 / 0.546
    * - ``tx_*`` outputs
-     - 38.971 / 3.723
-     - 41.887 / 1.449
-     - 42.909 / 0.566
+     - 39.059 / 3.712
+     - 41.930 / 1.425
+     - 42.955 / 0.591
    * - ``cfg_*`` inputs
-     - 5.647 / 0.486
-     - 8.877 / 0.200
-     - 10.221 / 0.088
+     - 5.743 / 0.469
+     - 8.920 / 0.184
+     - 10.249 / 0.087
    * - ``cfg_*`` outputs
-     - 10.391 / 0.943
-     - 11.738 / 0.457
-     - 12.268 / 0.271
+     - 10.668 / 0.954
+     - 11.886 / 0.466
+     - 12.366 / 0.278
    * - ``scan_in``, ``scan_en``
-     - 2.233 / 0.804
-     - 4.468 / 0.353
-     - 5.390 / 0.191
+     - 2.569 / 0.881
+     - 4.651 / 0.408
+     - 5.500 / 0.212
    * - ``scan_out``
-     - 5.178 / 1.787
-     - 6.303 / 0.904
-     - 6.732 / 0.573
+     - 5.043 / 1.148
+     - 6.217 / 0.580
+     - 6.682 / 0.384
 
-In shift the worst port slack is 16.397 / 0.447 ns at ss, 19.627 /
-0.200 ns at tt and 20.930 / 0.088 ns at ff, on the ``cfg_*`` and
-``rx_*`` inputs.
+In shift the worst port slack is 16.493 / 0.439 ns at ss, 19.670 /
+0.184 ns at tt and 20.893 / 0.087 ns at ff, on the ``cfg_*`` and
+``rx_*`` inputs except for setup at ff, which is worst on the
+``rx_clean_*`` outputs.
 
 5 Resets
 ============================================================
@@ -289,17 +292,22 @@ No port accepts a transfer while the logic behind it is in reset, and a
 transfer offered in the first cycle after a reset ends is handled
 normally.
 
+Each synchronized reset reaches its pins through a buffer tree built
+from their locations, as the clocking document, section 9, describes.
+At ss the core reset arrives at its 3,348 pins 2.28 to 3.36 ns after
+the synchronizer's scan bypass multiplexer, through 11 stages.
+
 6 Scan
 ============================================================
 
-Every flop except the 35 first stages of the synchronizers is a mux-D
-scan flop on one of eight chains, as the table shows. Shift runs at
-25 MHz (40 ns) on all four clock pins together, aligned at the pins,
-with ``scan_en`` = 1 and ``scan_mode`` = 1 and every reset pin
-released. ``scan_en`` selects the scan input of every flop and opens
-every clock gate, and ``scan_mode`` lets the reset pins reach the flops
-directly, around the reset synchronizers. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]``.
+Every flop except the 36 first stages of the synchronizers and the
+spare flops is a mux-D scan flop on one of eight chains, as the table
+shows. Shift runs at 25 MHz (40 ns) on all four clock pins together,
+aligned at the pins, with ``scan_en`` = 1 and ``scan_mode`` = 1 and
+every reset pin released. ``scan_en`` selects the scan input of every
+flop and opens every clock gate, and ``scan_mode`` lets the reset pins
+reach the flops directly, around the reset synchronizers. Chain *i*
+runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -336,8 +344,8 @@ The static IR drop of the block, from its met5 straps to the cells, is
 specification allows 3% of the supply per rail (54 mV) from the chip's
 supply pins to the cells, and the drops of the levels add, so the block
 uses 1.6% of that budget and leaves the rest to the chip's grid. The
-power in the workload run is 150.0 mW, of which the SRAMs take 69.8 mW
-and the clock 30.0 mW. For IR drop each 32-bit SRAM counts 4 mW and the
+power in the workload run is 149.9 mW, of which the SRAMs take 69.8 mW
+and the clock 29.8 mW. For IR drop each 32-bit SRAM counts 4 mW and the
 1024 x 8 SRAM 2 mW. Both figures are estimates (section 8).
 
 8 SRAM models and estimates
@@ -394,13 +402,13 @@ at the fast corner too.
      - constraints of the two modes, written by the timer after the tree
 
 The committed SDC computes each port budget against the tree's mean
-arrival through a helper of the sign-off command, so it cannot be read
-without that helper. The hand-off SDC is written out by the timer from
+arrival through a procedure file of the sign-off command, so it cannot be read
+without that file. The hand-off SDC is written out by the timer from
 the final layout with the ss parasitics loaded. It sources nothing, and
 differs from the committed one as follows.
 
 * Every port delay names its reference register clock pin
-  (``-reference_pin``), chosen where the committed SDC's helper chose
+  (``-reference_pin``), chosen where the committed SDC's procedure chose
   it, so the netlist must be linked for it to read.
 * Clocks are propagated, and every command is expanded to single ports
   and pins.
@@ -440,34 +448,34 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.337
-     - +0.321
-     - +1.209
+     - +0.469
+     - +0.468
+     - +0.934
    * - func
      - tt_025C_1v80
-     - +0.177
-     - +0.169
-     - +4.401
+     - +0.184
+     - +0.184
+     - +4.607
    * - func
      - ff_n40C_1v95
-     - +0.088
-     - +0.085
-     - +4.923
+     - +0.087
+     - +0.087
+     - +4.971
    * - shift
      - ss_100C_1v60
-     - +0.208
-     - +0.208
-     - +11.729
+     - +0.378
+     - +0.378
+     - +11.928
    * - shift
      - tt_025C_1v80
-     - +0.148
-     - +0.150
-     - +15.812
+     - +0.179
+     - +0.180
+     - +16.106
    * - shift
      - ff_n40C_1v95
-     - +0.088
-     - +0.085
-     - +16.938
+     - +0.087
+     - +0.087
+     - +17.155
 
 The block's figures are reproduced from the hand-off views by linking
 ``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
@@ -481,12 +489,15 @@ hold slack at ff on the release 1.0 layout. Parasitics extracted again
 by another tool can differ. The router's own extractor read 8.8% more
 capacitance with the same rules and 0.26 ns less setup slack at ss,
 which is why the hand-off SPEF now comes from the sign-off extractor
-(run record *Hand-off timing against sign-off*). At tt the setup slack
-can read up to 0.03 ns below the sign-off figure, because the SDC
-counts each port budget from one reference register at every corner.
+(run record *Hand-off timing against sign-off*). At tt the hand-off
+views read +4.459 ns of setup slack in func, 0.148 ns below the
+sign-off figure. On the release 1.0 layout the gap was at most 0.03 ns
+and came from the SDC counting each port budget from one reference
+register at every corner. The path behind the gap on this layout has
+not been identified, and its cause was not checked.
 
-Hold repair over all modes and corners together left 279 hold buffers
-of 1,902 um2, 0.29% of the 662,583 um2 of standard cells (limit 8%),
+Hold repair over all modes and corners together left 288 hold buffers
+of 1,874 um2, 0.28% of the 668,056 um2 of standard cells (limit 8%),
 as the project's hold-buffer script counts them on the final layout.
 
 12 Not run or not checked
@@ -498,7 +509,7 @@ stated.
 * The SRAMs have no slow or fast view, so no corner is timed with the
   SRAMs' own slow or fast delays (section 8).
 * No test patterns were generated and no fault coverage was measured.
-  The 35 first synchronizer stages are not on any chain.
+  The 36 first synchronizer stages are not on any chain.
 * The timing models hold func only. Shift is timed on the netlist with
   the shift SDC.
 * The block was not timed in the chip's context. Its drop adds to the

@@ -879,10 +879,11 @@ Three proofs tie the netlists to the RTL. The sign-off command proves
 the final netlist equal to the synthesized one, register by register
 with each register's clock, edge, reset and set. Its comparison of the
 final netlist with the RTL is a proof for most compare points only. On
-the release 1.0 layout it proved 10,709 of 11,293 registers' next states
-and left 584 of 34,451 compare points, the canceller's ``estimate_i``
-and ``estimate_q`` sums among them, to 64 random runs of 20,000 cycles,
-as its own note says.
+the release 1.1 layout (run ``release_3``) it proved 10,708 of 11,293
+registers' next states and left 585 of 34,451 compare points, the
+canceller's ``estimate_i`` and ``estimate_q`` sums among them, to 64
+random runs of 20,000 cycles, as its own note says (584 on release
+1.0).
 
 The project's own equivalence check proves each netlist against the RTL
 at every compare point, those 584 included. ``make equiv`` proves the

@@ -31,7 +31,7 @@ read_spef $build_dir/6_final_ss.spef
 # ============================================================
 
 # The committed SDC takes its port budgets from the tree's mean arrival
-# through the sign-off command's helper. Written out here, every budget
+# through the sign-off command's procedure file. Written out here, every budget
 # is a plain delay against its reference register, at the slow corner.
 set ::clock_tree_built 1
 read_sdc constraints/${design_top}_$mode.sdc

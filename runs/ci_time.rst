@@ -36,7 +36,7 @@ step of its own (2 s), and three unit tests joined the unit step.
 ============================================================
 
 A dry run on a clean clone of commit 2b2b786 (the change, with the new
-unit tests) took 11.6 minutes, with a bench helper build running beside
+unit tests) took 11.6 minutes, with another testbench build running beside
 it on four cores.
 
 ::

@@ -557,11 +557,74 @@ here its setup slack is up to 0.26 ns pessimistic at ss, and its hold
 slack at ff up to 0.021 ns optimistic, against the extraction that
 sign-off uses.
 
-8 Not checked
+8 Release 1.1
 ============================================================
 
-* ``make final`` and ``make handoff`` were not rerun with the change.
-  The after figures come from the same script on the same DEF.
+On the release 1.1 layout (run ``release_3``, whose routed DEF equals
+that of ``reset_spares_5``) the hand-off views were built with the new
+SPEF files and read back by ``make handoff``, and the sign-off command
+timed the same DEF (run ``record_v1_1``, with ``--only``). Their worst
+slack by mode and corner is compared below.
+
+.. list-table:: Hand-off read-back against sign-off, release 1.1 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - func
+     - ss
+     - +0.933
+     - +0.934
+     - +0.469
+     - +0.468
+   * - func
+     - tt
+     - +4.459
+     - +4.607
+     - +0.184
+     - +0.184
+   * - func
+     - ff
+     - +4.971
+     - +4.971
+     - +0.087
+     - +0.087
+   * - shift
+     - ss
+     - +11.927
+     - +11.928
+     - +0.378
+     - +0.378
+   * - shift
+     - tt
+     - +16.106
+     - +16.106
+     - +0.179
+     - +0.180
+   * - shift
+     - ff
+     - +17.155
+     - +17.155
+     - +0.087
+     - +0.087
+
+Every figure agrees within 1 ps but func setup at tt, which reads
+0.148 ns (1.2% of the 12.5 ns period) below sign-off. Its worst
+endpoint is the output ``scan_out[6]`` in both: the hand-off SDC
+counts the port budget from the reference register chosen at ss at
+every corner, while sign-off chooses one at each corner. Every figure
+is within 2% of its clock's period.
+
+9 Not checked
+============================================================
+
+* On the release 1.0 layout, ``make final`` and ``make handoff`` were
+  not rerun with the change. Its after figures come from the same
+  script on the same DEF.
 * Shift was not compared, and tt only by its worst figures.
 * The full-adder arcs on which the two timers differ were not traced
   further, nor the 1.8 ps by which ``router_b`` reads less hold than

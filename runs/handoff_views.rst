@@ -19,9 +19,9 @@ back with the same lines as below.
 ============================================================
 
 The views of the earlier hand-off had two faults. The SDC was the
-committed one, which sources the sign-off command's helper for its
+committed one, which sources the sign-off command's procedure file for its
 port budgets, so it could not be read at the chip level without that
-helper. The abstract closed met5 over the whole die, over its own power
+file. The abstract closed met5 over the whole die, over its own power
 pins as well. No view was read back, so neither showed.
 
 3 Read-back
@@ -84,7 +84,7 @@ The views before and after the change are compared below.
      - Before
      - After
    * - SDC
-     - committed SDC, sources the helper
+     - committed SDC, sources the sign-off command's procedure file
      - written by the timer, sources nothing, 83 kB func and 82 kB shift
    * - Liberty
      - written with the driving cells on the ports

@@ -194,4 +194,8 @@ The trees were timed in func only. In shift the reset pins bypass the
 synchronizers and drive the same trees, whose timing sign-off checks
 in both modes. Slew on the tree nets is left to the ECO stage's routed
 check and to sign-off, since repair may not touch them. No faster
-clock was tried.
+clock was tried. The nets from the reset pins to the synchronizers and
+to the bypass multiplexers were left to repair as before: at tt the
+worst recovery path, from ``core_rst_n`` to the write-side synchronizer
+of the rx FIFO, passes 28 repair buffers and keeps +7.05 ns
+of slack.
