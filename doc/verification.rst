@@ -895,4 +895,5 @@ share its clock, enable and test enable, are merged back into the gate
 before the proof, so that each gate pairs with its RTL gate. Without
 the merge the check found 285 registers with no partner and stopped at
 its 30 minute budget without an answer. With it, the release 1.0
-netlist was proved equivalent in about two minutes.
+netlist was proved equivalent in about two minutes, and the release 1.1
+netlist (run ``release_3``) in about one.

@@ -38,3 +38,4 @@ reset_spares_2,6_final,12,3024x2157,func+shift,1.177,0.000,0.094,none,0,3031171,
 reset_spares_3,3_cts,12,3024x2157,func+shift,n/a,n/a,n/a,not routed,not routed,n/a,n/a,buf_4 leaves of 16 within 200 um; core reset 15 stages and 4.28 ns at placement; stopped
 reset_spares_4,6_final,12,3024x2157,func+shift,0.980,0.000,0.086,none,0,3042705,46.65,leaves of 24 within 250 um; tree nets kept from repair; core reset 11 stages 3.45 ns; 29800 um2 of slew buffers; utilization over 46.5
 reset_spares_5,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,repair margin 10%; 41 spare groups; core reset 11 stages 3.36 ns; insertion 3.686 ns skew 0.391; own checks pass
+release_3,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.1 (9e31357) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks and hand-off read-back pass; DEF equal to reset_spares_5
