@@ -86,7 +86,8 @@ The resulting outline is given in the table below.
    * - Core to die margin
      - 25.30 west, 25.30 east, 24.48 south, 24.56 north
    * - Utilization of the routed layout
-     - 46.37% (target 46% +/- 0.5, run ``latency_tree_3``)
+     - 46.46% with the spare groups (target 46% +/- 0.5, run
+       ``release_3``); 46.37% in release 1.0 (run ``latency_tree_3``)
 
 The margin of about 25 um leaves room to reach the port-1 tie-off pins
 of the SRAMs, which face the core edge in both rows.
