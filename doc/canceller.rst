@@ -69,6 +69,10 @@ reference word are described in the unit interfaces (sections 2 and 6).
      - in
      - 1
      - adaptation on
+   * - ``erasure_adapt``
+     - in
+     - 1
+     - slots whose error sample was an erasure adapt as well
    * - ``step``
      - in
      - 4
@@ -148,8 +152,8 @@ function, so division by a power of two is an arithmetic right shift.
 3.2 Slot controls
 ------------------------------------------------------------
 
-``cancel_enable``, ``adapt_enable`` and ``step`` are sampled in the
-phase 6 cycle of each slot and govern the next slot. After reset, until
+``cancel_enable``, ``adapt_enable``, ``erasure_adapt`` and ``step`` are
+sampled in the phase 6 cycle of each slot and govern the next slot. After reset, until
 the first phase 6 cycle, the sampled values are all 0. The table lists the values that apply to
 slot m.
 
@@ -162,6 +166,10 @@ slot m.
      - ``cancel_enable`` sampled in slot m - 1, and no sweep (section 6.3) runs in the phase 0 cycle of slot m
    * - adapt(m)
      - ``adapt_enable`` sampled in slot m - 1
+   * - ea(m)
+     - ``erasure_adapt`` sampled in slot m - 1
+   * - v(m)
+     - ``slot_valid`` of slot m, 0 for an erasure (not a slot control, listed for section 3.4)
    * - step(m)
      - ``step`` sampled in slot m - 1, limited to 2
    * - f(m)
@@ -200,13 +208,20 @@ tap in est(n - 1):
 
 .. code-block:: text
 
-   u(n)      = 1 if adapt(n) = 1 and f(n) >= N + 3, else 0
+   u(n)      = 1 if adapt(n) = 1 and f(n) >= N + 3 and (v(n - 1) = 1 or ea(n) = 1), else 0
    sgn(e)    = +1 if e >= 0, else -1
    c_I(k, n+1) = sat_20(c_I(k, n) + u(n) * sgn(y_I(n-1)) * x0(w(n-2-k)) * 2^step(n))
 
 and the same for Q with sgn(y_Q(n - 1)) and the same x0. A slot that is
 a clearing pass (section 6.2) writes 0 instead. Coefficients change in
 no other way, so they keep their values through disabled slots.
+
+An erased sample carries no symbol, so its sign says nothing about the
+echo. A slot whose error comes from an erasure therefore does not adapt,
+and its coefficients are written back unchanged. With ``erasure_adapt``
+at 1 the rule of release 1.1 applies, in which such a slot adapts as
+well. The estimate and the cleaned sample of an erased slot are formed
+as for any other slot.
 
 An error therefore first affects the coefficients two slots later
 (update in slot m + 1 gives c(k, m + 2)) and the estimate three slots

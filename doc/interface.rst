@@ -186,7 +186,7 @@ Reads of control registers return the core's copies.
      - CONTROL
      - RW
      - 0x00000000
-     - bit 0 CANCEL_EN, bit 1 ADAPT_EN, bits 7:4 STEP
+     - bit 0 CANCEL_EN, bit 1 ADAPT_EN, bit 2 ERASURE_ADAPT, bits 7:4 STEP
    * - 0x008
      - BULK_DELAY
      - RW
@@ -235,7 +235,11 @@ Reads of control registers return the core's copies.
 
 CANCEL_EN turns the canceller on. ADAPT_EN turns coefficient adaptation
 on; with it off the coefficients hold and the estimate is still
-subtracted. STEP sets the adaptation step (canceller section). Writing
+subtracted. A slot whose error sample was an erasure (``rx_valid`` low)
+does not adapt unless ERASURE_ADAPT is 1, which restores the rule of
+release 1.1. STEP sets the adaptation step (canceller section). The
+canceller samples CANCEL_EN, ADAPT_EN, ERASURE_ADAPT and STEP once a
+slot, so a write takes effect at the next slot boundary. Writing
 BULK_DELAY, even with its present value, clears every coefficient and
 holds adaptation for one window. Write strobes are honoured per byte for
 CONTROL and BULK_DELAY. A write of any value to a counter clears it.

@@ -459,3 +459,27 @@ sign-off command or by the project's own scripts.
      - 44,928 symbol periods, within one
    * - sample to cleaned latency
      - seven symbol periods (at most eight)
+
+10 Change record
+============================================================
+
+Release 1.1 is the layout that went to masks. Later changes are made
+after the RTL freeze, in metal only, on that layout's spare cells. Each
+is listed below with its reason.
+
+.. list-table:: Changes after release 1.1
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.2
+     - A slot whose error sample was an erasure does not adapt the
+       canceller (canceller sections 3.2 and 3.4). CONTROL bit 2,
+       ERASURE_ADAPT, reset 0, restores the rule of release 1.1 when
+       set (interface section 2).
+     - ``rx_valid`` low marks a slot with no symbol, yet release 1.1
+       adapted on the sign of such a sample. A burst of erasures, from
+       the front end blanking impulse noise or an overload, then stepped
+       every tap by x0 x 2^step in every slot on the sign of a sample
+       with no symbol in it.
