@@ -10,6 +10,9 @@ SIMULATOR  := poppy
 EQUIV      := eqcheck
 EQUIV_REF   = $(SYNTH) ref
 
+# Router options of the ECO's routing session
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 # ============================================================
 # Equivalence
 # ============================================================
@@ -29,10 +32,26 @@ EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(notdi
 
 define equiv_run
 	cp $(EQUIV_LIBS) $(1)/in/
-	cp -r build/synth/stages $(1)/in/st
+	cp -r $(SYNTH_DIR)/stages $(1)/in/st
 	$(EQUIV_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port 'scan_out' -o $(1)/in/ref.v --findings $(1)/in/ref.found $(2) > $(1)/ref.log 2>&1
 	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' tools/eqcheck.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -1 eqcheck.log; exit $$status
+endef
+
+# Two layouts' netlists against each other, each written by
+# scripts/equiv_netlist.tcl: $(1) folder, $(2) and $(3) the settings of
+# the first and second netlist's session
+define equiv_pair_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	env $(2) EQUIV_NETLIST=$(1)/in/first.v $(PNR_RUN) scripts/equiv_netlist.tcl > $(1)/first.log 2>&1 \
+	    || { tail -5 $(1)/first.log; exit 1; }
+	env $(3) EQUIV_NETLIST=$(1)/in/second.v $(PNR_RUN) scripts/equiv_netlist.tcl > $(1)/second.log 2>&1 \
+	    || { tail -5 $(1)/second.log; exit 1; }
+	grep -h "^equiv_netlist" $(1)/first.log $(1)/second.log
+	cp $(EQUIV_LIBS) $(1)/in/
+	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' tools/eqcheck_pair.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -1 eqcheck.log; exit $$status
 endef
