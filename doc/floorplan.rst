@@ -536,3 +536,62 @@ The groups are shown below, each cell marked 10 um larger than it is.
 
 .. image:: spares.png
    :width: 100%
+
+8.5 Release 1.2 change
+------------------------------------------------------------
+
+Release 1.2 (specification section 10) is built on release 1.1's routed
+layout with 16 spare cells from five groups and new wiring on met1 to
+met3. No cell is added, removed, moved or resized, and the fill, met4,
+met5, via3 and via4 are unchanged. The change is mapped by hand onto the
+nets of release 1.1's netlist, since the register names are kept and the
+gates around them are few.
+
+The register part joins the core copy of ADAPT_EN, its load enable and
+data gates, the register of write data bit 2 and the gate that collects
+bit 2 of the core registers' read data. The canceller part joins
+``control_adapt``, the NAND that forms ``update_on``, the register of
+``cln_valid`` and the phase 6 hold select. Each part takes the group
+nearest to the centroid of the cells it joins, among the groups that
+still hold the cells it needs. CONTROL bit 2 then crosses from the
+registers to the canceller, 2.5 mm, through three repeaters taken from
+the groups nearest to the points that divide that path in four. The
+cells used are listed in the table below.
+
+.. list-table:: Spare cells used by release 1.2
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - ``regs1``
+     - ``dfrtp_0``, ``mux2_0``, ``nand2_0``, ``inv_0``
+     - register ``u_regs.erasure_adapt`` with its load enable and its
+       write data gated by the core reset
+   * - ``regs1``
+     - ``inv_1``, ``a21oi_0``
+     - CONTROL term of read data bit 2, joined to the RS_CORRECTED term
+   * - ``regs1``, ``c06r1``, ``c05r1``, ``sync0``
+     - ``buf_0`` of each
+     - repeaters of CONTROL bit 2 to the canceller
+   * - ``c02r2``
+     - ``dfrtp_0``, ``mux2_0``
+     - slot copy ``u_canceller.control_erasure``, loaded in phase 6
+   * - ``c02r2``
+     - ``dfrtp_1``, ``mux2_1``
+     - ``u_canceller.error_valid``, the valid flag of the error sample,
+       loaded in phase 6
+   * - ``c02r2``
+     - ``o21ai_0``, ``inv_0``
+     - ``control_adapt`` AND (``error_valid`` OR ``control_erasure``)
+       into ``update_on``
+
+Each spare flop's clock is the nearest clock leaf whose path to
+``core_clk`` passes the same clock gates as the RTL register's partner
+in release 1.1 (none, for all three), with no wiring on met4. The
+register bit takes ``clock_leaf_u255_net``, 12 um from its nearest sink,
+and the two canceller flops take ``clock_leaf_u61_net``, 52 um away.
+The canceller flops reset with the canceller's other slot registers,
+from the core reset tree's leaf ``u_core_reset_tree_0_47``. The register
+bit has a synchronous reset only, like the other CONTROL copies, so its
+reset pin is held by the high output of its group's tie cell.

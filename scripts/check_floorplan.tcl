@@ -324,9 +324,23 @@ foreach {name count} $spare_mix {
 }
 set spare_expected [lsort -stride 2 -index 0 $spare_expected]
 
+# After a change, the cells it used are listed and their inputs are
+# free to leave the tie net. A group with any cell used no longer counts
+# for the reach after the change.
+set spare_used {}
+if {[info exists ::env(FPCHECK_USED)]} {
+    set file [open $::env(FPCHECK_USED)]
+    foreach line [split [string trim [read $file]] "\n"] {
+        dict set spare_used [lindex $line 0] 1
+    }
+    close $file
+}
+
 set complete 0
 set loose_inputs 0
+set used_seen 0
 set spare_centres {}
+set free_centres {}
 dict for {group insts} $spare_groups {
     set mix {}
     set tie_net NULL
@@ -345,15 +359,30 @@ dict for {group insts} $spare_groups {
     if {[lsort -stride 2 -index 0 $mix] eq $spare_expected} {
         incr complete
     }
+    set group_used 0
     foreach inst $insts {
+        if {[dict exists $spare_used [$inst getName]]} {
+            set group_used 1
+            incr used_seen
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && ($tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
                 incr loose_inputs
             }
         }
     }
-    lappend spare_centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
-                          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+                     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    lappend spare_centres {*}$centre
+    if {!$group_used} {
+        lappend free_centres {*}$centre
+    }
+}
+if {[dict size $spare_used]} {
+    result [expr {$used_seen == [dict size $spare_used]}] \
+        "spare cells used by the change: $used_seen of [dict size $spare_used] listed found"
+    puts [format "spare groups unused: %d of %d" [expr {[llength $free_centres] / 2}] [dict size $spare_groups]]
 }
 result [expr {[dict size $spare_groups] == $spare_group_count && $complete == $spare_group_count}] \
     "spare groups: [dict size $spare_groups], $complete with the whole mix (designed $spare_group_count)"
@@ -387,34 +416,47 @@ proc inside_any {x y boxes} {
     return 0
 }
 
-set samples 0
-set reach 0.0
-set reach_point {}
-set channel_reach 0.0
-for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_sample}]} {
-    for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_sample}]} {
-        if {[inside_any $x $y $spare_macros]} continue
-        set nearest 1e9
-        foreach {cx cy} $spare_centres {
-            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
-        }
-        if {[inside_any $x $y $spare_blockages]} {
-            set channel_reach [expr {max($channel_reach, $nearest)}]
-            continue
-        }
-        incr samples
-        if {$nearest > $reach} {
-            set reach $nearest
-            set reach_point [format "(%.0f, %.0f)" $x $y]
+proc spare_reach {centres} {
+    set ::samples 0
+    set reach 0.0
+    set ::reach_point {}
+    set ::channel_reach 0.0
+    for {set x [expr {$::core_x0 + $::spare_sample / 2}]} {$x < $::core_x1} {set x [expr {$x + $::spare_sample}]} {
+        for {set y [expr {$::core_y0 + $::spare_sample / 2}]} {$y < $::core_y1} {set y [expr {$y + $::spare_sample}]} {
+            if {[inside_any $x $y $::spare_macros]} continue
+            set nearest 1e9
+            foreach {cx cy} $centres {
+                set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+            }
+            if {[inside_any $x $y $::spare_blockages]} {
+                set ::channel_reach [expr {max($::channel_reach, $nearest)}]
+                continue
+            }
+            incr ::samples
+            if {$nearest > $reach} {
+                set reach $nearest
+                set ::reach_point [format "(%.0f, %.0f)" $x $y]
+            }
         }
     }
+    return $reach
 }
+
+set reach [spare_reach $spare_centres]
 if {![llength $spare_centres] || $samples == 0} {
     result 0 "spare reach: $samples band points, [expr {[llength $spare_centres] / 2}] groups"
 } else {
     result [expr {$reach <= $spare_reach}] \
         [format "spare reach %.0f um at %s over %d band points (at most %.0f)" $reach $reach_point $samples $spare_reach]
     puts [format "  spare reach %.0f um with the west channels" $channel_reach]
+}
+
+# The design's bound holds for the groups as placed. After a change the
+# reach of the untouched groups is a figure for the next change.
+if {[dict size $spare_used]} {
+    set reach [spare_reach $free_centres]
+    puts [format "spare reach of the unused groups %.0f um at %s (%.0f um before the change)" \
+              $reach $reach_point [spare_reach $spare_centres]]
 }
 
 puts "check_floorplan: $failures failures"

@@ -69,4 +69,55 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $clone_net
 }
 
+# For the proof of release 1.2 against release 1.1: registers whose
+# output is held at 1, and registers cut from the comparison, whose
+# output becomes an input and whose output port is held at 0.
+if {[info exists ::env(EQUIV_HIGH)]} {
+    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    foreach name $::env(EQUIV_HIGH) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "equiv_netlist: no register $name to hold"
+            exit 1
+        }
+        set output [[$inst findITerm Q] getNet]
+        $inst setDoNotTouch 0
+        $output setDoNotTouch 0
+        [$inst findITerm Q] disconnect
+        set tie [odb::dbInst_create $block $tie_master ${name}_held]
+        [$tie findITerm HI] connect $output
+        puts "equiv_netlist: $name held at 1"
+    }
+}
+if {[info exists ::env(EQUIV_CUT)]} {
+    foreach {name port} $::env(EQUIV_CUT) {
+        set inst [$block findInst $name]
+        set bterm [$block findBTerm $port]
+        if {$inst eq "NULL" || $bterm eq "NULL"} {
+            puts "equiv_netlist: no register $name or port $port to cut"
+            exit 1
+        }
+        set output [[$inst findITerm Q] getNet]
+        set port_net [$bterm getNet]
+        set driver [$port_net getFirstOutput]
+        if {$driver ne "NULL"} {
+            $port_net setDoNotTouch 0
+            [$driver getInst] setDoNotTouch 0
+            $driver disconnect
+        }
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] ${name}_port_low]
+        [$tie findITerm LO] connect $port_net
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        odb::dbInst_destroy $inst
+        set input [odb::dbBTerm_create $output cut_[regsub -all {[^A-Za-z0-9]} $name _]]
+        $input setIoType INPUT
+        puts "equiv_netlist: $name cut, $port held at 0"
+    }
+}
+
 write_verilog $::env(EQUIV_NETLIST)

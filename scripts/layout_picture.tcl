@@ -38,6 +38,42 @@ if {[info exists ::env(PICTURE_ONLY)]} {
     }
 }
 
+# For a change: only the cells listed in PICTURE_CELLS and the wiring
+# of the nets listed in PICTURE_NETS stay, the cells marked as above.
+proc names_in {path} {
+    set names {}
+    set file [open $path]
+    foreach line [split [string trim [read $file]] "\n"] {
+        dict set names [lindex $line 0] 1
+    }
+    close $file
+    return $names
+}
+if {[info exists ::env(PICTURE_CELLS)]} {
+    set block [ord::get_db_block]
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set cells [names_in $::env(PICTURE_CELLS)]
+    set nets [names_in $::env(PICTURE_NETS)]
+    set marks [odb::dbRegion_create $block picture_marks]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![dict exists $cells [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbBox_create $marks [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $nets [string map {\\ {}} [$net getName]]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 # The supply straps hide the placement at this scale
 set width 1600
 if {[info exists ::env(PICTURE_WIDTH)]} {
