@@ -29,7 +29,7 @@ export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-free eco-bad eco-picture ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -456,11 +456,11 @@ spare-check:
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(ECO_FLOW)/spare_check.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|spare)" $(ECO_FLOW)/spare_check.log; exit $$status
 
-# The same proof with the bit left free must fail, as must the masks and
-# spare checks on a bad input
-eco-proof-free: $(ECO_FLOW)/6_final.odb
-	$(call equiv_pair_run,$(ECO_FLOW)/eco_proof_free,EQUIV_STAGE=6_final FLOW_BUILD_DIR=build/flow EQUIV_CUT='$(ECO_CUT)',\
-	    EQUIV_STAGE=6_final FLOW_BUILD_DIR=$(ECO_FLOW) EQUIV_CUT='$(ECO_CUT)')
+# The same proof with read data bit 2 left in must fail, since a CONTROL
+# read then differs, as must the masks and spare checks on a bad input
+eco-proof-read: $(ECO_FLOW)/6_final.odb
+	$(call equiv_pair_run,$(ECO_FLOW)/eco_proof_read,EQUIV_STAGE=6_final FLOW_BUILD_DIR=build/flow,\
+	    EQUIV_STAGE=6_final FLOW_BUILD_DIR=$(ECO_FLOW) EQUIV_HIGH="$(ECO_HELD)")
 
 eco-bad:
 	ECO_FLOW=$(ECO_FLOW) bash tests/cases/eco_bad_cases.sh

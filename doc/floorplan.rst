@@ -541,7 +541,7 @@ The groups are shown below, each cell marked 10 um larger than it is.
 ------------------------------------------------------------
 
 Release 1.2 (specification section 10) is built on release 1.1's routed
-layout with 16 spare cells from five groups and new wiring on met1 to
+layout with 23 spare cells from 11 groups and new wiring on met1 to
 met3. No cell is added, removed, moved or resized, and the fill, met4,
 met5, via3 and via4 are unchanged. The change is mapped by hand onto the
 nets of release 1.1's netlist, since the register names are kept and the
@@ -551,12 +551,33 @@ The register part joins the core copy of ADAPT_EN, its load enable and
 data gates, the register of write data bit 2 and the gate that collects
 bit 2 of the core registers' read data. The canceller part joins
 ``control_adapt``, the NAND that forms ``update_on``, the register of
-``cln_valid`` and the phase 6 hold select. Each part takes the group
-nearest to the centroid of the cells it joins, among the groups that
-still hold the cells it needs. CONTROL bit 2 then crosses from the
-registers to the canceller, 2.5 mm, through three repeaters taken from
-the groups nearest to the points that divide that path in four. The
-cells used are listed in the table below.
+``cln_valid`` and the phase 6 decode. Each part takes the group nearest
+to the centroid of the cells it joins, among the groups that still hold
+the cells it needs. CONTROL bit 2 then crosses from the registers to
+the canceller, 2.5 mm, through a chain of repeaters. The chain is the
+path through groups with a free buffer that has the fewest hops of at
+most 450 um, so that every hop keeps its slew under the 0.5 ns limit at
+ss. A first layout with three repeaters on hops of up to 900 um reached
+0.67 ns.
+
+Three branches leave registers or gates of low drive, so each takes a
+buffer of its own or a stronger source. Write data bit 2 is buffered by
+the group beside its register. The phase 6 selects of both canceller
+registers are driven by a buffer from the decode ``_10801_``. The valid
+flag of the error sample is taken from the clkbuf_4 copy of
+``cln_valid`` (``net1482``) through a buffer of the group nearest that
+copy. A first layout that took these from the registers and from
+``net13523`` reached 1.07 ns of slew at ss.
+
+``update_on`` is the inverse of a NAND of three terms: ring and fill
+(``net13734``), phase (slot_phase not 7) and ``control_adapt``. The
+gate (``error_valid`` OR ``control_erasure``) is joined to the ring and
+fill term. ``control_adapt`` has the most slack of the three but single
+drive for the 200 um branch to the nearest group, and on the phase term
+the gate cost 0.21 ns of the block's worst setup slack. On the ring and
+fill term the worst slack through the gate is +0.993 ns at ss, and the
+block's worst stays +0.933 ns. The cells used are listed in the table
+below.
 
 .. list-table:: Spare cells used by release 1.2
    :header-rows: 1
@@ -571,9 +592,13 @@ cells used are listed in the table below.
    * - ``regs1``
      - ``inv_1``, ``a21oi_0``
      - CONTROL term of read data bit 2, joined to the RS_CORRECTED term
-   * - ``regs1``, ``c06r1``, ``c05r1``, ``sync0``
+   * - ``regs0``
+     - ``buf_0``
+     - write data bit 2 to the register part
+   * - ``regs1``, ``c08r1``, ``c07r1``, ``c06r1``, ``c05r1``, ``c04r1``,
+       ``c03r1``, ``sync0``
      - ``buf_0`` of each
-     - repeaters of CONTROL bit 2 to the canceller
+     - CONTROL bit 2 to the canceller
    * - ``c02r2``
      - ``dfrtp_0``, ``mux2_0``
      - slot copy ``u_canceller.control_erasure``, loaded in phase 6
@@ -582,8 +607,14 @@ cells used are listed in the table below.
      - ``u_canceller.error_valid``, the valid flag of the error sample,
        loaded in phase 6
    * - ``c02r2``
+     - ``buf_0``
+     - phase 6 select of both canceller registers
+   * - ``c02r3``
+     - ``buf_0``
+     - valid flag of the error sample to ``error_valid``
+   * - ``c02r2``
      - ``o21ai_0``, ``inv_0``
-     - ``control_adapt`` AND (``error_valid`` OR ``control_erasure``)
+     - ring and fill term AND (``error_valid`` OR ``control_erasure``)
        into ``update_on``
 
 Each spare flop's clock is the nearest clock leaf whose path to

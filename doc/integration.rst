@@ -367,6 +367,25 @@ addresses, with a 12-bit address. The register map, the access types,
 the reset values and the order of accesses that meet on one register
 are given in the interface document, sections 2 and 3.
 
+9.1 Release 1.2
+------------------------------------------------------------
+
+Release 1.2 adds CONTROL bit 2, ERASURE_ADAPT (reset 0). With it at 0,
+a slot whose error sample was an erasure (``rx_valid`` low) leaves the
+coefficients unchanged, where release 1.1 adapted on the sign of that
+sample. Setting it to 1 restores release 1.1's rule. The canceller
+samples it once a slot, like the other CONTROL bits, and it reads back
+at bit 2. Software that writes CONTROL with bit 2 at 0, as release 1.1
+required, gets the new rule. Estimate, cleaned samples, latency and
+every pin are unchanged.
+
+The change is made in metal on release 1.1's layout. The masks li1,
+mcon, met1, via, met2, via2 and met3 change, and every other mask,
+the fill included, is release 1.1's. The placement, the pins and the
+outline are unchanged, so a chip that holds release 1.1 takes release
+1.2 by the new views alone. The floorplan document, section 8.5, lists
+the spare cells used.
+
 10 Hand-off views
 ============================================================
 

@@ -283,8 +283,16 @@ set read_inv  [take $regs_group inv   {RS_CORRECTED term of read bit 2}]
 set read_gate [take $regs_group a21oi {CONTROL term of read bit 2}]
 set bit_buf   [take $regs_group buf   {erasure_adapt to the canceller}]
 
+# Write data bit 2 comes from a single-drive register 160 um away, so a
+# buffer from the group beside that register drives the branch.
+set data_group [nearest_group [center [inst_of {u_regs.write_data[2]$_DFFE_PP_}]] buf]
+set data_buf [take $data_group buf {write data bit 2 to erasure_adapt}]
+join_pin $data_buf A        {u_regs.write_data[2]}
+join_pin $data_buf X        eco_write_data_2
+puts "eco_patch: write data buffer in group $data_group"
+
 join_pin $bit_nand A        net2308
-join_pin $bit_nand B        {u_regs.write_data[2]}
+join_pin $bit_nand B        eco_write_data_2
 join_pin $bit_nand Y        eco_erasure_load_n
 join_pin $bit_inv  A        eco_erasure_load_n
 join_pin $bit_inv  Y        eco_erasure_load
@@ -317,29 +325,12 @@ join_pin $bit_buf  X        eco_erasure_adapt_1
 # Canceller
 # ============================================================
 
-# Both slot registers load in phase 6 like control_adapt, whose hold
-# select net13523 is the inverse of the phase 6 decode.
-set canceller_group [nearest_group [centroid {u_canceller.control_adapt$_DFFE_PP0P_ remap18461 u_canceller.cln_valid$_DFFE_PP0P_ rebuffer13803}] \
-                         {dfrtp dfrtp mux2 mux2 o21ai inv}]
+# Both slot registers load in phase 6 like control_adapt. The phase 6
+# decode _10801_ (an inverter of the decode's inverse) feeds the
+# group's buffer, which drives both selects.
+set canceller_group [nearest_group [centroid {u_canceller.control_adapt$_DFFE_PP0P_ remap18461 u_canceller.cln_valid$_DFFE_PP0P_ _42207_}] \
+                         {dfrtp dfrtp mux2 mux2 o21ai inv buf}]
 puts "eco_patch: canceller group $canceller_group"
-
-# Repeaters from the register to the canceller, one each 700 um or so,
-# from the groups nearest to the points that divide the path equally
-lassign [center [dict get $spare_ties $regs_group]] x0 y0
-lassign [center [dict get $spare_ties $canceller_group]] x1 y1
-set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-set repeaters [expr {int(ceil($span / 700.0)) - 1}]
-set source eco_erasure_adapt_1
-for {set k 1} {$k <= $repeaters} {incr k} {
-    set t [expr {$k / double($repeaters + 1)}]
-    set point [list [expr {round($x0 + $t * ($x1 - $x0))}] [expr {round($y0 + $t * ($y1 - $y0))}]]
-    set group [nearest_group $point buf]
-    set repeater [take $group buf "repeater $k of erasure_adapt"]
-    join_pin $repeater A $source
-    set source eco_erasure_adapt_[expr {$k + 1}]
-    join_pin $repeater X $source
-    puts "eco_patch: repeater $k in group $group"
-}
 
 set slot_reg   [take $canceller_group dfrtp u_canceller.control_erasure]
 set slot_mux   [take $canceller_group mux2  {load enable of control_erasure}]
@@ -347,38 +338,103 @@ set valid_reg  [take $canceller_group dfrtp u_canceller.error_valid]
 set valid_mux  [take $canceller_group mux2  {load enable of error_valid}]
 set gate_or    [take $canceller_group o21ai {adaptation gate}]
 set gate_inv   [take $canceller_group inv   {adaptation gate}]
+set phase_buf  [take $canceller_group buf   {phase 6 select of both slot registers}]
+
+# Repeaters from the register to the canceller: the path through groups
+# with a free buffer with the fewest hops of at most 450 um, so that a
+# buffer's output slew stays within the 0.5 ns limit at ss.
+set hop_limit [expr {450 * $dbu}]
+proc group_distance {a b} {
+    lassign [center [dict get $::spare_ties $a]] xa ya
+    lassign [center [dict get $::spare_ties $b]] xb yb
+    expr {abs($xa - $xb) + abs($ya - $yb)}
+}
+set best [dict create $regs_group [list 0 0 {}]]
+set queue [list $regs_group]
+while {[llength $queue]} {
+    set here [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [dict get $best $here] hops length path
+    foreach group [dict keys $spare_ties] {
+        set step [group_distance $here $group]
+        if {$group eq $here || $step > $hop_limit} {
+            continue
+        }
+        if {$group ne $canceller_group && ![llength [free_cells $group buf]]} {
+            continue
+        }
+        set cost [list [expr {$hops + 1}] [expr {$length + $step}]]
+        if {[dict exists $best $group]} {
+            lassign [dict get $best $group] old_hops old_length
+            if {$old_hops < [lindex $cost 0] || ($old_hops == [lindex $cost 0] && $old_length <= [lindex $cost 1])} {
+                continue
+            }
+        }
+        dict set best $group [list {*}$cost [concat $path [list $group]]]
+        if {$group ne $canceller_group} {
+            lappend queue $group
+        }
+    }
+}
+if {![dict exists $best $canceller_group]} {
+    error "eco_patch: no chain of spare buffers from $regs_group to $canceller_group"
+}
+set source eco_erasure_adapt_1
+set k 0
+foreach group [lrange [lindex [dict get $best $canceller_group] 2] 0 end-1] {
+    incr k
+    set repeater [take $group buf "repeater $k of erasure_adapt"]
+    join_pin $repeater A $source
+    set source eco_erasure_adapt_[expr {$k + 1}]
+    join_pin $repeater X $source
+    puts "eco_patch: repeater $k in group $group"
+}
 
 set clock_leaf [nearest_leaf $slot_reg u_canceller.control_adapt\$_DFFE_PP0P_ CLK 0]
 set reset_leaf [nearest_leaf $slot_reg u_canceller.control_adapt\$_DFFE_PP0P_ RESET_B 1]
 
-join_pin $slot_mux  A0      $source
-join_pin $slot_mux  A1      eco_control_erasure
-join_pin $slot_mux  S       net13523
+join_pin $phase_buf A       _10801_
+join_pin $phase_buf X       eco_last_phase
+
+join_pin $slot_mux  A0      eco_control_erasure
+join_pin $slot_mux  A1      $source
+join_pin $slot_mux  S       eco_last_phase
 join_pin $slot_mux  X       eco_control_erasure_next
 join_pin $slot_reg  D       eco_control_erasure_next
 join_pin $slot_reg  Q       eco_control_erasure
 join_pin $slot_reg  CLK     $clock_leaf
 join_pin $slot_reg  RESET_B $reset_leaf
 
-join_pin $valid_mux A0      u_canceller.cln_valid
-join_pin $valid_mux A1      eco_error_valid
-join_pin $valid_mux S       net13523
+# The valid flag comes from cln_valid's clkbuf_4 copy net1482, through
+# a buffer of the group nearest to that copy's driver, since neither
+# the register nor the clkbuf_4 has slew to spare for the 350 um branch.
+set valid_group [nearest_group [center [inst_of rebuffer1482]] buf]
+set valid_buf [take $valid_group buf {valid flag to error_valid}]
+join_pin $valid_buf A       net1482
+join_pin $valid_buf X       eco_slot_valid
+puts "eco_patch: valid flag buffer in group $valid_group"
+
+join_pin $valid_mux A0      eco_error_valid
+join_pin $valid_mux A1      eco_slot_valid
+join_pin $valid_mux S       eco_last_phase
 join_pin $valid_mux X       eco_error_valid_next
 join_pin $valid_reg D       eco_error_valid_next
 join_pin $valid_reg Q       eco_error_valid
 join_pin $valid_reg CLK     $clock_leaf
 join_pin $valid_reg RESET_B $reset_leaf
 
-# update_on is the NAND of the ring, fill and control_adapt terms. Its
-# control_adapt input now takes control_adapt AND (error_valid OR
-# control_erasure).
+# update_on is the NAND of the ring and fill term (net13734), the phase
+# term (slot_phase != 7) and control_adapt. The ring and fill input now
+# takes that term AND (error_valid OR control_erasure). Of the three,
+# control_adapt has the most slack but single drive for the 200 um
+# branch, and the ring and fill term has more slack than the phase term.
 join_pin $gate_or  A1       eco_error_valid
 join_pin $gate_or  A2       eco_control_erasure
-join_pin $gate_or  B1       u_canceller.control_adapt
+join_pin $gate_or  B1       net13734
 join_pin $gate_or  Y        eco_adapt_gated_n
 join_pin $gate_inv A        eco_adapt_gated_n
 join_pin $gate_inv Y        eco_adapt_gated
-join_pin [inst_of remap18461] C eco_adapt_gated
+join_pin [inst_of remap18461] A eco_adapt_gated
 
 # ============================================================
 # Changed nets

@@ -64,6 +64,7 @@ proc worst {side scene through} {
     return $best
 }
 
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/eco_paths.rpt w]
 set cells [open $build_dir/eco_cells.txt]
 set line_format "%-22s %9s %9s  %s"

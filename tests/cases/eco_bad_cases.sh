@@ -29,7 +29,7 @@ expect_fail masks_met4 python3 scripts/compare_masks.py build/flow/6_final.def "
 expect_fail spare_listed env FPCHECK_DEF="$eco_flow/6_final.def" FPCHECK_USED="$work/cells_extra.txt" \
     openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The proof against release 1.1 with CONTROL bit 2 left free
-expect_fail proof_bit_free make eco-proof-free
+# The proof against release 1.1 with read data bit 2 compared
+expect_fail proof_read_bit2 make -o build/flow/6_final.odb -o "$eco_flow/6_final.odb" eco-proof-read
 
 exit $status
