@@ -396,7 +396,7 @@ ECO_PATCH   := eco/erasure_adapt.patch
 ECO_CONFIG  := signoff/$(TOP)_eco.toml
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
-ECO_INPUTS  := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/macros/*.v tests/*.sh tests/unit/* tests/cases/*)) design.json
+ECO_INPUTS  := $(shell find rtl model tb tests -type f | sort) design.json
 
 # Routed DEF of release 1.1 from run release_3 (commit 9e31357)
 BASE_DEF_SHA256 := 4cbe7be1fc16ca4b258e8b6e1d1fa94800a173debb11c34b5e72fa4e85f5269f
