@@ -482,4 +482,6 @@ is listed below with its reason.
        adapted on the sign of such a sample. A burst of erasures, from
        the front end blanking impulse noise or an overload, then stepped
        every tap by x0 x 2^step in every slot on the sign of a sample
-       with no symbol in it.
+       with no symbol in it. Built on 23 spare cells of release
+       1.1's layout. The masks li1, mcon, met1, via, met2, via2 and met3
+       change (floorplan section 8.5).

@@ -166,8 +166,10 @@ as well.
 2 Runs
 ============================================================
 
-Eleven runs make up the bench, listed in the order in which they are
-run. The short runs come first, so that they report a fault early, and
+Twelve runs make up the bench of release 1.2, listed in the order in
+which they are run. Release 1.1's bench lacks ``erasure``, and release
+1.2's bench and model are the patch in ``eco/`` applied to release
+1.1's. The short runs come first, so that they report a fault early, and
 ``relock_phases`` follows the ``relock`` run. The table gives what each
 drives and checks, its clocks and its simulated length.
 
@@ -224,6 +226,11 @@ drives and checks, its clocks and its simulated length.
      - at each of four tx phases a quarter of a period apart, 12 segments of erased segment syncs and relock at the next field sync, then a tx reset that moves the phase
      - regenerated field and segment syncs after each relock on the timing before it, every sync of the window seen, LOCK_LOSS_COUNT up by one and STATUS 0x1D before the field sync, field lock after it, RETIME_COUNT 0, STATUS 0x1F, prints ``FIGURE relock_sync_shift``
      - 96.6 ms
+   * - ``erasure``
+     - 92.92 ns
+     - CONTROL bit 2 from reset, written and read back, and written with byte 0's strobe low; canceller on with echo; erasure bursts of 1, 7, 64 and 832 symbols at step 2 while converging and after it, then at steps 1 and 0, with ERASURE_ADAPT 0; a window in which only slots with an erased error sample could adapt, under each rule; release 1.1's rule with adaptation running; back to the new rule mid-traffic
+     - canceller model bit for bit with the valid flags, coefficients read back after each group against the model, no coefficient moved in the window with the bit at 0 and some moved with it at 1, prints ``FIGURE erasure``
+     - 16.0 ms
    * - ``workload``
      - 92.92 ns
      - canceller on with echo, 12 packets with 1 to 12 byte errors, freeze, bulk delay 24 to 20, 12 segments of erased segment syncs, relock at the next field sync
@@ -489,6 +496,9 @@ run, as listed below.
    * - DR-17 bulk-delay write and cfg reset
      - ``workload``, ``reset_cfg``
      - coefficients cleared and reconverged four taps later, control values kept through a cfg reset
+   * - R3-1 erasure adaptation
+     - ``erasure`` (release 1.2)
+     - no coefficient moved by slots with an erased error sample with ERASURE_ADAPT 0, release 1.1's rule with it at 1, exact model match throughout; the run fails on release 1.1's RTL
 
 4 Limits
 ============================================================
