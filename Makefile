@@ -324,7 +324,7 @@ signoff-checks: $(ECO_FLOW)/6_final.gds $(ECO_NETLIST)
 	$(MAKE) eco-bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) || status=1; \
 	$(ECO_MAKE) equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
-	$(MAKE) eco-proof > build/eco_proof.log 2>&1 & base_proof=$$!; \
+	$(MAKE) -o $(ECO_FLOW)/6_final.odb eco-proof > build/eco_proof.log 2>&1 & base_proof=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
 	wait $$figures || status=1; \
 	wait $$proof || status=1; \
