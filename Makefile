@@ -331,7 +331,7 @@ signoff-checks: $(ECO_FLOW)/6_final.gds $(ECO_NETLIST)
 	wait $$base_proof || status=1; \
 	tail -1 build/equiv_final.log; \
 	grep -E "^eco_proof|^FAIL" build/eco_proof.log; \
-	grep -E "^(margin|relock_phases|erasure) |latency margin:|FIGURE" build/bench_figures.log; \
+	grep -E "^(margin|relock_phases|erasure) |latency margin:|erasure window|FIGURE" build/bench_figures.log; \
 	exit $$status
 
 # Latency margin of the codeword buffer and sync timing across relock

@@ -288,7 +288,7 @@ index a8f0acb..afd1ccb 100644
                  end
                  if (write_address == ADDR_BULK_DELAY) begin
 diff --git a/tb/ceanothus_ecr_tb.sv b/tb/ceanothus_ecr_tb.sv
-index a0ba339..76df91e 100644
+index a0ba339..9f51fd4 100644
 --- a/tb/ceanothus_ecr_tb.sv
 +++ b/tb/ceanothus_ecr_tb.sv
 @@ -217,6 +217,8 @@ module ceanothus_ecr_tb;
@@ -599,7 +599,7 @@ index a0ba339..76df91e 100644
      // ============================================================
      // Runs
      // ============================================================
-@@ -1788,6 +1949,90 @@ module ceanothus_ecr_tb;
+@@ -1788,6 +1949,92 @@ module ceanothus_ecr_tb;
          end
      endtask
  
@@ -664,8 +664,10 @@ index a0ba339..76df91e 100644
 +        burst_window(179, SYMBOLS_PER_SEGMENT, change_new, slots_new);
 +        set_erasure_adapt(1'b1, 1'b1);
 +        burst_window(183, SYMBOLS_PER_SEGMENT, change_old, slots_old);
-+        $display("FIGURE erasure %0d-symbol burst at step 2: largest coefficient change %0d with ERASURE_ADAPT = 1, %0d with ERASURE_ADAPT = 0 (raw 20-bit coefficient units, adaptation on for %0d slots with an erased error sample)",
-+                 SYMBOLS_PER_SEGMENT, change_old, change_new, slots_old);
++        $display("erasure window: %0d-symbol burst at step 2, adaptation on for %0d slots with an erased error sample, largest coefficient change in raw 20-bit units",
++                 SYMBOLS_PER_SEGMENT, slots_old);
++        $display("FIGURE erasure_change_old_rule %0d", change_old);
++        $display("FIGURE erasure_change_new_rule %0d", change_new);
 +        if (change_new != 0) begin
 +            fail($sformatf("slots with an erased error sample moved a coefficient by %0d with ERASURE_ADAPT = 0", change_new));
 +        end
@@ -690,7 +692,7 @@ index a0ba339..76df91e 100644
      task automatic run_relock();
          longint target;
          common_start();
-@@ -2228,6 +2473,7 @@ module ceanothus_ecr_tb;
+@@ -2228,6 +2475,7 @@ module ceanothus_ecr_tb;
              "workload":      limit_ms = 36.0;
              "relock":        limit_ms = 14.0;
              "throughput":    limit_ms = 8.0;
@@ -698,7 +700,7 @@ index a0ba339..76df91e 100644
              "axi":           limit_ms = 2.0;
              "reset_rx":      limit_ms = 8.0;
              "margin":        limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
-@@ -2245,6 +2491,7 @@ module ceanothus_ecr_tb;
+@@ -2245,6 +2493,7 @@ module ceanothus_ecr_tb;
          case (test_name)
              "workload":      run_workload();
              "throughput":    run_throughput();
