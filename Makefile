@@ -23,6 +23,17 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 VIEWS_DIR  := build/flow/views
 VIEWS      := $(VIEWS_DIR)/stamp
 
+# Release 1.2: the ECO's sources, synthesis and layout (see its section)
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_PATCH   := eco/erasure_adapt.patch
+ECO_CONFIG  := signoff/$(TOP)_eco.toml
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+ECO_INPUTS  := $(shell find rtl model tb tests -type f | sort) design.json
+
 export FLOW_SDC       := $(FUNC_SDC)
 export FLOW_NETLIST   := $(NETLIST)
 export FLOW_BUILD_DIR  = $(FLOW_DIR)
@@ -388,15 +399,6 @@ reset-report: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
 # flow rebuilds the release 1.1 layout. Release 1.2's change is a
 # patch, applied to a copy of the sources, and a script on the routed
 # layout that maps the change onto spare cells and new metal.
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_FLOW    := $(ECO_DIR)/flow
-ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_PATCH   := eco/erasure_adapt.patch
-ECO_CONFIG  := signoff/$(TOP)_eco.toml
-ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
-ECO_INPUTS  := $(shell find rtl model tb tests -type f | sort) design.json
 
 # Routed DEF of release 1.1 from run release_3 (commit 9e31357)
 BASE_DEF_SHA256 := 4cbe7be1fc16ca4b258e8b6e1d1fa94800a173debb11c34b5e72fa4e85f5269f
