@@ -39,3 +39,6 @@ reset_spares_3,3_cts,12,3024x2157,func+shift,n/a,n/a,n/a,not routed,not routed,n
 reset_spares_4,6_final,12,3024x2157,func+shift,0.980,0.000,0.086,none,0,3042705,46.65,leaves of 24 within 250 um; tree nets kept from repair; core reset 11 stages 3.45 ns; 29800 um2 of slew buffers; utilization over 46.5
 reset_spares_5,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,repair margin 10%; 41 spare groups; core reset 11 stages 3.36 ns; insertion 3.686 ns skew 0.391; own checks pass
 release_3,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.1 (9e31357) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks and hand-off read-back pass; DEF equal to reset_spares_5
+eco_erasure_1,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,metal-only ECO on release 1.1: 16 spares in 5 groups; 33 nets on met1-met3; equiv rtl frozen drc lvs pass; electrical fails 1.07 ns slew on net13523 and cln_valid branches
+eco_erasure_2,6_final,12,3024x2157,func+shift,0.726,0.000,0.086,none,0,3030231,46.46,buffers on weak branches; 7 repeaters of at most 450 um; gate on the phase term costs 0.21 ns
+eco_erasure_3,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,gate on the ring and fill term (+0.993 ns through it); 23 spares in 11 groups; 46 nets; electrical and slack pass; own checks and proof against 1.1 pass
