@@ -37,6 +37,12 @@ run_step() {
 # most of the cores, so they run beside the other steps, which need a
 # few cores each.
 steps=${CI_STEPS:-lock-design-bench unit mutant-proofs reset-x flow equivalence early floorplan}
+
+# The function checks and the unit tests both read the patched sources
+# of the change after release 1.1. Two makes running side by side would
+# each empty and rebuild that copy under the other, so it is made once
+# here, before any step starts.
+run_step eco-src make eco-src
 background=""
 if [[ " $steps " == *" lock-design-bench "* ]]; then
     background_start=$SECONDS
