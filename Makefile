@@ -51,12 +51,15 @@ all: place
 # ============================================================
 
 # A stamp changes only when the content of its inputs changes, so a
-# target rebuilds on a real edit and never on a touched date.
+# target rebuilds on a real edit and never on a touched date. Each make
+# writes its own scratch copy (named by the shell's process number), so
+# two makes that check one stamp side by side never read each other's
+# half-written file.
 define content_stamp
 	@mkdir -p $(STAMP_DIR)
-	@cat $(1) | sha256sum > $@.new
-	@echo "$(sort $(1))" | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; cat $(1) | sha256sum > $$new; \
+	 echo "$(sort $(1))" | sha256sum >> $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMP_DIR)/synth.sha: FORCE
