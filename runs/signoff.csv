@@ -1,5 +1,7 @@
 name,figure,value
 ceanothus_ecr,bench_cycles_per_symbol,7
+ceanothus_ecr,bench_erasure_change_new_rule,0
+ceanothus_ecr,bench_erasure_change_old_rule,11012
 ceanothus_ecr,cell_area_um2,668056
 ceanothus_ecr,core_area_um2,6.52273e+06
 ceanothus_ecr,die_area_um2,6.78266e+06
