@@ -337,14 +337,14 @@ signoff-checks: $(ECO_FLOW)/6_final.gds $(ECO_NETLIST)
 	status=0; \
 	$(MAKE) eco-bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) || status=1; \
-	$(ECO_MAKE) equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
-	$(MAKE) -o $(ECO_FLOW)/6_final.odb eco-proof > build/eco_proof.log 2>&1 & base_proof=$$!; \
+	$(ECO_MAKE) --no-print-directory equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory -o $(ECO_FLOW)/6_final.odb eco-proof > build/eco_proof.log 2>&1 & base_proof=$$!; \
 	for check in $(SIGNOFF_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
 	wait $$figures || status=1; \
 	wait $$proof || status=1; \
 	wait $$base_proof || status=1; \
 	tail -1 build/equiv_final.log; \
-	grep -E "^eco_proof|^FAIL" build/eco_proof.log; \
+	tail -1 build/eco_proof.log; \
 	grep -E "^(margin|relock_phases|erasure) |latency margin:|erasure window|FIGURE" build/bench_figures.log; \
 	exit $$status
 
