@@ -40,7 +40,7 @@ export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture ci ci-lock-design-bench ci-unit ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture eco-mutants ci ci-lock-design-bench ci-unit ci-eco-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -470,6 +470,12 @@ eco-proof-read: $(ECO_FLOW)/6_final.odb
 eco-bad:
 	ECO_FLOW=$(ECO_FLOW) bash tests/cases/eco_bad_cases.sh
 
+# Mutants of the logic that release 1.2 adds (tests/cases/eco_mutants),
+# each of which its unit test must fail
+eco-mutants: eco-src
+	MUTANT_SOURCES=$(CURDIR)/$(ECO_SRC) MUTANT_CASES=$(CURDIR)/tests/cases/eco_mutants \
+	    BUILD_DIR=$(CURDIR)/build/eco_mutants bash tests/run_unit_mutants.sh
+
 # The used spares and the changed nets on the changed layout
 eco-picture: $(ECO_FLOW)/6_final.odb
 	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$(ECO_FLOW)/eco.png PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
@@ -514,6 +520,8 @@ ci-unit: eco-src
 	cd $(ECO_SRC) && ls tests/unit/run_*.sh | xargs -P 2 -I {} sh -c \
 	    'name=$$(basename {} .sh); if bash {} > $(CURDIR)/build/ci/unit/$$name.log 2>&1; then echo "PASS $$name"; \
 	     else echo "FAIL $$name"; tail -20 $(CURDIR)/build/ci/unit/$$name.log; exit 1; fi'
+
+ci-eco-mutants: eco-mutants
 
 ci-mutant-proofs: mutant-proofs
 

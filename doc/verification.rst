@@ -882,6 +882,62 @@ script. Pairing the debt mutant with the FIFO test, which does not
 contain the regenerator, gave ``FAIL regen_debt: run_clean_fifo.sh
 passed``. Most of the time of each run is the Verilator build.
 
+6.5 Mutants of release 1.2's logic
+------------------------------------------------------------
+
+``make eco-mutants`` runs the same script on release 1.2's sources (the
+patched copy that make builds), with the seven mutants of the logic
+that release 1.2 adds, listed in ``tests/cases/eco_mutants/cases.txt``.
+Each must fail its unit test. CI runs it as a step of its own.
+
+.. list-table:: Mutants of the erasure rule and CONTROL bit 2
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Unit test
+   * - ``canceller_erasure_ignored``
+     - ERASURE_ADAPT has no effect on the update
+     - canceller
+   * - ``canceller_error_valid_high``
+     - the error sample's valid flag held at 1 (release 1.1's rule)
+     - canceller
+   * - ``canceller_error_valid_now``
+     - the update reads the valid flag of the current slot's sample, not of the sample whose error it uses
+     - canceller
+   * - ``regs_erasure_readback``
+     - CONTROL bit 2 reads back as 0
+     - event counter test
+   * - ``regs_erasure_reset``
+     - ERASURE_ADAPT resets to 1
+     - event counter test
+   * - ``regs_erasure_data_bit``
+     - ERASURE_ADAPT written from bit 3 of the write data
+     - event counter test
+   * - ``regs_erasure_strobe``
+     - ERASURE_ADAPT written without byte 0's strobe
+     - event counter test
+
+The first run of the list caught five. The read-back and strobe mutants
+passed the event counter test, which then checked only the core copies
+of the CONTROL bits. The test now reads CONTROL back after each write
+and writes it once with byte 0's strobe low, and all seven are caught
+(2 min 49 s on two cores). The canceller test fails each of its three
+with tens of thousands of mismatches against its model; the counter
+test's first error lines read:
+
+.. code-block:: text
+
+   ERROR regs counters at 52431057250 ps: CONTROL reads 0x00000000 after writing 0x004, expected bits 3 to 0 0100
+   ERROR regs counters at 52430782250 ps: ERASURE_ADAPT, ADAPT_EN, CANCEL_EN at the core 100 after reset, expected 000
+   ERROR regs counters at 52430982250 ps: ERASURE_ADAPT, ADAPT_EN, CANCEL_EN at the core 000 after writing 0x004, expected 100
+   ERROR regs counters at 52431182250 ps: ERASURE_ADAPT, ADAPT_EN, CANCEL_EN at the core 000 after writing 0x003 with byte 0's strobe low, expected 100
+
+The top-level run ``erasure`` checks the read-back and the strobe as
+well; it was not run on these mutants. The script fails without a case
+list, and on release 1.1's RTL, where no sed script of the list changes
+a file.
+
 7 Netlist equivalence
 ============================================================
 

@@ -36,7 +36,7 @@ run_step() {
 # The function checks of the sign-off command take most of the time and
 # most of the cores, so they run beside the other steps, which need a
 # few cores each.
-steps=${CI_STEPS:-lock-design-bench unit mutant-proofs reset-x flow equivalence early floorplan}
+steps=${CI_STEPS:-lock-design-bench unit eco-mutants mutant-proofs reset-x flow equivalence early floorplan}
 
 # The function checks and the unit tests both read the patched sources
 # of the change after release 1.1. Two makes running side by side would
