@@ -42,3 +42,5 @@ release_3,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46
 eco_erasure_1,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,metal-only ECO on release 1.1: 16 spares in 5 groups; 33 nets on met1-met3; equiv rtl frozen drc lvs pass; electrical fails 1.07 ns slew on net13523 and cln_valid branches
 eco_erasure_2,6_final,12,3024x2157,func+shift,0.726,0.000,0.086,none,0,3030231,46.46,buffers on weak branches; 7 repeaters of at most 450 um; gate on the phase term costs 0.21 ns
 eco_erasure_3,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,gate on the ring and fill term (+0.993 ns through it); 23 spares in 11 groups; 46 nets; electrical and slack pass; own checks and proof against 1.1 pass
+release_4,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.2 (0071534) from a clean checkout: base equal to release_3; SIGNOFF FAIL on record alone (two new erasure figures not recorded); every other check and own check passed
+release_5,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.2 (4250beb) from a clean checkout: base equal to release_3; SIGNOFF PASS under --release with frozen (31 checks); own checks; both proofs and bench figures pass
