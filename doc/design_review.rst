@@ -214,8 +214,8 @@ below was fixed in release 1.2, in metal only (specification section
    * - R3-1
      - The canceller adapts in every enabled slot on the sign of the previous slot's error, erased or not. ``update_on`` has no term for the slot's validity, so a burst of erased symbols (impulse noise blanked by the front end, or an overload) steps every tap by x0 x 2^step a slot on the sign of a sample that holds no symbol.
      - serious
-     - A slot whose error sample was an erasure does not adapt. CONTROL bit 2, ERASURE_ADAPT, restores the old rule. Built on 16 spare cells of the release 1.1 layout.
-     - bench ``erasure`` (fails on release 1.1's RTL, run ``erasure_old_rtl``); proof of the changed netlist against release 1.1 with the bit at 1; release run ``release_4``
+     - A slot whose error sample was an erasure does not adapt. CONTROL bit 2, ERASURE_ADAPT, restores the old rule. Built in metal on the release 1.1 layout with 23 spare cells of 11 groups (floorplan section 8.5).
+     - bench ``erasure`` (fails on release 1.1's RTL, run ``erasure_old_rtl``); proof of the changed netlist against release 1.1 with the bit at 1; release run ``release_5``
      - closed
 
 4 Runs

@@ -543,9 +543,9 @@ The groups are shown below, each cell marked 10 um larger than it is.
 Release 1.2 (specification section 10) is built on release 1.1's routed
 layout with 23 spare cells from 11 groups and new wiring on met1 to
 met3. No cell is added, removed, moved or resized, and the fill, met4,
-met5, via3 and via4 are unchanged. The change is mapped by hand onto the
-nets of release 1.1's netlist, since the register names are kept and the
-gates around them are few.
+met5, via3 and via4 are unchanged. The ECO script names the nets of
+release 1.1's netlist that the change joins, since the register names
+are kept and the gates around them are few.
 
 The register part joins the core copy of ADAPT_EN, its load enable and
 data gates, the register of write data bit 2 and the gate that collects

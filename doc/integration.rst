@@ -11,9 +11,9 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``release_3`` (``make signoff`` from a clean checkout of
-commit 9e31357, which builds the hand-off views as well). The runs are
-listed in the run table.
+come from run ``release_5`` (``make signoff`` from a clean checkout of
+commit 4250beb, release 1.2, which builds the hand-off views from the
+changed layout as well). The runs are listed in the run table.
 
 2 Pins
 ============================================================
@@ -226,7 +226,7 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.210 / 1.939
+     - 46.211 / 1.939
      - 47.470 / 1.702
      - 47.975 / 1.609
    * - ``rx_clean_*`` outputs
@@ -238,9 +238,9 @@ is given below in ns (setup / hold).
      - 41.930 / 1.425
      - 42.955 / 0.591
    * - ``cfg_*`` inputs
-     - 5.743 / 0.469
-     - 8.920 / 0.184
-     - 10.249 / 0.087
+     - 5.427 / 0.469
+     - 8.766 / 0.184
+     - 10.160 / 0.087
    * - ``cfg_*`` outputs
      - 10.668 / 0.954
      - 11.886 / 0.466
@@ -254,10 +254,14 @@ is given below in ns (setup / hold).
      - 6.217 / 0.580
      - 6.682 / 0.384
 
-In shift the worst port slack is 16.493 / 0.439 ns at ss, 19.670 /
+In shift the worst port slack is 16.177 / 0.439 ns at ss, 19.516 /
 0.184 ns at tt and 20.893 / 0.087 ns at ff, on the ``cfg_*`` and
 ``rx_*`` inputs except for setup at ff, which is worst on the
 ``rx_clean_*`` outputs.
+
+Release 1.2's logic lies behind the ``cfg_*`` inputs, and their setup
+slack in func fell from 5.743 to 5.427 ns at ss (release 1.1, run
+``release_3``). Every other port figure is within 1 ps of release 1.1's.
 
 5 Resets
 ============================================================
@@ -294,8 +298,11 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,348 pins 2.28 to 3.36 ns after
-the synchronizer's scan bypass multiplexer, through 11 stages.
+At ss the core reset arrives at its 3,350 pins 2.28 to 3.36 ns after
+the synchronizer's scan bypass multiplexer, through 11 stages. Two of
+the pins are release 1.2's: the spare flops that hold the slot copy of
+ERASURE_ADAPT and the error sample's valid flag, joined to the nearest
+leaf of the tree.
 
 6 Scan
 ============================================================
@@ -330,6 +337,12 @@ for half a period, which covers the skew between the domains' trees.
 The scan document gives the order within each chain and the chain list
 that the layout writes. The shift simulation on the routed netlist
 passes every chain. No test patterns are delivered with the block.
+
+Release 1.2 uses three spare flops (``spare_regs1_dfrtp_0``, the core
+copy of CONTROL bit 2; ``spare_c02r2_dfrtp_0``, its slot copy;
+``spare_c02r2_dfrtp_1``, the error sample's valid flag). They are plain
+reset flops, as every spare flop is, and lie on no chain, so the chains
+and their lengths are release 1.1's.
 
 7 Power
 ============================================================
@@ -467,8 +480,8 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.469
-     - +0.468
+     - +0.459
+     - +0.457
      - +0.934
    * - func
      - tt_025C_1v80
@@ -484,7 +497,7 @@ views at every corner and are estimates.
      - ss_100C_1v60
      - +0.378
      - +0.378
-     - +11.928
+     - +11.927
    * - shift
      - tt_025C_1v80
      - +0.179
@@ -528,7 +541,8 @@ stated.
 * The SRAMs have no slow or fast view, so no corner is timed with the
   SRAMs' own slow or fast delays (section 8).
 * No test patterns were generated and no fault coverage was measured.
-  The 36 first synchronizer stages are not on any chain.
+  The 36 first synchronizer stages and the three flops that release 1.2
+  adds are not on any chain.
 * The timing models hold func only. Shift is timed on the netlist with
   the shift SDC.
 * The block was not timed in the chip's context. Its drop adds to the

@@ -852,8 +852,9 @@ minutes.
 ------------------------------------------------------------
 
 The unit tests run with the others in the CI unit step. The proofs and
-the runs on mutated copies are started by hand, with the commands and
-wall times given below.
+the runs on mutated copies of release 1.1's RTL run by the commands
+below, with the wall times given, outside CI; the mutant proof and
+``make eco-mutants`` (section 6.5) are CI steps.
 
 .. list-table:: Mutant checks
    :header-rows: 1
@@ -885,6 +886,10 @@ passed``. Most of the time of each run is the Verilator build.
 6.5 Mutants of release 1.2's logic
 ------------------------------------------------------------
 
+The sign-off command's mutation check draws its mutants from the whole
+RTL. In the release 1.2 run (``release_5``) one of its 54 touched the
+new logic's lines: the case match of CONTROL's read-back, caught by the
+bench run ``axi``. None fell in the canceller's new terms. So
 ``make eco-mutants`` runs the same script on release 1.2's sources (the
 patched copy that make builds), with the seven mutants of the logic
 that release 1.2 adds, listed in ``tests/cases/eco_mutants/cases.txt``.
@@ -963,3 +968,20 @@ the merge the check found 285 registers with no partner and stopped at
 its 30 minute budget without an answer. With it, the release 1.0
 netlist was proved equivalent in about two minutes, and the release 1.1
 netlist (run ``release_3``) in about one.
+
+On release 1.2's changed layout (run ``release_5``) the sign-off
+command's comparison with the new RTL left 582 of 34,460 compare points
+to random cycles, and ``make equiv-final`` proved the changed netlist
+against the new RTL at every point. ``make eco-proof`` proves that
+nothing else changed: it compares release 1.2's final netlist with the
+rebuilt release 1.1 netlist by the same checker, with the two registers
+that hold ERASURE_ADAPT (the core copy and the canceller's slot copy,
+on spare flops) held at 1 by a tie cell on their output. CONTROL's
+read-back register of bit 2 is cut on both sides (its output becomes a
+free input, and ``cfg_rdata[2]`` is held at 0), since that bit is the
+one output meant to differ. Every other output matched: the run ended
+``EQUIVALENT``, so the question was settled by a proof, not by the
+gate-level bench. The same proof with the read-back bit left in
+(``make eco-proof-read``, run by ``make eco-bad``) fails, as it must,
+since a CONTROL read then differs; a register to hold or cut that is
+missing on either side stops the script.
