@@ -10,22 +10,40 @@ samples with 84 complex sign-error LMS taps (12 lanes of seven).
 
 ![Routed layout](doc/layout.png)
 
-Release 1.1 is commit 9e31357. `make signoff`, run once from a clean
-checkout of that commit (run `release_3`, run record *make signoff of
-release 1.1*), rebuilt the block to GDS and ran the whole sign-off with
-`signoff run --release`, so with nothing open, in both modes at every
-corner. It ended SIGNOFF PASS with 30 checks (DRC, LVS, antennas, IR drop, timing,
-electrical limits, equivalence, the comparison with the RTL, the
-gate-level bench, coverage and mutants among its checks). The
-project's own checks that it runs after the command (clock insertion
-and skew, hold-buffer area, utilization and outline, scan chains and
-their shift simulation, the four-state reset run, the reset trees, the
-proof of the final netlist against the RTL, the hand-off views and
-their read-back) and the bench figure runs beside it all pass, and
-nothing stands in `signoff/pending`. RTL freeze is declared at commit
-65794f3: after it, an RTL change needs a reason from a report, a review
-or a failing test. Every figure below comes from `release_3`;
-`runs/table.csv` gives every layout run.
+Release 1.2 is commit 4250beb. It is a metal-only change on release
+1.1's layout: a slot whose error sample was an erasure (`rx_valid` low)
+no longer adapts the canceller, and CONTROL bit 2, ERASURE_ADAPT,
+restores the old rule (review finding R3-1, specification section 10).
+The RTL and testbench of release 1.1 stay as they are, so the flow
+rebuilds release 1.1's layout; the change is the patch
+`eco/erasure_adapt.patch`, which make applies to a copy of the sources,
+and a scripted ECO stage that wires it onto 23 spare cells of 11 groups
+and routes the 46 changed nets on met1 to met3 alone (floorplan section
+8.5). `make signoff`, run once from a clean checkout of that commit (run
+`release_5`, run record *make signoff of release 1.2, a metal-only
+ECO*), rebuilt the base, showed it equal to release 1.1's routed DEF,
+built the ECO layout and ran the whole sign-off with `signoff run
+--release` and the `frozen` check against the base. It ended SIGNOFF
+PASS with 31 checks, `frozen` among them. The changed nets and the used
+spares are marked in `runs/layout_v1_2_eco.png`. The project's own
+checks (clock insertion and skew with the new sinks,
+hold-buffer area, utilization, scan chains, their shift simulation, the
+four-state reset run, the reset trees, spare groups left and their
+reach, the masks changed, the worst paths through the new cells, the
+proof of the final netlist against the new RTL, the proof against
+release 1.1 with the new bit at 1, the hand-off views and their
+read-back) and the bench figure runs beside it all pass, and nothing
+stands in `signoff/pending`. An earlier run of the same kind
+(`release_4`, commit 0071534) failed only the sign-off command's record
+check, since the two erasure figures were new to `runs/signoff.csv`;
+they were recorded from that run's bench check before `release_5`.
+Every figure below comes from `release_5`; `runs/table.csv` gives every
+layout run.
+
+RTL freeze was declared at commit 65794f3: after it, an RTL change needs
+a reason from a report, a review or a failing test. Release 1.2's
+change has the review finding R3-1 as its reason, and the change record
+in specification section 10 says so.
 
 The releases are listed below.
 
@@ -33,37 +51,40 @@ The releases are listed below.
 |---|---|---|---|---|
 | 1.0 | f6ae0d7 | `release_2` | SIGNOFF PASS, 30 checks, without `--release` | first signed-off layout |
 | 1.1 | 9e31357 | `release_3` | SIGNOFF PASS under `--release` | 41 spare cell groups; reset trees built by location; final parasitics from the sign-off extractor, so the hand-off timing agrees with sign-off; the final netlist proved against the RTL; release bars in `make signoff` |
+| 1.2 | 4250beb | `release_5` | SIGNOFF PASS under `--release`, `frozen` applied | metal-only change on 1.1: a slot whose error sample was erased no longer adapts, CONTROL bit 2 ERASURE_ADAPT restores the old rule; masks li1, mcon, met1, via, met2, via2 and met3 changed, via3, met4, via4, met5 and the base layers kept; 23 spare cells of 11 groups used (7 of them gave a buffer only), 30 of 41 groups left whole |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 7 core cycles per symbol | 7.00 | `release_3`, bench `throughput` |
-| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `release_3`, bench `workload` |
-| Sample to cleaned latency | at most 8 rx periods | 7 in every run | `release_3`, every bench run |
-| Regenerated sync timing across relock | unchanged | 0 symbol periods at 4 tx phases, RETIME_COUNT 0 | `release_3`, bench `relock_phases` |
-| Codeword ready to its first read | more than 0 | 44.3 symbol periods at least | `release_3`, bench `margin` |
+| Throughput | 7 core cycles per symbol | 7.00 | `release_5`, bench `throughput` |
+| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `release_5`, bench `workload` |
+| Sample to cleaned latency | at most 8 rx periods | 7 in every run | `release_5`, every bench run |
+| Regenerated sync timing across relock | unchanged | 0 symbol periods at 4 tx phases, RETIME_COUNT 0 | `release_5`, bench `relock_phases` |
+| Codeword ready to its first read | more than 0 | 44.3 symbol periods at least | `release_5`, bench `margin` |
+| Erased error samples (release 1.2) | no adaptation with ERASURE_ADAPT 0; release 1.1's rule with it at 1 | largest coefficient change over an 832-symbol burst at step 2: 0 raw units, against 11,012 under release 1.1's rule | `release_5`, bench `erasure` |
 | Canceller lanes | 12 to 20, nearest 37,000 cells | 12 (41,665 cells) | run record *Canceller lanes from the first synthesis* |
-| Setup at ss, func | met, 12.5 ns | +0.93 ns (paths through SRAMs are estimates) | `release_3` |
-| Setup at ss, shift | met, 40 ns | +11.93 ns | `release_3` |
-| Hold at ss, tt, ff, func | met | +0.47, +0.18, +0.087 ns (hand-off views: +0.469, +0.184, +0.087) | `release_3` |
-| Hold at ss, tt, ff, shift | met | +0.38, +0.18, +0.087 ns (hand-off views: +0.378, +0.179, +0.087) | `release_3` |
-| Insertion delay core/cfg at ss | 4.0 ns | 3.69 ns | `release_3`, run record of the latency budget |
-| Insertion delay rx, tx at ss | 3.0 ns | 2.80, 2.68 ns | `release_3` |
-| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.39, 0.07, 0.014 ns | `release_3` |
-| Hold buffers | at most 8% of cell area, all modes and corners | 0.28% (288 cells, 1,874 um2) | `release_3` |
-| Utilization | 46%, 1.4:1 outline | 46.46% with the spares, 3,024 x 2,157 um core (1.402:1) | `release_3` |
-| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `release_3` |
-| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `release_3` |
-| Slew, capacitance, fanout | 0.5 ns, SDC limits | met | `release_3` |
-| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `release_3` |
-| Power, workload | no target | 149.9 mW, SRAMs 69.8 mW, clock 29.8 mW (estimate) | `release_3` |
-| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `release_3` |
+| Setup at ss, func | met, 12.5 ns | +0.93 ns (paths through SRAMs are estimates) | `release_5` |
+| Setup at ss, shift | met, 40 ns | +11.93 ns | `release_5` |
+| Hold at ss, tt, ff, func | met | +0.46, +0.18, +0.087 ns (hand-off views: +0.459, +0.184, +0.087) | `release_5` |
+| Hold at ss, tt, ff, shift | met | +0.38, +0.18, +0.087 ns (hand-off views: +0.378, +0.179, +0.087) | `release_5` |
+| Insertion delay core/cfg at ss | 4.0 ns | 3.69 ns | `release_5`, run record of the latency budget |
+| Insertion delay rx, tx at ss | 3.0 ns | 2.80, 2.68 ns | `release_5` |
+| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.39, 0.07, 0.014 ns | `release_5` |
+| Hold buffers | at most 8% of cell area, all modes and corners | 0.28% (288 cells, 1,874 um2) | `release_5` |
+| Utilization | 46%, 1.4:1 outline | 46.46% with the spares, 3,024 x 2,157 um core (1.402:1) | `release_5` |
+| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `release_5` |
+| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass; the change's 46 nets on met1 to met3 only | `release_5` |
+| Slew, capacitance, fanout | 0.5 ns, SDC limits | met | `release_5` |
+| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `release_5` |
+| Power, workload | no target | 149.9 mW, SRAMs 69.8 mW, clock 29.8 mW (estimate) | `release_5` |
+| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `release_5` |
+| Metal-only change (release 1.2) | placement, pins, outline, base layers and met4, met5, via3, via4 kept | 0 cells added, removed, moved or resized; 46 nets rerouted; the clock tree kept but for the 3 new sinks; sign-off `frozen` passes (12 items) | `release_5` |
 | Flat timing across a hierarchy | met | does not apply: the block is one flat level | |
-| Scan | 8 chains within 5% | 8 chains of 1,407 or 1,408 flops; shift simulation passes on the routed netlist | `release_3` |
-| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `release_3` |
-| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `release_3` |
-| Coverage | 90% of lines and branches | 98.2% lines, 98.0% branches | `release_3` |
-| Mutants | both bars | 90% of all, 85% of control mutants caught; each of the 6 survivors caught by a unit test or proved equivalent in its module | `release_3`, verification section 6 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the release layout, each read back; func setup at ss +0.933 ns against sign-off's +0.934 ns | `release_3`, run record *Hand-off timing against sign-off* |
+| Scan | 8 chains within 5% | 8 chains of 1,407 or 1,408 flops; shift simulation passes on the routed netlist | `release_5` |
+| Equivalence, final netlist to synthesis | proved | proved against release 1.2's RTL synthesized, gate clones as enables | `release_5` |
+| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `release_5` |
+| Coverage | 90% of lines and branches | 98.2% lines, 98.1% branches | `release_5` |
+| Mutants | both bars | 90% of all, 85% of control mutants caught; each of the 6 survivors caught by a unit test or proved equivalent in its module; the 7 mutants of release 1.2's logic each caught by a unit test (`make eco-mutants`, run `eco_mutants_2` on the commit after the release; in CI) | `release_5`, verification sections 6 and 6.5 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the changed layout, each read back; func setup at ss +0.933 ns against sign-off's +0.934 ns | `release_5`, run record *Hand-off timing against sign-off* |
 
 The hold figures in parentheses are the project's own read-back of the
 hand-off netlist, SPEF and SDC, one corner a session. The integration
@@ -75,7 +96,8 @@ two NOR2, an AOI21, an OAI21, two 2:1 multiplexers, two inverters and a
 buffer each, inputs tied low), 5,489 um2 in all, 35 of them on a grid
 of 274.9 x 431.4 um over the logic band and 6 at the control units, so
 that every point of the logic band lies within 265 um of a group
-(floorplan document, section 8). Each synchronized reset reaches its
+(floorplan document, section 8). Release 1.2 used 23 of their cells
+from 11 groups, and 30 groups stay whole (floorplan section 8.5). Each synchronized reset reaches its
 pins through a tree built from their locations: the core reset now
 passes 11 stages and at most 3.36 ns at ss, against 24 stages and
 7.95 ns in release 1.0 (clocking document, section 9, and the run
@@ -83,16 +105,30 @@ record of the reset trees).
 
 The sign-off command proves the final netlist equal to the synthesized
 one. Its comparison of the final netlist with the RTL proves every
-output, clock and reset but rests 585 of its 34,451 compare points
-(584 in release 1.0), the canceller's `estimate_i` and `estimate_q`
-sums among them, on 64 random runs of 20,000 cycles, as its note says. The project's own
+output, clock and reset but rests 582 of its 34,460 compare points
+(585 of 34,451 in release 1.1), the canceller's `estimate_i` and
+`estimate_q` sums among them, on 64 random runs of 20,000 cycles, as
+its note says. The project's own
 equivalence check, `make equiv-final`, proves the final netlist against
 the RTL at every compare point, those included (verification section 7).
 
 ## Closed and open
 
-Every target of the specification is met in `release_3`. The following
+Every target of the specification is met in `release_5`. The following
 stay open, none of them a target:
+
+- The sign-off command's `frozen` check holds every layer that its
+  `layers` key lists, so the configuration names the four masks that
+  release 1.2 kept (via3, met4, via4, met5), not the seven it changed;
+  `make masks-check` names those (run record of release 1.2, section 6).
+- After release 1.2 the 30 untouched spare groups reach every point of
+  the logic band within 610 um (265 um with all 41). The seven groups
+  that gave a repeater keep their other cells.
+- Release 1.2's new wires add about 1.9 fF of coupling to a clock branch
+  near them (`clock_leaf_driver_19_net`), which moved the worst hold at
+  ss from +0.468 to +0.457 ns. Whether the new wires keep the clock
+  nets' double spacing rule was not checked; sign-off's routing check
+  holds them to the LEF's spacing.
 
 - The clock latency budget aimed at 3.6 ns to the farthest canceller
   leaf and reached 3.69 ns, against the 4.0 ns limit. The spine and the
@@ -124,17 +160,23 @@ make ci
 ```
 
 It runs the function checks of the sign-off command (lock, design,
-bench, coverage, mutants) in the background, and beside them the unit
-tests, the mutant proof, the four-state reset check, the flow through
+bench, coverage, mutants) on release 1.2's sources in the background,
+and beside them the unit tests, the mutants of release 1.2's logic, the
+mutant proof, the four-state reset check, the flow through
 global placement with its checks, the equivalence check of the placed
 netlist against the RTL, the early sign-off of the placed design and the
-floorplan check. It ends with a line `N passed, N failed`, in about 12
-minutes on 15 cores (run record *CI time with the function checks in
-the background*). `make signoff` rebuilds the block from a clean
-checkout to GDS, runs the whole sign-off with `--release`, then the
-project's own scripts, the proof of the final netlist and the bench
-figure runs, and builds and reads back the hand-off views (`make
-handoff`, into `build/handoff`). With a row in `signoff/pending` it
+floorplan check. It ends with a line `N passed, N failed`, in about
+20 minutes on 15 cores: a dry run on a clean clone of be5b257 with an
+empty HOME gave 10 passed, 0 failed in 19.6 minutes, of which the
+function checks in the background took 19.6 (run record *CI time with
+the function checks in the background* gives the earlier split). `make signoff` rebuilds release
+1.1's layout from a clean checkout to GDS and checks it against release
+1.1's routed DEF (`make base-check`), builds release 1.2's change on it
+(`make eco-layout`), runs the whole sign-off on the changed layout with
+`--release`, then the project's own scripts, the two proofs (the final
+netlist against the new RTL, and against release 1.1 with ERASURE_ADAPT
+at 1) and the bench figure runs, and builds and reads back the hand-off
+views (`make handoff`, into `build/handoff`). With a row in `signoff/pending` it
 must be run as `make signoff SIGNOFF_RELEASE=`, and the release is then
 not signed off under the release bars.
 
