@@ -40,7 +40,7 @@ export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture eco-mutants ci ci-lock-design-bench ci-unit ci-eco-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture eco-mutants ndr-spacing ci ci-lock-design-bench ci-unit ci-eco-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -310,7 +310,7 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
 SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff \
-                  spare-check masks-check eco-paths
+                  spare-check masks-check ndr-spacing eco-paths
 
 signoff:
 	$(MAKE) clean
@@ -454,6 +454,11 @@ eco-layout: $(ECO_FLOW)/6_final.odb $(ECO_NETLIST)
 # power wiring
 masks-check:
 	python3 scripts/compare_masks.py build/flow/6_final.def $(ECO_FLOW)/6_final.def
+
+# The change's new wires against the spacing rule of the clock trunks,
+# which the ECO router saw only as held shapes
+ndr-spacing:
+	python3 scripts/check_ndr_spacing.py build/flow/6_final.def $(ECO_FLOW)/6_final.def
 
 # Spare groups left and their reach on the changed layout
 spare-check:
