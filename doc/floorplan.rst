@@ -626,3 +626,10 @@ The canceller flops reset with the canceller's other slot registers,
 from the core reset tree's leaf ``u_core_reset_tree_0_47``. The register
 bit has a synchronous reset only, like the other CONTROL copies, so its
 reset pin is held by the high output of its group's tie cell.
+
+The router of the change holds every other net as special wiring, so it
+keeps the LEF's spacing to the clock trunks but does not know their
+wider non-default rule. ``make ndr-spacing`` measures each new wire
+segment on met1 to met3 against the wires of the 29 nets with such a
+rule; the nearest new segment lies 2.054 um from ``clock_trunk_cfg_net``,
+whose rule asks 0.640 um.

@@ -203,9 +203,24 @@ the capture clock arrives 11 ps later, and the net
 ``clock_leaf_driver_19_net`` above its leaf, whose wiring the change
 kept, reads 18.5 fF of wire capacitance against 16.6 fF. Since its own
 wires are unchanged, the added capacitance can only be coupling to new
-wires of the change near it. Whether those new wires keep the clock
-nets' double spacing rule was not checked; the sign-off command's
-routing check holds such nets to the LEF's spacing only.
+wires of the change near it. That net has no non-default rule.
+
+The ECO router saw the held nets as shapes, without the wider spacing
+rule of the 29 clock nets that carry one, and the sign-off command's
+routing check holds such nets to the LEF's spacing only. ``make
+ndr-spacing`` (``scripts/check_ndr_spacing.py``, written after this
+run) measures every new wire segment of the rerouted nets on met1 to
+met3 against the wire segments of those nets. On this run's layouts:
+
+::
+
+    nets with a non-default rule: 29 (225 segments on met1 met2 met3)
+    rerouted nets: 46, new segments on met1 met2 met3: 665
+    nearest: u_regs.write_data\[2\] on met2, 2.054 um from clock_trunk_cfg_net (rule spacing 0.640)
+    check_ndr_spacing: PASS, 0 new segments nearer than the rule
+
+Vias are not measured. ``make eco-bad`` shows the check failing on a
+new met3 wire 0.3 um beside a trunk whose rule asks 0.6 um.
 
 8 Own checks on the changed layout (run ``release_5``)
 ============================================================
@@ -300,8 +315,9 @@ test only, so the RTL and the layout of release 1.2 are unchanged.
 * The 30 untouched spare groups reach every point of the logic band
   within 610 um, against 265 um before; the seven repeater groups gave
   only their buffer and keep their other cells.
-* The clock nets' double spacing rule beside the new wires, and the
-  cause of the 11 ps on ``clock_leaf_driver_19_net`` beyond coupling,
-  were not checked (section 7).
+* The spacing of new vias to the clock trunks is not measured; their
+  wires keep the trunks' rule (section 7). The 11 ps on
+  ``clock_leaf_driver_19_net`` is put down to coupling by reasoning
+  from its unchanged wiring; the neighbouring new wire was not named.
 * SRAM figures (timing through the SRAMs, power, IR drop) are estimates
   from typical views.

@@ -125,10 +125,14 @@ stay open, none of them a target:
   the logic band within 610 um (265 um with all 41). The seven groups
   that gave a repeater keep their other cells.
 - Release 1.2's new wires add about 1.9 fF of coupling to a clock branch
-  near them (`clock_leaf_driver_19_net`), which moved the worst hold at
-  ss from +0.468 to +0.457 ns. Whether the new wires keep the clock
-  nets' double spacing rule was not checked; sign-off's routing check
-  holds them to the LEF's spacing.
+  near them (`clock_leaf_driver_19_net`, a net with no non-default
+  rule), which moved the worst hold at ss from +0.468 to +0.457 ns. The
+  ECO router saw the clock trunks only as held shapes, so `make
+  ndr-spacing`, added to `make signoff` after release 1.2's run,
+  measures each new wire segment against the 29 nets with a
+  non-default rule: on release 1.2's layout the nearest lies 2.054 um
+  from `clock_trunk_cfg_net`, whose rule asks 0.640 um. Vias are not
+  measured.
 
 - The clock latency budget aimed at 3.6 ns to the farthest canceller
   leaf and reached 3.69 ns, against the 4.0 ns limit. The spine and the
