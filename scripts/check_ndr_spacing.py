@@ -13,14 +13,13 @@
 # segment nearer than that rule's spacing fails. Vias are left out:
 # only wire segments are compared.
 
-import argparse
 import math
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from compare_masks import entries, section  # noqa: E402
+from compare_masks import entries, read_pair, section  # noqa: E402
 
 # Default wire widths of the routing layers (um), from the kit's
 # technology LEF
@@ -93,15 +92,7 @@ def distance(a, b):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("base")
-    parser.add_argument("changed")
-    args = parser.parse_args()
-
-    texts = []
-    for path in (args.base, args.changed):
-        with open(path) as handle:
-            texts.append(handle.read())
+    args, texts = read_pair()
     scale = units(texts[1])
     ndr = rules(texts[1], scale)
     if not ndr:

@@ -54,16 +54,21 @@ def layers(entry):
     return used
 
 
-def main():
+def read_pair():
+    """The two DEFs named on the command line: base, then changed."""
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("changed")
     args = parser.parse_args()
-
     texts = []
     for path in (args.base, args.changed):
         with open(path) as handle:
             texts.append(handle.read())
+    return args, texts
+
+
+def main():
+    _, texts = read_pair()
 
     status = 0
     for name in ("SPECIALNETS", "PINS", "DIEAREA"):
