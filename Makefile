@@ -23,24 +23,13 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 VIEWS_DIR  := build/flow/views
 VIEWS      := $(VIEWS_DIR)/stamp
 
-# Release 1.2: the ECO's sources, synthesis and layout (see its section)
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_FLOW    := $(ECO_DIR)/flow
-ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_PATCH   := eco/erasure_adapt.patch
-ECO_CONFIG  := signoff/$(TOP)_eco.toml
-ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
-ECO_INPUTS  := $(shell find rtl model tb tests -type f | sort) design.json
-
 export FLOW_SDC       := $(FUNC_SDC)
 export FLOW_NETLIST   := $(NETLIST)
 export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report base-check eco-src eco-synth eco-layout eco-bench-figures eco-paths spare-check masks-check eco-proof eco-proof-read eco-bad eco-picture eco-mutants ndr-spacing ci ci-lock-design-bench ci-unit ci-eco-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report spare-check erasure-mutants ci ci-lock-design-bench ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -309,13 +298,11 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # From a clean checkout to the GDS, then the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
-SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff \
-                  spare-check masks-check ndr-spacing eco-paths
+SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff spare-check
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds final base-check
-	$(MAKE) eco-layout
+	$(MAKE) gds final
 	$(MAKE) signoff-checks
 
 SIGNOFF_JOBS ?= 10
@@ -328,37 +315,24 @@ SIGNOFF_RELEASE ?= --release
 # codeword buffer probe, which takes about 13 minutes on four cores, so
 # it runs beside the sign-off command. The proof of the final netlist
 # runs beside the own checks.
-# Release 1.2 is signed off on the changed layout, with its own RTL and
-# testbench. The own checks run on the changed layout as well.
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_SYNTH) RTL_SOURCES="$(ECO_RTL)" \
-           -o $(ECO_FLOW)/6_final.odb -o $(ECO_SRC)/stamp
-
-signoff-checks: $(ECO_FLOW)/6_final.gds $(ECO_NETLIST)
+signoff-checks: $(FLOW_DIR)/6_final.gds $(NETLIST)
 	status=0; \
-	$(MAKE) eco-bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) || status=1; \
-	$(ECO_MAKE) --no-print-directory equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
-	$(MAKE) --no-print-directory -o $(ECO_FLOW)/6_final.odb eco-proof > build/eco_proof.log 2>&1 & base_proof=$$!; \
-	for check in $(SIGNOFF_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
+	$(MAKE) bench-figures > build/bench_figures.log 2>&1 & figures=$$!; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/6_final.odb equiv-final > build/equiv_final.log 2>&1 & proof=$$!; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) -o $(FLOW_DIR)/6_final.odb $$check || status=1; done; \
 	wait $$figures || status=1; \
 	wait $$proof || status=1; \
-	wait $$base_proof || status=1; \
 	tail -1 build/equiv_final.log; \
-	tail -1 build/eco_proof.log; \
 	grep -E "^(margin|relock_phases|erasure) |latency margin:|erasure window|FIGURE" build/bench_figures.log; \
 	exit $$status
 
-# Latency margin of the codeword buffer and sync timing across relock
+# Latency margin of the codeword buffer, sync timing across relock and
+# the coefficient change over an erasure burst under both rules
 BENCH_FIGURES_DIR := build/bench_figures
 
 bench-figures:
-	BENCH_BUILD=$(BENCH_FIGURES_DIR) bash tests/run_bench.sh margin relock_phases
-	@grep -h "latency margin:\|^FIGURE" $(BENCH_FIGURES_DIR)/margin.log $(BENCH_FIGURES_DIR)/relock_phases.log
-
-# The same figures of release 1.2, and the coefficient change over an
-# erasure burst under both rules
-eco-bench-figures: $(ECO_SRC)/stamp
-	cd $(ECO_SRC) && BENCH_BUILD=$(CURDIR)/$(BENCH_FIGURES_DIR) bash tests/run_bench.sh margin relock_phases erasure
+	BENCH_BUILD=$(BENCH_FIGURES_DIR) bash tests/run_bench.sh margin relock_phases erasure
 	@grep -h "latency margin:\|^FIGURE" $(addprefix $(BENCH_FIGURES_DIR)/,margin.log relock_phases.log erasure.log)
 
 scan-shift: $(FLOW_DIR)/$(CHECK_STAGE).odb
@@ -394,115 +368,17 @@ reset-report: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
 	    grep -E "^(FAIL|synchronizer|u_)|report_resets" $(FLOW_DIR)/resets_$$corner.log; \
 	done; exit $$status
 
-# ============================================================
-# Release 1.2: metal-only ECO on the release 1.1 layout
-# ============================================================
+# Spare groups and their reach on the final layout
+spare-check: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	FPCHECK_DEF=$(FLOW_DIR)/$(CHECK_STAGE).def \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/spare_check.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|spare)" $(FLOW_DIR)/spare_check.log; exit $$status
 
-# The RTL and the testbench of release 1.1 stay as they are, so the
-# flow rebuilds the release 1.1 layout. Release 1.2's change is a
-# patch, applied to a copy of the sources, and a script on the routed
-# layout that maps the change onto spare cells and new metal.
-
-# Routed DEF of release 1.1 from run release_3 (commit 9e31357)
-BASE_DEF_SHA256 := 4cbe7be1fc16ca4b258e8b6e1d1fa94800a173debb11c34b5e72fa4e85f5269f
-
-base-check: $(FLOW_DIR)/6_final.def
-	@echo "$(BASE_DEF_SHA256)  $(FLOW_DIR)/6_final.def" | sha256sum -c --quiet \
-	    && echo "base-check: the rebuilt layout equals release 1.1's routed DEF"
-
-$(STAMP_DIR)/eco_src.sha: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(ECO_INPUTS))
-
-$(ECO_SRC)/stamp: $(STAMP_DIR)/eco_src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	@touch $@
-
-eco-src: $(ECO_SRC)/stamp
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SRC)/stamp $(STAMP_DIR)/synth.sha $(VIEWS)
-	@mkdir -p $(ECO_SYNTH)
-	SYNTH_DIR=$(ECO_SYNTH) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
-	    $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
-	@grep -h "cells" $(ECO_SYNTH)/cells.rpt | head -1
-
-$(STAMP_DIR)/eco_layout.sha: FORCE
-	$(call content_stamp,flow/eco_patch.tcl flow/eco_route.tcl flow/eco_finish.tcl scripts/splice_def.py $(ECO_ROUTE_HOOK) flow/config.tcl)
-
-# Spares are wired in the database, the changed nets are routed alone in
-# a scratch session and spliced into the patched DEF, and the result is
-# read back as the changed layout.
-$(ECO_FLOW)/6_final.odb: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/eco_layout.sha
-	@rm -rf $(ECO_FLOW) && mkdir -p $(ECO_FLOW)
-	ECO_DIR=$(ECO_FLOW) $(PNR_RUN) flow/eco_patch.tcl > $(ECO_FLOW)/7_patch.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW)/7_patch.log; exit 1)
-	ECO_DIR=$(ECO_FLOW) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK) $(PNR_RUN) flow/eco_route.tcl > $(ECO_FLOW)/7_route.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW)/7_route.log; exit 1)
-	python3 scripts/splice_def.py $(ECO_FLOW)/7_patch.def $(ECO_FLOW)/7_route.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/7_splice.def
-	ECO_DIR=$(ECO_FLOW) $(PNR_RUN) flow/eco_finish.tcl > $(ECO_FLOW)/6_final.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW)/6_final.log; exit 1)
-	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
-	@grep "^eco_patch: .*used\|^eco_route: .*routed" $(ECO_FLOW)/7_patch.log $(ECO_FLOW)/7_route.log
-
-eco-layout: $(ECO_FLOW)/6_final.odb $(ECO_NETLIST)
-	$(MAKE) FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/reports/6_timing.rpt
-
-# Masks: the change may touch no layer from via3 up, nor pins, die or
-# power wiring
-masks-check:
-	python3 scripts/compare_masks.py build/flow/6_final.def $(ECO_FLOW)/6_final.def
-
-# The change's new wires against the spacing rule of the clock trunks,
-# which the ECO router saw only as held shapes
-ndr-spacing:
-	python3 scripts/check_ndr_spacing.py build/flow/6_final.def $(ECO_FLOW)/6_final.def
-
-# Spare groups left and their reach on the changed layout
-spare-check:
-	FPCHECK_DEF=$(ECO_FLOW)/6_final.def FPCHECK_USED=$(ECO_FLOW)/eco_cells.txt \
-	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(ECO_FLOW)/spare_check.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL|spare)" $(ECO_FLOW)/spare_check.log; exit $$status
-
-# The same proof with read data bit 2 left in must fail, since a CONTROL
-# read then differs, as must the masks and spare checks on a bad input
-eco-proof-read: $(ECO_FLOW)/6_final.odb
-	$(call equiv_pair_run,$(ECO_FLOW)/eco_proof_read,EQUIV_STAGE=6_final FLOW_BUILD_DIR=build/flow,\
-	    EQUIV_STAGE=6_final FLOW_BUILD_DIR=$(ECO_FLOW) EQUIV_HIGH="$(ECO_HELD)")
-
-eco-bad:
-	ECO_FLOW=$(ECO_FLOW) bash tests/cases/eco_bad_cases.sh
-
-# Mutants of the logic that release 1.2 adds (tests/cases/eco_mutants),
+# Mutants of the erasure rule's logic (tests/cases/erasure_mutants),
 # each of which its unit test must fail
-eco-mutants: eco-src
-	MUTANT_SOURCES=$(CURDIR)/$(ECO_SRC) MUTANT_CASES=$(CURDIR)/tests/cases/eco_mutants \
-	    BUILD_DIR=$(CURDIR)/build/eco_mutants bash tests/run_unit_mutants.sh
-
-# The used spares and the changed nets on the changed layout
-eco-picture: $(ECO_FLOW)/6_final.odb
-	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$(ECO_FLOW)/eco.png PICTURE_CELLS=$(ECO_FLOW)/eco_cells.txt \
-	    PICTURE_NETS=$(ECO_FLOW)/eco_nets.txt QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(ECO_FLOW)/picture.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW)/picture.log; exit 1)
-
-# Worst setup path at ss and hold path at ff through each used spare
-eco-paths: $(ECO_FLOW)/6_final.odb
-	FLOW_BUILD_DIR=$(ECO_FLOW) $(PNR_RUN) scripts/report_eco_paths.tcl > $(ECO_FLOW)/eco_paths.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW)/eco_paths.log; exit 1)
-	@cat $(ECO_FLOW)/reports/eco_paths.rpt
-
-# With CONTROL bit 2 held at 1, the changed netlist against release
-# 1.1's at every output but read data bit 2, which differs only for a
-# CONTROL read
-ECO_HELD = $(shell awk '$$2 == "u_regs.erasure_adapt" || $$2 == "u_canceller.control_erasure" {print $$1}' $(ECO_FLOW)/eco_registers.txt)
-ECO_CUT := u_regs.rdata\[2\]$$_DFFE_PP0P_ cfg_rdata\[2\]
-
-eco-proof: $(ECO_FLOW)/6_final.odb
-	$(call equiv_pair_run,$(ECO_FLOW)/eco_proof,EQUIV_STAGE=6_final FLOW_BUILD_DIR=build/flow EQUIV_CUT='$(ECO_CUT)',\
-	    EQUIV_STAGE=6_final FLOW_BUILD_DIR=$(ECO_FLOW) EQUIV_CUT='$(ECO_CUT)' EQUIV_HIGH="$(ECO_HELD)")
+erasure-mutants:
+	MUTANT_CASES=$(CURDIR)/tests/cases/erasure_mutants \
+	    BUILD_DIR=$(CURDIR)/build/erasure_mutants bash tests/run_unit_mutants.sh
 
 # ============================================================
 # Continuous integration
@@ -511,22 +387,21 @@ eco-proof: $(ECO_FLOW)/6_final.odb
 ci:
 	bash scripts/ci.sh
 
-# The bench passes, so its coverage and mutants run in CI too. The
-# function checks and unit tests run on release 1.2's sources.
+# The bench passes, so its coverage and mutants run in CI too
 CI_FUNCTION_JOBS ?= 11
 
-ci-lock-design-bench: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+ci-lock-design-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
 
 # Two unit tests at a time, each with its own build folder. Every test
 # runs, and the target fails if any of them failed.
-ci-unit: eco-src
+ci-unit:
 	@mkdir -p build/ci/unit
-	cd $(ECO_SRC) && ls tests/unit/run_*.sh | xargs -P 2 -I {} sh -c \
+	ls tests/unit/run_*.sh | xargs -P 2 -I {} sh -c \
 	    'name=$$(basename {} .sh); if bash {} > $(CURDIR)/build/ci/unit/$$name.log 2>&1; then echo "PASS $$name"; \
 	     else echo "FAIL $$name"; tail -20 $(CURDIR)/build/ci/unit/$$name.log; exit 1; fi'
 
-ci-eco-mutants: eco-mutants
+ci-erasure-mutants: erasure-mutants
 
 ci-mutant-proofs: mutant-proofs
 
@@ -539,4 +414,4 @@ ci-early: early
 ci-floorplan: fpcheck fpcheck-bad
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

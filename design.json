@@ -97,6 +97,7 @@
       "+test=throughput",
       "+test=reset_rx",
       "+test=relock",
+      "+test=erasure",
       "+test=workload"
     ]
   },

@@ -540,6 +540,10 @@ The groups are shown below, each cell marked 10 um larger than it is.
 8.5 Release 1.2 change
 ------------------------------------------------------------
 
+This section describes release 1.2's layout, which make builds at the
+release 1.2 commit. From release 1.3 on the change stands in the RTL
+and the layout is built from it, with every spare group whole.
+
 Release 1.2 (specification section 10) is built on release 1.1's routed
 layout with 23 spare cells from 11 groups and new wiring on met1 to
 met3. No cell is added, removed, moved or resized, and the fill, met4,

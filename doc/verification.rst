@@ -166,10 +166,10 @@ as well.
 2 Runs
 ============================================================
 
-Twelve runs make up the bench of release 1.2, listed in the order in
-which they are run. Release 1.1's bench lacks ``erasure``, and release
-1.2's bench and model are the patch in ``eco/`` applied to release
-1.1's. The short runs come first, so that they report a fault early, and
+Twelve runs make up the bench, listed in the order in which they are
+run. Release 1.1's bench lacks ``erasure``. Release 1.2 carried its
+bench and model as a patch on release 1.1's, and from release 1.3 on
+they stand in ``tb/`` and ``model/``. The short runs come first, so that they report a fault early, and
 ``relock_phases`` follows the ``relock`` run. The table gives what each
 drives and checks, its clocks and its simulated length.
 
@@ -854,7 +854,7 @@ minutes.
 The unit tests run with the others in the CI unit step. The proofs and
 the runs on mutated copies of release 1.1's RTL run by the commands
 below, with the wall times given, outside CI; the mutant proof and
-``make eco-mutants`` (section 6.5) are CI steps.
+``make erasure-mutants`` (section 6.5) are CI steps.
 
 .. list-table:: Mutant checks
    :header-rows: 1
@@ -890,9 +890,10 @@ The sign-off command's mutation check draws its mutants from the whole
 RTL. In the release 1.2 run (``release_5``) one of its 54 touched the
 new logic's lines: the case match of CONTROL's read-back, caught by the
 bench run ``axi``. None fell in the canceller's new terms. So
-``make eco-mutants`` runs the same script on release 1.2's sources (the
-patched copy that make builds), with the seven mutants of the logic
-that release 1.2 adds, listed in ``tests/cases/eco_mutants/cases.txt``.
+``make erasure-mutants`` runs the same script with the seven mutants of
+the logic that release 1.2 added, listed in
+``tests/cases/erasure_mutants/cases.txt``. Release 1.2 ran it as
+``make eco-mutants`` on its patched copy of the sources.
 Each must fail its unit test. CI runs it as a step of its own.
 
 .. list-table:: Mutants of the erasure rule and CONTROL bit 2
@@ -984,4 +985,6 @@ one output meant to differ. Every other output matched: the run ended
 gate-level bench. The same proof with the read-back bit left in
 (``make eco-proof-read``, run by ``make eco-bad``) fails, as it must,
 since a CONTROL read then differs; a register to hold or cut that is
-missing on either side stops the script.
+missing on either side stops the script. Both proofs against release
+1.1 stand at the release 1.2 commit, since from release 1.3 on the
+layout is built from the changed sources.

@@ -710,6 +710,7 @@ package ecr_model_pkg;
         return word[3] ? 2 * (word & 7) - 7 : 0;
     endfunction
 
+    // The value of a control event is the CONTROL register word.
     localparam int EVENT_CONTROL = 0;
     localparam int EVENT_CLEAR   = 1;
     localparam int EVENT_OFFSET  = 2;
@@ -725,9 +726,12 @@ package ecr_model_pkg;
         int fill;
         bit enable_next;
         bit adapt_next;
+        bit erasure_next;
         int step_next;
         int last_i;
         int last_q;
+        bit last_valid;
+        longint adapted_slots;   // enabled slots with adapt(n) = 1, not part of the state
         // Alignment of the reference and control changes scheduled by
         // slot, for a testbench that cannot see the slot boundaries
         int     offset;
@@ -744,9 +748,12 @@ package ecr_model_pkg;
             fill = 0;
             enable_next = 0;
             adapt_next = 0;
+            erasure_next = 0;
             step_next = 0;
             last_i = 0;
             last_q = 0;
+            last_valid = 0;
+            adapted_slots = 0;
             estimate_i = 0;
             estimate_q = 0;
             foreach (history[i]) begin
@@ -765,9 +772,12 @@ package ecr_model_pkg;
             twin.fill = fill;
             twin.enable_next = enable_next;
             twin.adapt_next = adapt_next;
+            twin.erasure_next = erasure_next;
             twin.step_next = step_next;
             twin.last_i = last_i;
             twin.last_q = last_q;
+            twin.last_valid = last_valid;
+            twin.adapted_slots = adapted_slots;
             twin.offset = offset;
             twin.event_slot = event_slot;
             twin.event_kind = event_kind;
@@ -787,7 +797,7 @@ package ecr_model_pkg;
             for (int i = 0; i < event_slot.size(); i++) begin
                 if (event_slot[i] <= at_slot) begin
                     case (event_kind[i])
-                        EVENT_CONTROL: set_controls(event_value[i][0], event_value[i][1], event_value[i] >> 2);
+                        EVENT_CONTROL: set_control_word(event_value[i]);
                         EVENT_CLEAR:   clear_after_slot();
                         default:       offset = event_value[i];
                     endcase
@@ -801,7 +811,8 @@ package ecr_model_pkg;
 
         function bit same_as(ecr_canceller_model other);
             if (offset != other.offset || fill != other.fill || enable_next != other.enable_next
-                || adapt_next != other.adapt_next || step_next != other.step_next
+                || adapt_next != other.adapt_next || erasure_next != other.erasure_next
+                || step_next != other.step_next || last_valid != other.last_valid
                 || estimate_i != other.estimate_i || estimate_q != other.estimate_q
                 || event_slot.size() != 0 || other.event_slot.size() != 0) begin
                 return 0;
@@ -811,10 +822,10 @@ package ecr_model_pkg;
 
         // Start from a known state: coefficients read back while
         // adaptation was off, the words of the last enabled slots (newest
-        // first) and the last cleaned sample.
+        // first) and the last cleaned sample with its valid flag.
         function void load_state(const ref int read_i [], const ref int read_q [], const ref int words [],
-                                 input bit enable, input bit adapt, input int step, input int clean_i,
-                                 input int clean_q);
+                                 input bit enable, input bit adapt, input bit erasure, input int step,
+                                 input int clean_i, input int clean_q, input bit clean_valid);
             longint sum_i;
             longint sum_q;
             foreach (coef_i[k]) begin
@@ -825,9 +836,10 @@ package ecr_model_pkg;
                 history[k] = words[k];
             end
             fill = taps + 3;
-            set_controls(enable, adapt, step);
+            set_controls(enable, adapt, erasure, step);
             last_i = clean_i;
             last_q = clean_q;
+            last_valid = clean_valid;
             sum_i = 0;
             sum_q = 0;
             for (int k = 0; k < taps; k++) begin
@@ -846,10 +858,16 @@ package ecr_model_pkg;
         endfunction
 
         // Controls sampled in this slot's phase 6, for the next slot
-        function void set_controls(bit enable, bit adapt, int step);
+        function void set_controls(bit enable, bit adapt, bit erasure, int step);
             enable_next = enable;
             adapt_next = adapt;
+            erasure_next = erasure;
             step_next = (step > MAX_STEP) ? MAX_STEP : step;
+        endfunction
+
+        // CONTROL bits: 0 CANCEL_EN, 1 ADAPT_EN, 2 ERASURE_ADAPT, 7:4 STEP
+        function void set_control_word(int word);
+            set_controls(word[0], word[1], word[2], (word >> 4) & 15);
         endfunction
 
         // Clear seen during this slot: zero coefficients after it, restart the fill
@@ -858,12 +876,16 @@ package ecr_model_pkg;
             fill = 0;
         endfunction
 
-        function void slot(int sample_i, int sample_q, int word, output int clean_i, output int clean_q);
+        // valid is the slot's rx_valid, 0 for an erasure
+        function void slot(int sample_i, int sample_q, bit valid, int word, output int clean_i,
+                           output int clean_q);
             bit enable;
             bit adapt;
+            bit erasure;
             int step;
             enable = enable_next;
             adapt = adapt_next;
+            erasure = erasure_next;
             step = step_next;
 
             if (enable && fill >= taps) begin
@@ -900,7 +922,12 @@ package ecr_model_pkg;
                 estimate_i = int'(sum_i >>> 11);
                 estimate_q = int'(sum_q >>> 11);
 
-                update = adapt && fill >= taps + 3;
+                // The error of the previous slot drives the update, so an
+                // erasure there holds it unless ERASURE_ADAPT is set.
+                update = adapt && fill >= taps + 3 && (last_valid || erasure);
+                if (adapt) begin
+                    adapted_slots++;
+                end
                 if (update) begin
                     sign_i = (last_i >= 0) ? 1 : -1;
                     sign_q = (last_q >= 0) ? 1 : -1;
@@ -922,6 +949,7 @@ package ecr_model_pkg;
             end
             last_i = clean_i;
             last_q = clean_q;
+            last_valid = valid;
         endfunction
     endclass
 

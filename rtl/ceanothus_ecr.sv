@@ -464,6 +464,7 @@ module ceanothus_ecr #(
     logic [7:0] ref_word;
     logic       cancel_enable;
     logic       adapt_enable;
+    logic       erasure_adapt;
     logic [3:0] step;
     logic [9:0] bulk_delay;
     logic       coef_clear;
@@ -507,6 +508,7 @@ module ceanothus_ecr #(
         .ref_word        (ref_word),
         .cancel_enable   (cancel_enable),
         .adapt_enable    (adapt_enable),
+        .erasure_adapt   (erasure_adapt),
         .step            (step),
         .coef_clear      (coef_clear),
         .coef_read_req   (coef_read_req),
@@ -553,6 +555,7 @@ module ceanothus_ecr #(
         .core_rst_n      (core_rst_sync_n),
         .cancel_enable   (cancel_enable),
         .adapt_enable    (adapt_enable),
+        .erasure_adapt   (erasure_adapt),
         .step            (step),
         .bulk_delay      (bulk_delay),
         .coef_clear      (coef_clear),

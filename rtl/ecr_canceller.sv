@@ -20,6 +20,7 @@ module ecr_canceller #(
 
     input  logic        cancel_enable,
     input  logic        adapt_enable,
+    input  logic        erasure_adapt,
     input  logic [3:0]  step,
     input  logic        coef_clear,
 
@@ -46,6 +47,7 @@ module ecr_canceller #(
 
     logic       control_enable;
     logic       control_adapt;
+    logic       control_erasure;
     logic [1:0] control_step;
     logic [1:0] step_limited;
     logic       last_phase;
@@ -57,10 +59,12 @@ module ecr_canceller #(
         if (!rst_n) begin
             control_enable <= 1'b0;
             control_adapt <= 1'b0;
+            control_erasure <= 1'b0;
             control_step <= 2'd0;
         end else if (last_phase) begin
             control_enable <= cancel_enable;
             control_adapt <= adapt_enable;
+            control_erasure <= erasure_adapt;
             control_step <= step_limited;
         end
     end
@@ -179,17 +183,22 @@ module ecr_canceller #(
     logic [1:0] update_step;
     logic       error_negative_i;
     logic       error_negative_q;
+    logic       error_valid;
 
-    assign update_on = slot_ring && control_adapt && adapt_ready;
+    // An erased sample carries no error, so the slot that uses it does
+    // not adapt unless CONTROL asks for the earlier rule.
+    assign update_on = slot_ring && control_adapt && adapt_ready && (error_valid || control_erasure);
     assign update_step = last_phase ? step_limited : control_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_negative_i <= 1'b0;
             error_negative_q <= 1'b0;
+            error_valid <= 1'b0;
         end else if (last_phase) begin
             error_negative_i <= cln_i[10];
             error_negative_q <= cln_q[10];
+            error_valid <= cln_valid;
         end
     end
 

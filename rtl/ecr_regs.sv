@@ -31,6 +31,7 @@ module ecr_regs #(
     input  logic        core_rst_n,
     output logic        cancel_enable,
     output logic        adapt_enable,
+    output logic        erasure_adapt,
     output logic [3:0]  step,
     output logic [9:0]  bulk_delay,
     output logic        coef_clear,
@@ -258,7 +259,7 @@ module ecr_regs #(
                 read_value = {27'd0, status_flags};
             end
             ADDR_CONTROL: begin
-                read_value = {24'd0, step, 2'b00, adapt_enable, cancel_enable};
+                read_value = {24'd0, step, 1'b0, erasure_adapt, adapt_enable, cancel_enable};
             end
             ADDR_BULK_DELAY: begin
                 read_value = {22'd0, bulk_delay};
@@ -361,6 +362,7 @@ module ecr_regs #(
             write_ok          <= 1'b0;
             cancel_enable     <= 1'b0;
             adapt_enable      <= 1'b0;
+            erasure_adapt     <= 1'b0;
             step              <= STEP_RESET;
             bulk_delay        <= '0;
             coef_clear        <= 1'b0;
@@ -373,6 +375,7 @@ module ecr_regs #(
                 if (write_address == ADDR_CONTROL && write_strobe[0]) begin
                     cancel_enable <= write_data[0];
                     adapt_enable  <= write_data[1];
+                    erasure_adapt <= write_data[2];
                     step          <= write_data[7:4];
                 end
                 if (write_address == ADDR_BULK_DELAY) begin

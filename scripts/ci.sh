@@ -36,13 +36,8 @@ run_step() {
 # The function checks of the sign-off command take most of the time and
 # most of the cores, so they run beside the other steps, which need a
 # few cores each.
-steps=${CI_STEPS:-lock-design-bench unit eco-mutants mutant-proofs reset-x flow equivalence early floorplan}
+steps=${CI_STEPS:-lock-design-bench unit erasure-mutants mutant-proofs reset-x flow equivalence early floorplan}
 
-# The function checks and the unit tests both read the patched sources
-# of the change after release 1.1. Two makes running side by side would
-# each empty and rebuild that copy under the other, so it is made once
-# here, before any step starts.
-run_step eco-src make eco-src
 background=""
 if [[ " $steps " == *" lock-design-bench "* ]]; then
     background_start=$SECONDS

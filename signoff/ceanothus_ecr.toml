@@ -1,5 +1,5 @@
 # ============================================================
-# ceanothus_ecr.toml  Sign-off configuration of release 1.1
+# ceanothus_ecr.toml  Sign-off configuration of the block
 # ============================================================
 
 include = ["signoff/ceanothus_ecr.limits.toml", "signoff/ceanothus_ecr.common.toml"]

@@ -217,6 +217,8 @@ module ceanothus_ecr_tb;
     int        echo_base = 0;
     longint    erase_syncs_from = -1;
     longint    erase_syncs_to = -1;
+    longint    burst_from = -1;
+    longint    burst_to = -1;
     int        jump_pending = 0;
 
     longint rx_edge = -1;
@@ -272,6 +274,7 @@ module ceanothus_ecr_tb;
         int          sample_i;
         int          sample_q;
         bit          erase;
+        bit          blank;
         edge_entry_t entry;
 
         while (jump_pending > 0) begin
@@ -281,6 +284,7 @@ module ceanothus_ecr_tb;
 
         stream = stream_index(transmitter.field, transmitter.segment, transmitter.position);
         erase = stream >= erase_syncs_from && stream <= erase_syncs_to && transmitter.position < 4;
+        blank = stream >= burst_from && stream <= burst_to;
         z = transmitter.next(segment_start, field_start);
         level = 2 * z - 7;
 
@@ -304,6 +308,13 @@ module ceanothus_ecr_tb;
         main_q = 12 * (2 * random.below(8) - 7);
         sample_i = clamp(round_real(main_i + echo_i + sample_noise * random.gaussian()), 10);
         sample_q = clamp(round_real(main_q + echo_q + sample_noise * random.gaussian()), 10);
+
+        // a burst models a front end that blanks its output
+        if (blank) begin
+            erase = 1'b1;
+            sample_i = 0;
+            sample_q = 0;
+        end
 
         rx_valid <= !erase;
         rx_soft <= erase ? 8'd0 : 8'(clamp(round_real(16.0 * level + soft_noise * random.gaussian()), 8));
@@ -352,6 +363,7 @@ module ceanothus_ecr_tb;
     bit     gap_pending = 1'b0;
     int     last_clean_i = 0;
     int     last_clean_q = 0;
+    bit     last_clean_valid = 1'b0;
     int     known_offset = 0;
 
     // Transmit symbols whose reference words may differ from the pins
@@ -404,6 +416,10 @@ module ceanothus_ecr_tb;
             end
             return;
         end
+        if (valid && !entry.valid) begin
+            fail($sformatf("cleaned sample at rx edge %0d flagged valid, but the sample captured at edge %0d was erased",
+                           launch_edge, slot_edge));
+        end
         if (!valid && !clean_started) begin
             return;
         end
@@ -415,6 +431,7 @@ module ceanothus_ecr_tb;
         last_slot_edge = slot_edge;
         last_clean_i = clean_i;
         last_clean_q = clean_q;
+        last_clean_valid = entry.valid;
 
         if (!canceller_checking) begin
             return;
@@ -433,7 +450,7 @@ module ceanothus_ecr_tb;
                 pool.delete(i);
                 continue;
             end
-            pool[i].slot(entry.sample_i, entry.sample_q, word, expect_i, expect_q);
+            pool[i].slot(entry.sample_i, entry.sample_q, entry.valid, word, expect_i, expect_q);
             pool[i].apply_events(slot_edge);
             if (slot_edge + pool[i].offset >= phantom_first && slot_edge + pool[i].offset - taps - 3 <= phantom_last) begin
                 continue;
@@ -553,7 +570,8 @@ module ceanothus_ecr_tb;
                         break;
                     end
                     stepped.slot(record.by_edge[edge_index % EDGE_RING].sample_i,
-                                 record.by_edge[edge_index % EDGE_RING].sample_q, word, unused_i, unused_q);
+                                 record.by_edge[edge_index % EDGE_RING].sample_q,
+                                 record.by_edge[edge_index % EDGE_RING].valid, word, unused_i, unused_q);
                     stepped.apply_events(edge_index);
                 end
                 if (!usable) begin
@@ -825,6 +843,7 @@ module ceanothus_ecr_tb;
 
     bit     control_cancel = 1'b0;
     bit     control_adapt = 1'b0;
+    bit     control_erasure = 1'b0;
     int     control_step = 2;
     int     bulk_delay = 0;
     int     expected_corrected = 0;
@@ -876,20 +895,26 @@ module ceanothus_ecr_tb;
         read_expect(REG_BULK_DELAY, 32'hFFFF_FFFF, 32'h0, OKAY);
     endtask
 
+    // ERASURE_ADAPT is written with the value last set by set_erasure_adapt
     task automatic set_control(bit cancel, bit adapt, int step, bit timed);
-        int value;
+        logic [31:0] value;
         control_cancel = cancel;
         control_adapt = adapt;
         control_step = step;
-        write_expect(REG_CONTROL, {24'd0, 4'(step), 2'b00, adapt, cancel}, OKAY);
-        value = int'(cancel) | (int'(adapt) << 1) | (step << 2);
+        value = {24'd0, 4'(step), 1'b0, control_erasure, adapt, cancel};
+        write_expect(REG_CONTROL, value, OKAY);
         if (timed) begin
-            pool_event(write_accept_ns + 2.0 * CORE_PERIOD_NS, write_response_ns, EVENT_CONTROL, value, 0);
+            pool_event(write_accept_ns + 2.0 * CORE_PERIOD_NS, write_response_ns, EVENT_CONTROL, int'(value), 0);
         end else begin
             foreach (pool[i]) begin
-                pool[i].set_controls(cancel, adapt, step);
+                pool[i].set_controls(cancel, adapt, control_erasure, step);
             end
         end
+    endtask
+
+    task automatic set_erasure_adapt(bit erasure, bit timed);
+        control_erasure = erasure;
+        set_control(control_cancel, control_adapt, control_step, timed);
     endtask
 
     // A BULK_DELAY write clears the coefficients and moves the reference
@@ -911,7 +936,7 @@ module ceanothus_ecr_tb;
         ecr_canceller_model fresh;
         real                base;
         fresh = new(lanes);
-        fresh.set_controls(control_cancel, control_adapt, control_step);
+        fresh.set_controls(control_cancel, control_adapt, control_erasure, control_step);
         base = -tx_phase_ns / rx_period_ns - real'(bulk_delay) + 1.0;
         start_pool(int'($floor(base - 1.52)) - 1, int'($ceil(base - 0.38)) + 1, fresh);
         canceller_checking = 1'b1;
@@ -1068,8 +1093,8 @@ module ceanothus_ecr_tb;
                     words[k] = 0;
                 end
             end
-            candidate.load_state(read_i, read_q, words, control_cancel, control_adapt, control_step, last_clean_i,
-                                 last_clean_q);
+            candidate.load_state(read_i, read_q, words, control_cancel, control_adapt, control_erasure, control_step,
+                                 last_clean_i, last_clean_q, last_clean_valid);
             pool.push_back(candidate);
         end
         alignment_reported = 0;
@@ -1077,7 +1102,7 @@ module ceanothus_ecr_tb;
         note($sformatf("canceller model started again from the read coefficients after %s", why));
     endtask
 
-    task automatic read_coefficients(input bit compare_echo, input string what);
+    task automatic read_coefficients(input bit compare_echo, input string what, input real off_limit = 0.03);
         logic [31:0] value_i;
         logic [31:0] value_q;
         int          mismatches;
@@ -1131,7 +1156,7 @@ module ceanothus_ecr_tb;
         end
         if (compare_echo) begin
             note($sformatf("%s: largest coefficient off the echo taps %0.4f", what, real'(largest_other) / 196608.0));
-            if (largest_other > int'(0.03 * 196608.0)) begin
+            if (largest_other > int'(off_limit * 196608.0)) begin
                 fail($sformatf("%s: coefficient off the echo taps reaches %0.4f", what, real'(largest_other) / 196608.0));
             end
         end
@@ -1645,6 +1670,142 @@ module ceanothus_ecr_tb;
     endfunction
 
     // ============================================================
+    // Erasure bursts
+    // ============================================================
+
+    localparam int BURST_MARGIN = 24;
+
+    task automatic write_strobed(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+        logic [1:0] response;
+        axi_write(address, data, strobe, response);
+        if (response !== OKAY) begin
+            fail($sformatf("write of 0x%08x to 0x%03x with strobes %b answered %0d", data, address, strobe, response));
+        end
+    endtask
+
+    // Bit 3 is not implemented and always reads 0.
+    task automatic check_erasure_bit();
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0000, OKAY);
+        write_strobed(REG_CONTROL, 32'h0000_000C, 4'b0001);
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0004, OKAY);
+        write_strobed(REG_CONTROL, 32'hFFFF_FF00, 4'b1110);
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0004, OKAY);
+        write_strobed(REG_CONTROL, 32'h0000_00F8, 4'b0001);
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_00F0, OKAY);
+        write_strobed(REG_CONTROL, 32'hFFFF_FF0C, 4'b1110);
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_00F0, OKAY);
+        write_strobed(REG_CONTROL, 32'h0000_0000, 4'b0001);
+        read_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0000, OKAY);
+    endtask
+
+    task automatic wait_symbol(longint index);
+        while (stream_now() < index) begin
+            @(posedge rx_clk);
+        end
+    endtask
+
+    task automatic start_burst(int segment, int position, int count);
+        longint first;
+        first = stream_index(LOCK_FIELD, segment, position);
+        if (stream_now() >= first) begin
+            fail($sformatf("burst at segment %0d symbol %0d planned after it began", segment, position));
+        end
+        burst_from = first;
+        burst_to = first + count - 1;
+        record.add_erased(burst_from, burst_to);
+        record.add_zone(burst_from - 2 * SYMBOLS_PER_SEGMENT, burst_to + 16 * SYMBOLS_PER_SEGMENT);
+        note($sformatf("%0d symbols erased from segment %0d symbol %0d, step %0d, ERASURE_ADAPT %0d", count, segment,
+                       position, control_step, control_erasure));
+    endtask
+
+    task automatic erasure_burst(int segment, int position, int count);
+        start_burst(segment, position, count);
+        wait_symbol(burst_to + BURST_MARGIN);
+    endtask
+
+    // Adaptation is frozen for a consistent readback, and the model is
+    // started again from the read coefficients if it lost the RTL. Taps
+    // off the echo path may reach 0.05, because the coefficient sum
+    // wanders with the data and this run sees fewer decoded packets than
+    // the workload run.
+    task automatic frozen_check(string what, bit compare_echo);
+        set_control(1'b1, 1'b0, control_step, 1'b1);
+        wait_alignment(0.2);
+        if (pool.size() != 1) begin
+            wait_rx_edges(20);
+            resync_canceller(what);
+            wait_alignment(0.2);
+        end
+        if (pool.size() == 1) begin
+            read_coefficients(compare_echo, what, 0.05);
+        end
+    endtask
+
+    // Every coefficient, I then Q, read with adaptation off and checked
+    // against the model
+    task automatic read_snapshot(string what, output int values []);
+        logic [31:0] value;
+        int          mismatches;
+        values = new[2 * taps];
+        for (int k = 0; k < taps; k++) begin
+            read_register(REG_COEF_I + 12'(4 * k), value);
+            values[k] = $signed(value);
+            read_register(REG_COEF_Q + 12'(4 * k), value);
+            values[taps + k] = $signed(value);
+        end
+        if (pool.size() != 1) begin
+            fail($sformatf("%s: coefficient snapshot with an unresolved canceller model", what));
+            return;
+        end
+        mismatches = 0;
+        for (int k = 0; k < taps; k++) begin
+            if (values[k] != pool[0].coef_i[k] || values[taps + k] != pool[0].coef_q[k]) begin
+                mismatches++;
+                if (mismatches <= 4) begin
+                    fail($sformatf("%s: coefficient %0d reads (%0d, %0d), model (%0d, %0d)", what, k, values[k],
+                                   values[taps + k], pool[0].coef_i[k], pool[0].coef_q[k]));
+                end
+            end
+        end
+    endtask
+
+    // Adaptation is switched on only once the burst has begun and off
+    // before it ends, so every slot that adapts has an erased error
+    // sample. The first slot of a burst is left out on purpose: it still
+    // adapts under either rule, on the error of the valid slot before
+    // the burst.
+    task automatic burst_window(int segment, int count, output int change, output longint slots);
+        int     start_values [];
+        int     end_values [];
+        longint adapted;
+        string  rule;
+        rule = $sformatf("ERASURE_ADAPT %0d", control_erasure);
+        wait_alignment(0.2);
+        read_snapshot({"before the burst, ", rule}, start_values);
+        adapted = (pool.size() == 1) ? pool[0].adapted_slots : 0;
+
+        start_burst(segment, 100, count);
+        wait_symbol(burst_from + BURST_MARGIN);
+        set_control(1'b1, 1'b1, control_step, 1'b1);
+        wait_symbol(burst_to - BURST_MARGIN);
+        set_control(1'b1, 1'b0, control_step, 1'b1);
+        wait_symbol(burst_to + BURST_MARGIN);
+        wait_alignment(0.3);
+
+        read_snapshot({"after the burst, ", rule}, end_values);
+        slots = (pool.size() == 1) ? pool[0].adapted_slots - adapted : 0;
+        change = 0;
+        foreach (end_values[k]) begin
+            int size;
+            size = (end_values[k] > start_values[k]) ? end_values[k] - start_values[k] : start_values[k] - end_values[k];
+            if (size > change) begin
+                change = size;
+            end
+        end
+        note($sformatf("burst with %s: %0d slots adapted, largest coefficient change %0d", rule, slots, change));
+    endtask
+
+    // ============================================================
     // Runs
     // ============================================================
 
@@ -1786,6 +1947,92 @@ module ceanothus_ecr_tb;
         if (cycles_per_symbol > 7.0 + 0.005) begin
             fail($sformatf("%0.2f core cycles per symbol at 80/7 MHz", cycles_per_symbol));
         end
+    endtask
+
+    task automatic run_erasure();
+        int     change_new;
+        int     change_old;
+        longint slots_new;
+        longint slots_old;
+        start_clocks_and_resets();
+        check_identity();
+        check_erasure_bit();
+        set_bulk_delay(24, 1'b0);
+        wait_rx_edges(64);
+        start_canceller_model();
+        set_control(1'b1, 1'b1, 2, 1'b0);
+        lock_and_align();
+        if (pool.size() != 1) begin
+            return;
+        end
+
+        // Step 2 while converging. The reference holds the invalid-packet
+        // pattern until about segment 55, 54 segments after the first
+        // field lock, so the taps are compared with the echo path only at
+        // segment 150.
+        erasure_burst(3, 100, SYMBOLS_PER_SEGMENT);
+        erasure_burst(6, 211, 1);
+        erasure_burst(8, 517, 7);
+        erasure_burst(11, 300, 64);
+        frozen_check("step 2, converging", 1'b0);
+        set_control(1'b1, 1'b1, 2, 1'b1);
+        erasure_burst(75, 211, 1);
+        erasure_burst(80, 517, 7);
+        erasure_burst(95, 300, 64);
+        erasure_burst(100, 600, SYMBOLS_PER_SEGMENT);
+        wait_stream(LOCK_FIELD, 150);
+        frozen_check("step 2, converged", 1'b1);
+
+        // step 2 after convergence, one burst across a segment sync
+        set_control(1'b1, 1'b1, 2, 1'b1);
+        erasure_burst(152, 400, 7);
+        erasure_burst(154, 800, 64);
+        erasure_burst(156, 50, SYMBOLS_PER_SEGMENT);
+
+        // step 1
+        set_control(1'b1, 1'b1, 1, 1'b1);
+        erasure_burst(159, 400, 1);
+        erasure_burst(161, 10, 7);
+        erasure_burst(163, 300, 64);
+        erasure_burst(165, 700, SYMBOLS_PER_SEGMENT);
+        frozen_check("step 1", 1'b0);
+
+        // step 0
+        set_control(1'b1, 1'b1, 0, 1'b1);
+        erasure_burst(169, 100, 1);
+        erasure_burst(171, 829, 7);
+        erasure_burst(173, 500, 64);
+        erasure_burst(175, 0, SYMBOLS_PER_SEGMENT);
+        frozen_check("step 0", 1'b0);
+
+        // adaptation only on erased error samples, new rule then release 1.1's
+        set_control(1'b1, 1'b0, 2, 1'b1);
+        burst_window(179, SYMBOLS_PER_SEGMENT, change_new, slots_new);
+        set_erasure_adapt(1'b1, 1'b1);
+        burst_window(183, SYMBOLS_PER_SEGMENT, change_old, slots_old);
+        $display("erasure window: %0d-symbol burst at step 2, adaptation on for %0d slots with an erased error sample, largest coefficient change in raw 20-bit units",
+                 SYMBOLS_PER_SEGMENT, slots_old);
+        $display("FIGURE erasure_change_old_rule %0d", change_old);
+        $display("FIGURE erasure_change_new_rule %0d", change_new);
+        if (change_new != 0) begin
+            fail($sformatf("slots with an erased error sample moved a coefficient by %0d with ERASURE_ADAPT = 0", change_new));
+        end
+        if (change_old == 0) begin
+            fail("slots with an erased error sample moved no coefficient with ERASURE_ADAPT = 1");
+        end
+
+        // release 1.1's rule with adaptation running
+        set_control(1'b1, 1'b1, 2, 1'b1);
+        erasure_burst(187, 200, 7);
+        erasure_burst(189, 300, 64);
+        erasure_burst(191, 400, SYMBOLS_PER_SEGMENT);
+        frozen_check("ERASURE_ADAPT 1", 1'b0);
+
+        // back to the new rule mid-traffic
+        set_control(1'b1, 1'b1, 2, 1'b1);
+        set_erasure_adapt(1'b0, 1'b1);
+        erasure_burst(196, 300, SYMBOLS_PER_SEGMENT);
+        frozen_check("ERASURE_ADAPT 0 again", 1'b0);
     endtask
 
     task automatic run_relock();
@@ -2228,6 +2475,7 @@ module ceanothus_ecr_tb;
             "workload":      limit_ms = 36.0;
             "relock":        limit_ms = 14.0;
             "throughput":    limit_ms = 8.0;
+            "erasure":       limit_ms = 20.0;
             "axi":           limit_ms = 2.0;
             "reset_rx":      limit_ms = 8.0;
             "margin":        limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
@@ -2245,6 +2493,7 @@ module ceanothus_ecr_tb;
         case (test_name)
             "workload":      run_workload();
             "throughput":    run_throughput();
+            "erasure":       run_erasure();
             "relock":        run_relock();
             "relock_phases": run_relock_phases();
             "reset_rx":      run_reset_rx();

@@ -127,6 +127,7 @@ package ecr_tb_pkg;
         stream_entry_t by_stream [STREAM_RING];
         edge_entry_t   by_edge   [EDGE_RING];
         zone_t         zones [$];    // abs stream ranges whose packets may be lost
+        zone_t         erased [$];   // abs stream ranges of erased data symbols
         longint        first_edge = -1;
         longint        first_stream;
         real           start_ns;
@@ -151,6 +152,22 @@ package ecr_tb_pkg;
         function bit in_zone(longint first, longint last);
             foreach (zones[i]) begin
                 if (zones[i].last >= first && zones[i].first <= last) begin
+                    return 1;
+                end
+            end
+            return 0;
+        endfunction
+
+        function void add_erased(longint first, longint last);
+            zone_t zone;
+            zone.first = first;
+            zone.last = last;
+            erased.push_back(zone);
+        endfunction
+
+        function bit in_erased(longint first, longint last);
+            foreach (erased[i]) begin
+                if (erased[i].last >= first && erased[i].first <= last) begin
                     return 1;
                 end
             end
@@ -226,7 +243,8 @@ package ecr_tb_pkg;
     typedef enum int {
         PACKET_VALID,            // must be sent as decoded
         PACKET_INVALID,          // must be the invalid-packet pattern (or 0x00 from an unwritten branch)
-        PACKET_EITHER            // decoded or invalid, consistently
+        PACKET_EITHER,           // decoded or invalid, consistently
+        PACKET_UNJUDGED          // data symbols erased on air
     } packet_rule_t;
 
     localparam int EXTRA_LATE = 3 * SYMBOLS_PER_SEGMENT;
@@ -334,6 +352,11 @@ package ecr_tb_pkg;
             first = air_byte_symbol(packet_field, CODEWORD_BYTES * packet) - 2 * SYMBOLS_PER_SEGMENT;
             last = air_byte_symbol(packet_field, CODEWORD_BYTES * packet + CODEWORD_BYTES - 1 + INTERLEAVE_DELAY)
                    + 2 * SYMBOLS_PER_SEGMENT + EXTRA_LATE;
+            // An uncorrectable packet is sent as received, and what the
+            // decoders make of erased symbols is not modelled here.
+            if (record.in_erased(first, last)) begin
+                return PACKET_UNJUDGED;
+            end
             if (record.in_zone(first, last)) begin
                 return PACKET_EITHER;
             end
@@ -584,6 +607,9 @@ package ecr_tb_pkg;
             decoded_byte = transmitter.decoded[slot][n];
             invalid_byte = invalid_pattern_byte(b);
             packet_rule = rule(packet_field, packet);
+            if (packet_rule == PACKET_UNJUDGED) begin
+                return;
+            end
             key = longint'(packet_field) * PACKETS_PER_FIELD + packet;
             bytes_checked++;
 

@@ -5,7 +5,8 @@
 #
 # Usage: tests/run_bench.sh [TEST ...] [+seed=N]
 #        tests/run_bench.sh all
-# Set BENCH_REBUILD=0 to reuse the last build.
+# Set BENCH_REBUILD=0 to reuse the last build, and BENCH_DESIGN to take
+# the design files from another list than design.json.
 
 set -euo pipefail
 
@@ -13,14 +14,18 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 watchdog=${BENCH_WATCHDOG:-300}
 # short runs first, so a fault is reported early
-all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock workload relock_phases margin"
+all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock erasure workload relock_phases margin"
 
 cd "$root"
 mkdir -p "$build"
 
 # Design files: design.json when present, else every RTL file
-if [ -f design.json ]; then
-    mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${BENCH_DESIGN:-design.json}
+if [ -f "$design" ]; then
+    mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+elif [ -n "${BENCH_DESIGN:-}" ]; then
+    echo "no design file list at $design" >&2
+    exit 1
 else
     rtl_files=(rtl/*.sv)
 fi

@@ -8,10 +8,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_mutants}
 
 # MUTANT_SOURCES is the tree whose rtl/ is mutated and whose unit tests
-# run (by default this one; the change after release 1.1 passes its
-# patched copy). MUTANT_CASES names a folder of sed scripts with a file
-# cases.txt of "mutant test" lines; by default the list below and
-# tests/cases/mutants.
+# run, by default this one. MUTANT_CASES names a folder of sed scripts
+# with a file cases.txt of "mutant test" lines; by default the list
+# below and tests/cases/mutants.
 src=${MUTANT_SOURCES:-$root}
 seds=${MUTANT_CASES:-$root/tests/cases/mutants}
 

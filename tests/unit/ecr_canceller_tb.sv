@@ -27,6 +27,7 @@ module ecr_canceller_tb;
     logic [7:0]  ref_word = '0;
     logic        cancel_enable = 1'b0;
     logic        adapt_enable = 1'b0;
+    logic        erasure_adapt = 1'b0;
     logic [3:0]  step = '0;
     logic        coef_clear = 1'b0;
     logic        coef_read_req = 1'b0;
@@ -54,6 +55,7 @@ module ecr_canceller_tb;
         .ref_word        (ref_word),
         .cancel_enable   (cancel_enable),
         .adapt_enable    (adapt_enable),
+        .erasure_adapt   (erasure_adapt),
         .step            (step),
         .coef_clear      (coef_clear),
         .coef_read_req   (coef_read_req),
@@ -105,6 +107,7 @@ module ecr_canceller_tb;
 
     bit  m_control_enable;
     bit  m_control_adapt;
+    bit  m_control_erasure;
     int  m_control_step;
     bit  m_slot_enabled;
     int  m_fill;
@@ -118,6 +121,7 @@ module ecr_canceller_tb;
     int  m_estimate_q;
     bit  m_negative_i;
     bit  m_negative_q;
+    bit  m_error_valid;
     int  m_slot;
     int  m_cln_i;
     int  m_cln_q;
@@ -145,10 +149,12 @@ module ecr_canceller_tb;
     bit  m_read_wait_before;
     int  m_cln_i_before;
     int  m_cln_q_before;
+    bit  m_cln_valid_before;
 
     task automatic model_reset();
         m_control_enable = 0;
         m_control_adapt = 0;
+        m_control_erasure = 0;
         m_control_step = 0;
         m_slot_enabled = 0;
         m_fill = 0;
@@ -168,6 +174,7 @@ module ecr_canceller_tb;
         m_read_data = 0;
         m_negative_i = 0;
         m_negative_q = 0;
+        m_error_valid = 0;
         m_slot = -1;
     endtask
 
@@ -206,7 +213,7 @@ module ecr_canceller_tb;
         pass_start = slot_pass_start || sweep_pass_start;
         if (pass_start && m_clear_pending) clearing_passes++;
         if (slot_pass_start) begin
-            update = m_control_adapt && m_fill == FILL_MAX;
+            update = m_control_adapt && m_fill == FILL_MAX && (m_error_valid || m_control_erasure);
             sign_i = m_negative_i ? -1 : 1;
             sign_q = m_negative_q ? -1 : 1;
             for (int k = 0; k < TAPS; k++) begin
@@ -299,8 +306,10 @@ module ecr_canceller_tb;
             m_clear_seen = 0;
             m_negative_i = m_cln_i_before < 0;
             m_negative_q = m_cln_q_before < 0;
+            m_error_valid = m_cln_valid_before;
             m_control_enable = cancel_enable;
             m_control_adapt = adapt_enable;
+            m_control_erasure = erasure_adapt;
             m_control_step = (step > 4'd2) ? 2 : int'(step);
         end else if (coef_clear) begin
             m_clear_seen = 1;
@@ -327,6 +336,7 @@ module ecr_canceller_tb;
             m_read_wait_before = m_read_wait;
             m_cln_i_before = m_cln_i;
             m_cln_q_before = m_cln_q;
+            m_cln_valid_before = m_cln_valid;
             cycle++;
             if (slot_start) last_start = cycle;
             model_clock();
@@ -397,6 +407,11 @@ module ecr_canceller_tb;
     int gap_high = 1;
     bit read_burst;
 
+    // Erasure bursts: slots left to erase, and one burst start in
+    // burst_chance slots (none at 0)
+    int erase_left = 0;
+    int burst_chance = 0;
+
     task automatic idle_cycle();
         @(negedge clk);
         slot_start = 1'b0;
@@ -431,7 +446,14 @@ module ecr_canceller_tb;
         int value_i;
         int value_q;
         int level;
+        bit erased;
         logic [3:0] word;
+
+        if (erase_left == 0 && burst_chance > 0 && random_range(0, burst_chance - 1) == 0) begin
+            erase_left = random_range(1, 40);
+        end
+        erased = (erase_left > 0);
+        if (erased) erase_left--;
 
         m = slot_count;
         slot_count++;
@@ -471,7 +493,7 @@ module ecr_canceller_tb;
             slot_phase = 3'(phase);
             slot_sample_i = 10'(value_i);
             slot_sample_q = 10'(value_q);
-            slot_valid = (random_range(0, 99) != 0);
+            slot_valid = erased ? 1'b0 : (random_range(0, 99) != 0);
             ref_strobe = (phase == strobe_at);
             if (phase == strobe_at) ref_word = {4'(random_range(0, 15)), word};
             coef_clear = clear_in_slot && (phase == 4);
@@ -530,6 +552,8 @@ module ecr_canceller_tb;
 
     int  frozen_before [8];
     int  frozen_after  [8];
+    int  erased_before [8];
+    int  erased_after  [8];
     int  value;
     real frozen_residual;
 
@@ -558,6 +582,38 @@ module ecr_canceller_tb;
         gap_low = 0;
         gap_high = 0;
         run_slots(1000, "adapt, step 1, back to back");
+
+        // Erasure bursts under both rules, then the rule changed mid-burst
+        burst_chance = 20;
+        run_slots(1000, "erasure bursts, ERASURE_ADAPT 0");
+        erasure_adapt = 1'b1;
+        run_slots(1000, "erasure bursts, ERASURE_ADAPT 1");
+        for (int t = 0; t < 40; t++) begin
+            erasure_adapt = ~erasure_adapt;
+            repeat (random_range(3, 30)) run_slot(1'b0);
+        end
+        erasure_adapt = 1'b0;
+        burst_chance = 0;
+        run_slots(100, "after the bursts");
+
+        // Long burst: its first slot adapts on the valid error before it,
+        // every later slot holds the coefficients. A random read still
+        // outstanding would answer the first read_coef, so it is let finish.
+        read_burst = 1'b0;
+        erase_left = 301;
+        run_slot(1'b0);
+        while (coef_read_req) idle_cycle();
+        for (int r = 0; r < 8; r++) read_coef(echo_tap[r % 3] + (r / 3), r % 2, erased_before[r]);
+        run_slots(300, "long burst, ERASURE_ADAPT 0");
+        for (int r = 0; r < 8; r++) read_coef(echo_tap[r % 3] + (r / 3), r % 2, erased_after[r]);
+        for (int r = 0; r < 8; r++) begin
+            if (erased_before[r] != erased_after[r]) begin
+                errors++;
+                $display("coefficient moved on erased errors: %0d to %0d", erased_before[r], erased_after[r]);
+            end
+        end
+        read_burst = 1'b1;
+        run_slots(200, "after the long burst");
 
         // Freeze: coefficients unchanged, output still cancelled
         read_burst = 1'b0;

@@ -8,6 +8,7 @@ module ecr_regs_counters_tb;
 
     localparam longint T_CORE        = 64'd12500;
     localparam int     AXI_TIMEOUT   = 200;
+    localparam logic [11:0] ADDR_CONTROL   = 12'h004;
     localparam logic [11:0] ADDR_RS_FIXED  = 12'h010;
     localparam logic [11:0] ADDR_RS_FAILED = 12'h014;
     localparam logic [11:0] ADDR_RETIMES   = 12'h018;
@@ -70,6 +71,9 @@ module ecr_regs_counters_tb;
     logic [31:0] rdata;
     logic [1:0]  rresp;
     logic        event_pulse;
+    logic        cancel_enable;
+    logic        adapt_enable;
+    logic        erasure_adapt;
 
     ecr_regs u_regs (
         .cfg_clk         (cfg_clk),
@@ -93,8 +97,9 @@ module ecr_regs_counters_tb;
         .rresp           (rresp),
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
-        .cancel_enable   (),
-        .adapt_enable    (),
+        .cancel_enable   (cancel_enable),
+        .adapt_enable    (adapt_enable),
+        .erasure_adapt   (erasure_adapt),
         .step            (),
         .bulk_delay      (),
         .coef_clear      (),
@@ -171,7 +176,8 @@ module ecr_regs_counters_tb;
         #1000;
     endtask
 
-    task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe = 4'hF);
         int   cycles;
         logic address_taken;
         logic data_taken;
@@ -181,7 +187,7 @@ module ecr_regs_counters_tb;
         awaddr  = address;
         awvalid = 1'b1;
         wdata   = data;
-        wstrb   = 4'hF;
+        wstrb   = strobe;
         wvalid  = 1'b1;
         cycles  = 0;
         while ((awvalid || wvalid) && cycles < AXI_TIMEOUT) begin
@@ -267,6 +273,21 @@ module ecr_regs_counters_tb;
         $display("%s", line);
     endtask
 
+    // The core copies of the three CONTROL bits, and bits 3 to 0 of
+    // CONTROL as read back (bit 3 reads 0)
+    task automatic expect_control(input logic [2:0] want, input string when);
+        logic [31:0] value;
+        if ({erasure_adapt, adapt_enable, cancel_enable} !== want) begin
+            fail($sformatf("ERASURE_ADAPT, ADAPT_EN, CANCEL_EN at the core %b %s, expected %b",
+                           {erasure_adapt, adapt_enable, cancel_enable}, when, want));
+        end
+        axi_read(ADDR_CONTROL, value);
+        if (value[3:0] !== {1'b0, want}) begin
+            fail($sformatf("CONTROL reads 0x%08x %s, expected bits 3 to 0 %b",
+                           value, when, {1'b0, want}));
+        end
+    endtask
+
     // ============================================================
     // Sequence
     // ============================================================
@@ -287,6 +308,16 @@ module ecr_regs_counters_tb;
         axi_write(ADDR_RETIMES, 32'hFFFF_FFFF);
         axi_write(ADDR_LOCK_LOSS, 32'hFFFF_FFFF);
         expect_counters(0, "after clearing");
+
+        // Core copies of the CONTROL bits, ERASURE_ADAPT alone
+        expect_control(3'b000, "after reset");
+        axi_write(ADDR_CONTROL, 32'h0000_0004);
+        expect_control(3'b100, "after writing 0x004");
+        // Byte 0's strobe low: no CONTROL bit changes
+        axi_write(ADDR_CONTROL, 32'h0000_0003, 4'b1110);
+        expect_control(3'b100, "after writing 0x003 with byte 0's strobe low");
+        axi_write(ADDR_CONTROL, 32'h0000_0003);
+        expect_control(3'b011, "after writing 0x003");
 
         if (errors == 0) begin
             $display("PASS");

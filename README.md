@@ -10,35 +10,31 @@ samples with 84 complex sign-error LMS taps (12 lanes of seven).
 
 ![Routed layout](doc/layout.png)
 
-Release 1.2 is commit 4250beb. It is a metal-only change on release
+Release 1.2 is commit 4250beb. It was a metal-only change on release
 1.1's layout: a slot whose error sample was an erasure (`rx_valid` low)
 no longer adapts the canceller, and CONTROL bit 2, ERASURE_ADAPT,
 restores the old rule (review finding R3-1, specification section 10).
-The RTL and testbench of release 1.1 stay as they are, so the flow
-rebuilds release 1.1's layout; the change is the patch
-`eco/erasure_adapt.patch`, which make applies to a copy of the sources,
-and a scripted ECO stage that wires it onto 23 spare cells of 11 groups
-and routes the 46 changed nets on met1 to met3 alone (floorplan section
-8.5). `make signoff`, run once from a clean checkout of that commit (run
-`release_5`, run record *make signoff of release 1.2, a metal-only
-ECO*), rebuilt the base, showed it equal to release 1.1's routed DEF,
-built the ECO layout and ran the whole sign-off with `signoff run
---release` and the `frozen` check against the base. It ended SIGNOFF
-PASS with 31 checks, `frozen` among them. The changed nets and the used
-spares are marked in `runs/layout_v1_2_eco.png`. The project's own
-checks (clock insertion and skew with the new sinks,
-hold-buffer area, utilization, scan chains, their shift simulation, the
-four-state reset run, the reset trees, spare groups left and their
-reach, the masks changed, the worst paths through the new cells, the
-proof of the final netlist against the new RTL, the proof against
-release 1.1 with the new bit at 1, the hand-off views and their
-read-back) and the bench figure runs beside it all pass, and nothing
-stands in `signoff/pending`. An earlier run of the same kind
-(`release_4`, commit 0071534) failed only the sign-off command's record
-check, since the two erasure figures were new to `runs/signoff.csv`;
-they were recorded from that run's bench check before `release_5`.
-Every figure below comes from `release_5`; `runs/table.csv` gives every
-layout run.
+At that commit the RTL and testbench of release 1.1 stay as they are, so
+the flow rebuilds release 1.1's layout; the change is a patch that make
+applies to a copy of the sources, and a scripted ECO stage that wires it
+onto 23 spare cells of 11 groups and routes the 46 changed nets on met1
+to met3 alone (floorplan section 8.5). `make signoff` at that commit
+rebuilds release 1.1's layout and the change on it. Release 1.2's
+verdict rests on run `release_5` (run record *make signoff of release
+1.2, a metal-only ECO*), which ended SIGNOFF PASS with 31 checks,
+`frozen` among them, with every own check passing. The bench and model
+of release 1.2 were locked after that run, so a sign-off of commit
+4250beb now fails the lock check alone: its `tb/` and `model/` are
+release 1.1's, with the change applied only to a copy. The changed nets
+and used spares are marked in `runs/layout_v1_2_eco.png`.
+
+Release 1.3 is an all-layer respin in progress. The erasure change
+stands in `rtl/`, `model/`, `tb/` and `tests/`, the flow builds the
+layout from those sources with every spare group whole, and `make
+signoff` signs off that layout with `signoff/ceanothus_ecr.toml`. The
+patch, its configuration and the ECO targets stay at commit 4250beb.
+Until release 1.3 is named here, every figure below comes from
+`release_5`; `runs/table.csv` gives every layout run.
 
 RTL freeze was declared at commit 65794f3: after it, an RTL change needs
 a reason from a report, a review or a failing test. Release 1.2's
@@ -117,23 +113,10 @@ the RTL at every compare point, those included (verification section 7).
 Every target of the specification is met in `release_5`. The following
 stay open, none of them a target:
 
-- The sign-off command's `frozen` check holds every layer that its
-  `layers` key lists, so the configuration names the four masks that
-  release 1.2 kept (via3, met4, via4, met5), not the seven it changed;
-  `make masks-check` names those (run record of release 1.2, section 6).
-- After release 1.2 the 30 untouched spare groups reach every point of
-  the logic band within 610 um (265 um with all 41). The seven groups
-  that gave a repeater keep their other cells.
-- Release 1.2's new wires add about 1.9 fF of coupling to a clock branch
-  near them (`clock_leaf_driver_19_net`, a net with no non-default
-  rule), which moved the worst hold at ss from +0.468 to +0.457 ns. The
-  ECO router saw the clock trunks only as held shapes, so `make
-  ndr-spacing`, added to `make signoff` after release 1.2's run,
-  measures each new wire segment against the 29 nets with a
-  non-default rule: on release 1.2's layout the nearest lies 2.054 um
-  from `clock_trunk_cfg_net`, whose rule asks 0.640 um. Vias are not
-  measured.
-
+- Release 1.2's spare reach, masks and trunk spacing (run record of
+  release 1.2) describe its layout at commit 4250beb. After it, the 30
+  untouched spare groups reach every point of the logic band within
+  610 um; the respin builds all 41 groups again.
 - The clock latency budget aimed at 3.6 ns to the farthest canceller
   leaf and reached 3.69 ns, against the 4.0 ns limit. The spine and the
   gate with its leaf set it (run record of the latency budget).
@@ -164,25 +147,20 @@ make ci
 ```
 
 It runs the function checks of the sign-off command (lock, design,
-bench, coverage, mutants) on release 1.2's sources in the background,
-and beside them the unit tests, the mutants of release 1.2's logic, the
-mutant proof, the four-state reset check, the flow through
-global placement with its checks, the equivalence check of the placed
-netlist against the RTL, the early sign-off of the placed design and the
-floorplan check. It ends with a line `N passed, N failed`, in about
-20 minutes on 15 cores: a dry run on a clean clone of be5b257 with an
-empty HOME gave 10 passed, 0 failed in 19.6 minutes, of which the
-function checks in the background took 19.6 (run record *CI time with
-the function checks in the background* gives the earlier split). `make signoff` rebuilds release
-1.1's layout from a clean checkout to GDS and checks it against release
-1.1's routed DEF (`make base-check`), builds release 1.2's change on it
-(`make eco-layout`), runs the whole sign-off on the changed layout with
-`--release`, then the project's own scripts, the two proofs (the final
-netlist against the new RTL, and against release 1.1 with ERASURE_ADAPT
-at 1) and the bench figure runs, and builds and reads back the hand-off
-views (`make handoff`, into `build/handoff`). With a row in `signoff/pending` it
-must be run as `make signoff SIGNOFF_RELEASE=`, and the release is then
-not signed off under the release bars.
+bench, coverage, mutants) in the background, and beside them the unit
+tests, the mutants of the erasure rule's logic, the mutant proof, the
+four-state reset check, the flow through global placement with its
+checks, the equivalence check of the placed netlist against the RTL,
+the early sign-off of the placed design and the floorplan check. It ends
+with a line `N passed, N failed`, in about 20 minutes on 15 cores (run
+record *CI time with the function checks in the background*). `make
+signoff` builds the layout from a clean checkout to GDS, runs the whole
+sign-off with `--release`, then the project's own scripts, the proof of
+the final netlist against the RTL and the bench figure runs, and builds
+and reads back the hand-off views (`make handoff`, into
+`build/handoff`). With a row in `signoff/pending` it must be run as
+`make signoff SIGNOFF_RELEASE=`, and the release is then not signed off
+under the release bars.
 
 ## Required tools
 
@@ -200,7 +178,7 @@ not signed off under the release bars.
 | `tb/` | top-level testbench, reset and scan testbenches, SRAM models |
 | `model/` | reference model and the canceller's fixed-point study |
 | `constraints/` | SDC of the two modes, func and shift |
-| `flow/` | stage scripts: floorplan, placement, scan, clock tree, routing, ECO, finish |
+| `flow/` | stage scripts: floorplan, placement, scan, clock tree, routing, ECO stage, finish |
 | `tools/` | tool-specific make include, synthesis script and notes |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, unit sections, floorplan, clocking, integration notes, review table |
