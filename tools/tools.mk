@@ -10,9 +10,6 @@ SIMULATOR  := poppy
 EQUIV      := eqcheck
 EQUIV_REF   = $(SYNTH) ref
 
-# Router options of the ECO's routing session
-ECO_ROUTE_HOOK := tools/eco_route.tcl
-
 # ============================================================
 # Equivalence
 # ============================================================
