@@ -218,7 +218,63 @@ below was fixed in release 1.2, in metal only (specification section
      - bench ``erasure`` (fails on release 1.1's RTL, run ``erasure_old_rtl``); proof of the changed netlist against release 1.1 with the bit at 1; release run ``release_5``
      - closed
 
-4 Runs
+4 Reading of the release 1.3 respin
+============================================================
+
+The job of release 1.3, an all-layer respin that takes release 1.2's
+change into the sources and recovers logic power at the same clock,
+function and outline, was read against the project at release 1.2 and
+the sign-off documentation. The change of the canceller's coefficient
+store (R13-6) was read in the same way before its RTL was written.
+
+.. list-table:: Findings on the release 1.3 respin
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R13-1
+     - CI and ``make signoff`` start from a copy of the sources with the erasure patch applied. On sources that already hold the change the patch fails, and the base and ECO layout steps mean nothing there.
+     - serious
+     - The change stands in ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` in the same commit that points CI and ``make signoff`` at the block's own configuration. The patch, its design file, configuration and ECO targets stay at the release 1.2 commit.
+     - CI on that commit; ``signoff lock``
+     - open
+   * - R13-2
+     - Release 1.2 can no longer be signed off from its own commit, since its bench and model are release 1.1's and differ from the locked files.
+     - minor
+     - The README states that release 1.2's verdict rests on its release run, that its layout is rebuilt at its commit, and that only the lock check now fails there.
+     - README
+     - open
+   * - R13-3
+     - A cut of logic power by 10% moves ``power_mw`` by more than 5%, and cell area with it, against the record check's 2%. CI cannot record.
+     - serious
+     - The sign-off is run with ``--record`` on the final layout and ``runs/signoff.csv`` is committed before the release run from a clean checkout.
+     - record run, then the release run
+     - open
+   * - R13-4
+     - The outline has no margin: 46.46% against the 46.5% bound, a repair spread of 0.18 points, a die-area goal that allows no growth, and a respin that adds logic, whole spare groups and clock gates.
+     - serious
+     - Standard-cell area is a budget of the job. The first layout of release 1.3 gives the start, and each measure reports its area change, with sizing recovery paying for what others add.
+     - utilization check on the first layout and on each measure's layout (power run record)
+     - open
+   * - R13-5
+     - The mutation bar counts the locked bench alone, with one mutant to spare, and a new enable that the bench cannot see would count as a survivor.
+     - serious
+     - Each new enable is seen by the locked bench or proved by the sign-off to change no output, shown by a mutation run before the measure lands. A change of the canceller's microarchitecture or clocking gets a specification change and a row here first.
+     - sign-off mutation check; the mutants of R13-6
+     - open
+   * - R13-6
+     - Coefficients held in place lose the ring's C6 register, which held the value written in the read cycle of a readback. A readback that captures the selected entry in that cycle returns the value before that pass's update, one step behind the model whenever adaptation is on.
+     - serious
+     - The lane's write data (the updated value) is the readback's source, captured in the read cycle, so ``coef_read_data`` and ``coef_read_ack`` keep their timing and value (canceller section 4.2, 6.4). Each entry's gate is enabled by its pass phase alone, so every pass reads and writes each entry once.
+     - canceller unit test; mutants of the readback source and the entry enables
+     - open
+
+5 Runs
 ============================================================
 
 A row is closed when its run exists and passed on the RTL of this
