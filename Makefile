@@ -29,7 +29,7 @@ export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report spare-check erasure-mutants ci ci-lock-design-bench ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report spare-check power-report erasure-mutants ci ci-lock-design-bench ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -298,7 +298,8 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # From a clean checkout to the GDS, then the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
-SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff spare-check
+SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff spare-check \
+                  power-report
 
 signoff:
 	$(MAKE) clean
@@ -326,6 +327,17 @@ signoff-checks: $(FLOW_DIR)/6_final.gds $(NETLIST)
 	tail -1 build/equiv_final.log; \
 	grep -E "^(margin|relock_phases|erasure) |latency margin:|erasure window|FIGURE" build/bench_figures.log; \
 	exit $$status
+
+# Logic power by unit, class, clock gate and cause, from the sign-off
+# command's power check (POWER_RUN is its output folder)
+POWER_RUN ?= build/signoff/$(TOP)
+
+power-report:
+	python3 scripts/power_report.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
+	    --report $(POWER_RUN)/report.json --tsv build/power_report > build/power_report.txt \
+	    || { cat build/power_report.txt; exit 1; }
+	@sed -n '1,/^P_logic by unit and power/p' build/power_report.txt
 
 # Latency margin of the codeword buffer, sync timing across relock and
 # the coefficient change over an erasure burst under both rules
@@ -365,7 +377,7 @@ reset-report: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
 	status=0; for corner in ss tt ff; do \
 	    RESET_STAGE=$(CHECK_STAGE) RESET_CORNER=$$corner RESET_PARASITICS=$(FLOW_DIR)/$(CHECK_STAGE)_$$corner.spef \
 	        $(PNR_RUN) scripts/report_resets.tcl > $(FLOW_DIR)/resets_$$corner.log 2>&1 || status=1; \
-	    grep -E "^(FAIL|synchronizer|u_)|report_resets" $(FLOW_DIR)/resets_$$corner.log; \
+	    grep -E "^(FAIL|synchronizer|u_|pin |[a-z]+_rst_n )|report_resets" $(FLOW_DIR)/resets_$$corner.log; \
 	done; exit $$status
 
 # Spare groups and their reach on the final layout

@@ -60,3 +60,37 @@ foreach {held unit} $synchronizers {
     }
     puts "reset_tree: [$held getName], [llength $loads] loads on [llength $tree] buffers in $levels levels"
 }
+
+# ============================================================
+# Reset pins
+# ============================================================
+
+# Each reset pin reaches its synchronizers, the FIFOs' own reset
+# synchronizers and the scan bypass multiplexers across the die, a few
+# loads up to 3 mm apart. Left to repair, core_rst_n passed 14 buffers
+# on its way to the rx FIFO. Each pin's port buffer gets a tree of the
+# same kind, with a buf_12 repeater every 600 um on its branches.
+set pin_reach    600.0
+set pin_repeater sky130_fd_sc_hd__buf_12
+
+foreach port {core_rst_n cfg_rst_n rx_rst_n tx_rst_n} {
+    set port_buffer ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    if {$port_buffer eq ""} {
+        error "reset_tree: no port buffer on $port"
+    }
+    set pin_net [[single_input_cell $port_buffer] getNet]
+    set loads [gather_loads $pin_net]
+    lassign [$port_buffer getLocation] start_x start_y
+    lassign [build_fanout_tree ${port}_tree $pin_net $loads $start_x $start_y \
+                 $reset_leaf_fanout $reset_trunk_fanout $reset_masters $reset_leaf_span $pin_reach $pin_repeater] tree levels
+    $pin_net setDoNotTouch 1
+    foreach buffer $tree {
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
+    }
+    puts "reset_tree: $port, [llength $loads] loads on [llength $tree] buffers in $levels levels"
+}

@@ -163,4 +163,54 @@ foreach held [$block getInsts] {
 if {$found == 0} {
     fail "reset synchronizers found"
 }
+
+# ============================================================
+# Reset pins
+# ============================================================
+
+# Buffers from each reset pin to its loads (the synchronizers and
+# bypass multiplexers), and the worst slack of the pin's bound of one
+# core period
+puts [format "%-26s %6s %7s %8s %9s" pin loads buffers deepest "max slack"]
+foreach port {core_rst_n cfg_rst_n rx_rst_n tx_rst_n} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        fail "port $port found"
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    set buffers 0
+    set deepest 0
+    set sinks {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set output [single_input_cell [$iterm getInst]]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                    incr buffers
+                } else {
+                    lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        if {[llength $next]} {
+            incr deepest
+        }
+        set nets $next
+    }
+    if {![llength $sinks]} {
+        fail "loads of $port found"
+        continue
+    }
+    set paths [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1]
+    if {[llength $paths] == 0} {
+        fail "max paths from $port found"
+        continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "%-26s %6d %7d %8d %+9.3f" $port [llength $sinks] $buffers $deepest $slack]
+}
 finish
