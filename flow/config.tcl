@@ -133,6 +133,12 @@ set slew_margin     10
 set cap_margin      10
 set setup_margin    0.0
 
+# Options of the setup repair that the tool set adds (tools/)
+set repair_setup_options {}
+if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+}
+
 # ============================================================
 # Spare cells
 # ============================================================

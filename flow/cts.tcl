@@ -576,7 +576,7 @@ set hold_margin 0.10
 unset_dont_touch [get_cells scan_en_*]
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

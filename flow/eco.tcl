@@ -220,7 +220,11 @@ if {[llength $resized]} {
     global_route -start_incremental
     set before [lmap inst [$block getInsts] {$inst getName}]
     foreach name $resized {
+        set inst [find_cell $block $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         replace_cell [get_cells $name] $strong_clock
+        $inst setDoNotTouch $kept
     }
     place_new_cells $before $resized
     route_again $touched
@@ -281,6 +285,12 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
             continue
         }
         set driver_cell [get_cells -of_objects $driver]
+        # A larger flop found no free site in a full row and was left
+        # overlapping its neighbour, so registers keep their size.
+        if {[get_property $driver_cell is_sequential]} {
+            puts "eco: $pin_name at $slew ns, register [get_full_name $driver_cell] kept"
+            continue
+        }
         set master [stronger_master [get_property $driver_cell ref_name]]
         if {$master eq ""} {
             puts "eco: $pin_name at $slew ns, no stronger cell for [get_full_name $driver_cell]"

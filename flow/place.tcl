@@ -40,7 +40,10 @@ buffer_ports -inputs -outputs
 # Global placement
 # ============================================================
 
-global_placement -density $place_density -timing_driven -routability_driven \
+# Untimed, because the timed placement of the first release 1.3 layout
+# added 6,135 buffers and sizes worth 42,284 um2 (13%) while every path
+# met, and utilization reached 46.63%. Setup is repaired after it.
+global_placement -density $place_density -routability_driven \
     -pad_left $cell_pad -pad_right $cell_pad
 
 # ============================================================
@@ -73,7 +76,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 
 # Timing repair can leave a few slews over the limit
 estimate_parasitics -placement

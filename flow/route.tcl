@@ -72,7 +72,7 @@ set hold_margin 0.10
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 
 # scan_en is a constant in both modes, so repair leaves the slew of its
