@@ -10,6 +10,9 @@ SIMULATOR  := poppy
 EQUIV      := eqcheck
 EQUIV_REF   = $(SYNTH) ref
 
+# laypnr's own options of the layout steps, read by flow/config.tcl
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # ============================================================
 # Equivalence
 # ============================================================
