@@ -265,13 +265,19 @@ store (R13-6) was read in the same way before its RTL was written.
      - The mutation bar counts the locked bench alone, with one mutant to spare, and a new enable that the bench cannot see would count as a survivor.
      - serious
      - Each new enable is seen by the locked bench or proved by the sign-off to change no output, shown by a mutation run before the measure lands. A change of the canceller's microarchitecture or clocking gets a specification change and a row here first.
-     - sign-off mutation check; the mutants of R13-6
+     - sign-off mutation check on the release RTL; the mutants of R13-6
      - open
    * - R13-6
      - Coefficients held in place lose the ring's C6 register, which held the value written in the read cycle of a readback. A readback that captures the selected entry in that cycle returns the value before that pass's update, one step behind the model whenever adaptation is on.
      - serious
-     - The lane's write data (the updated value) is the readback's source, captured in the read cycle, so ``coef_read_data`` and ``coef_read_ack`` keep their timing and value (canceller section 4.2, 6.4). Each entry's gate is enabled by its pass phase alone, so every pass reads and writes each entry once.
-     - canceller unit test; mutants of the readback source and the entry enables
+     - The store was built with a readback that captures the entry and the terms of its update in the read cycle and forms the updated value in the next (a first version through the lane selection missed setup by 0.22 ns at ss). It cut logic power by about 10 mW, but its layouts reached 46.59% utilization against the 46.5% bound, so release 1.3 keeps the rotating register (run record *Power analysis and recovery of release 1.3*, section 3).
+     - canceller unit test with a check of the entry in turn against the pass phase; 5 of 5 mutants of the readback source, clear term, entry enable and turn caught; bench passed
+     - closed, not in the release
+   * - R13-7
+     - A gate on a position register that took the lock state into its enable would stop the commutators' branch pointers or the trellis decoder's reorder entries during an unlock, and the chain would lose its place (DR-06). A gate that is not opened in shift would break the scan chains through the 1,264 flops behind the new gates.
+     - serious
+     - Each new gate (52 branch pointers in each commutator, 48 reorder entries) opens on the register's own write condition alone, never on lock, and ``scan_en`` opens every gate in shift.
+     - interleavers and trellis unit tests (the trellis test unlocks for three segments), bench ``fade`` and ``relock``; scan shift simulation on the routed netlist
      - open
 
 5 Runs

@@ -28,9 +28,10 @@ step into a RAM select, word address and byte lane.
 
 Registers that load on a single event are clocked through
 ``ecr_clock_gate`` with ``scan_en`` as test enable. These are the
-deinterleaver's input capture and the interleaver's request, division
-and codeword word registers. The pointers and counters run on the free
-clock.
+deinterleaver's input capture, the interleaver's request, division and
+codeword word registers, and in each commutator the 52 branch pointers
+with their wrap flags, one gate a branch, opened in the step that
+writes the branch. The branch counter runs on the free clock.
 
 2 Ports
 ============================================================
@@ -150,8 +151,12 @@ The commutator keeps one 8-bit pointer per branch and a 52-bit record
 of which branches have wrapped since reset. A pointer advances by one,
 modulo 4L, at every step of its branch, including steps at which the
 RAM is not enabled. The pointers, the branch counter and the wrap
-record are reset only by ``rst_n`` and are never clock gated, so both
-units keep their place through a loss of lock.
+record are reset only by ``rst_n`` and never gated by the lock state. A
+branch's gate opens at every step of that branch, so both units keep
+their place through a loss of lock. Up to release 1.2 the pointers ran
+on the free clock with enables, which clocked 832 flops in every core
+cycle for one write in 52 bytes (3.1 mW of release 1.2's workload power,
+run record *Power analysis and recovery of release 1.3*).
 
 The branch counter steps once per byte, from 51 back to 0. It is
 loaded with 0 at byte k = 0. The interleaver also loads it at a

@@ -126,13 +126,14 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind a wrapper.
 Their functional enables follow the lock state. The arithmetic of the
 trellis decoder and the RS decoder, and the deinterleaver's RAM enables,
 are gated off while segment sync is unlocked. Position counters
-(trellis phase, commutators, codeword and byte index) are never gated,
-so the chain keeps its place through an unlock. The canceller's window
-ring is clock-enabled from the slot schedule, so it rotates exactly
-seven times a slot, and each coefficient entry is clocked only in the
-pass cycle of its own phase. Both are gated off while the canceller is
+(trellis phase, commutators, codeword and byte index) are never gated
+by the lock state, so the chain keeps its place through an unlock. The
+commutators' branch pointers and the trellis decoder's reorder entries
+are clocked only in the cycles that write them. The canceller's rotating
+registers are clock-enabled from the slot schedule, so they rotate
+exactly seven times a slot, and are gated off while the canceller is
 disabled. Turning adaptation off forces the coefficient increment to
-zero and never stops the passes. ``scan_en`` forces every gate on during
+zero and never stops the rings. ``scan_en`` forces every gate on during
 shift. ``scan_mode`` bypasses the reset synchronizers, so the reset pins
 reach the flops directly during test.
 
@@ -392,11 +393,10 @@ the trunk is designed (placed buffers on a double-spaced route from the
 pin straight to the canceller) and budgeted stage by stage to the
 farthest sink, because a stock tree would exceed the 4.0 ns insertion
 budget at the slow corner. The canceller's distribution has three
-buffer levels above its clock gates and leaves. The leaves of each
-lane's window ring are sliced by bit, 4 bits across all seven positions
-(28 flops), so that every flop-to-flop hop of the ring stays on one
-leaf, with a local skew of at most 0.1 ns at the fast corner. Each
-coefficient entry (40 flops) has its own gate and leaves. Hold
+buffer levels above its clock gates and leaves. Its leaves are
+sliced by bit, about 4 bits of I or Q across all seven positions (28
+flops), so that every flop-to-flop hop of a rotating register stays on
+one leaf, with a local skew of at most 0.1 ns at the fast corner. Hold
 buffers are then expected below 3% of the standard-cell area.
 
 .. list-table:: Clock tree targets
@@ -424,8 +424,7 @@ Every flop except the synchronizers' first stages is scanned, in eight
 chains within 5% of each other in length. Chains are stitched by
 location after global placement and ordered by clock domain, with a
 ``sky130_fd_sc_hd__dlxtn`` lock-up latch at every change of domain. In
-the canceller the chain follows ring order within each leaf of a window
-ring.
+the canceller the chain follows ring order within each clock leaf.
 ``scan_en`` is buffered as a tree. Shift runs at 25 MHz on all four
 clock pins.
 
@@ -491,12 +490,11 @@ outline. Each change is listed below with its reason.
        1.1's layout. The masks li1, mcon, met1, via, met2, via2 and met3
        change (floorplan section 8.5).
    * - 1.3
-     - The canceller's coefficients are held in seven entries per lane,
-       each read, updated and written back in the pass cycle of its
-       phase and clocked only then, in place of a rotating register
-       (canceller sections 1, 4.2 and 4.4). Function, schedule and
-       readback at the ports are unchanged.
-     - The rotating register clocked 3,360 flops in 94% of core cycles,
-       14.0 mW of the 80.1 mW of logic power of release 1.2's workload,
-       the largest single cause (run record *Power analysis and recovery
-       of release 1.3*, review finding R13-6).
+     - The commutators' branch pointers and the trellis decoder's
+       reorder entries are clocked only in the cycles that write them
+       (interleavers section 1, trellis decoder section 10). Function
+       and timing at the ports are unchanged.
+     - Registers with enables that hold most cycles drew 14.1 mW of
+       release 1.2's 80.1 mW of logic power, these 1,264 flops 4.8 mW
+       of it (run record *Power analysis and recovery of release 1.3*,
+       review finding R13-7).

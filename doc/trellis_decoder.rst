@@ -382,10 +382,14 @@ The unit uses ``ecr_clock_gate`` with ``test_enable`` tied to
    * - Traceback
      - trace state, decoded bits
      - cycles 4 and 6 with a word returning, while locked
+   * - Reorder entry (48)
+     - byte and good flag of one reorder buffer entry
+     - the cycle that loads the entry
 
 Position counters, the ring pointer, the traceback sequencing, the RAM
-addresses, the reorder buffer (written through enables) and the output
-timeline run on the free clock. A decoder
+addresses and the output timeline run on the free clock. The reorder
+entries' gates follow the loads alone, which the traceback makes
+whether locked or not. A decoder
 does not step while ``pos_seg_lock`` = 0, and the traceback sequence
 goes on, so its bytes are sent with ``tdb_good`` = 0.
 
@@ -425,5 +429,8 @@ guessed and each erasure costs about one byte error in two.
 Synthesis with the typical library gave 4,325 cells, of which 1,737
 were flops and 63 clock gates (the RAM excluded), before the reorder
 buffer's 48 entry gates were replaced by enables to keep the clock tree
-to the gates the lock state needs. The timing at the
-slow corner has not been checked.
+to the gates the lock state needs. Release 1.3 gates the entries again,
+because their enables clocked 432 flops in every core cycle (1.6 mW of
+release 1.2's workload power, run record *Power analysis and recovery of
+release 1.3*). The timing at the slow corner has not been checked
+here; the block's timing is in the sign-off records.

@@ -134,6 +134,7 @@ module ecr_deinterleave (
     ) u_commutator (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .step        (tdb_valid),
         .load        (tdb_index == 16'd0),
         .load_branch (6'd0),

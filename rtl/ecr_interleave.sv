@@ -282,6 +282,7 @@ module ecr_interleave (
     ) u_commutator (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .step        (state == PLAN),
         .load        (branch_load),
         .load_branch (branch_value),

@@ -7,6 +7,7 @@ module ecr_interleave_commutator #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       step,
     input  logic       load,
     input  logic [5:0] load_branch,
@@ -88,6 +89,10 @@ module ecr_interleave_commutator #(
     logic [7:0]  pointer [BRANCHES];
     logic [51:0] wrap_seen;
 
+    // Each branch's pointer and wrap flag are registers of their own
+    // generate block below, since an array written under 52 clocks
+    // becomes a memory in synthesis and in the sign-off's proofs.
+
     logic       stage2_valid;
     logic [5:0] stage2_branch;
     logic [7:0] stage2_pointer;
@@ -123,24 +128,40 @@ module ecr_interleave_commutator #(
 
     logic stage2_pass;
     logic stage2_at_end;
+    logic stage2_write;
 
     assign stage2_pass   = (stage2_select == 3'b000);
     assign stage2_at_end = (stage2_pointer == {stage2_last_word, 2'b11});
+    assign stage2_write  = stage2_valid && !stage2_pass;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int branch = 0; branch < BRANCHES; branch++) begin
-                pointer[branch] <= '0;
-            end
-            wrap_seen <= '0;
-        end else if (stage2_valid && !stage2_pass) begin
-            if (stage2_at_end) begin
-                pointer[stage2_branch]   <= '0;
-                wrap_seen[stage2_branch] <= 1'b1;
+    // Each branch's pointer is clocked only when the branch is written,
+    // once in 52 bytes, in place of an enable on every core cycle
+    for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_branch
+        logic       branch_clock;
+        logic [7:0] branch_pointer;
+        logic       branch_wrapped;
+
+        ecr_clock_gate u_pointer_gate (
+            .clk         (clk),
+            .enable      (stage2_write && (stage2_branch == 6'(branch))),
+            .test_enable (scan_en),
+            .gclk        (branch_clock)
+        );
+
+        always_ff @(posedge branch_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                branch_pointer <= '0;
+                branch_wrapped <= 1'b0;
+            end else if (stage2_at_end) begin
+                branch_pointer <= '0;
+                branch_wrapped <= 1'b1;
             end else begin
-                pointer[stage2_branch] <= stage2_pointer + 8'd1;
+                branch_pointer <= stage2_pointer + 8'd1;
             end
         end
+
+        assign pointer[branch]   = branch_pointer;
+        assign wrap_seen[branch] = branch_wrapped;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

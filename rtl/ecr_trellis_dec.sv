@@ -419,11 +419,21 @@ module ecr_trellis_dec (
             assign entry_second = buffer_row_next == 2'(row);
             assign entry_load   = buffer_write && (buffer_encoder == 4'(column)) && (entry_first || entry_second);
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            // Clocked only when loaded, a few times a segment
+            logic entry_clock;
+
+            ecr_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_load),
+                .test_enable (scan_en),
+                .gclk        (entry_clock)
+            );
+
+            always_ff @(posedge entry_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     entry_byte <= 8'd0;
                     entry_good <= 1'b0;
-                end else if (entry_load) begin
+                end else begin
                     entry_byte <= entry_first ? trace_bits[15:8] : trace_bits[7:0];
                     entry_good <= trace_good;
                 end
