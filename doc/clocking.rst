@@ -246,13 +246,18 @@ decoders ended later than the canceller.
 ============================================================
 
 Every clock gate (``sky130_fd_sc_hd__sdlclkp_4``) drives
-``sky130_fd_sc_hd__clkbuf_16`` leaves of at most 28 registers and at
-most 150 um of half perimeter. A gate with more than three leaves, or
+``sky130_fd_sc_hd__clkbuf_8`` leaves of at most 20 registers and at
+most 150 um of half perimeter. The canceller's ring leaves (below) are
+``sky130_fd_sc_hd__clkbuf_16`` of 28 registers. Up to release 1.2 every
+leaf was a clkbuf_16 of up to 28 registers, and those leaves drew
+19.4 mW of the clock tree's 27.1 mW in release 1.2's workload. A
+clkbuf_8 draws about half the internal energy a cycle. A gate with more than three leaves, or
 leaves spread over more than 200 um, is cloned, each clone driving a
 part of the leaves, and every gate and clone is placed at the centre of
 its leaves. Clones share the gate's enable and ``scan_en``, so the
 gated registers keep their function, and the sign-off's equivalence
-check proves them as enables. The 68 gates of the RTL take 220 clones.
+check proves them as enables. Release 1.2's 68 gates of the RTL took
+220 clones.
 
 In the canceller each leaf takes four bits of one rotating register
 (``coef_i``, ``coef_q`` or ``window`` of ``rtl/ecr_canceller_lane.sv``)
@@ -265,8 +270,9 @@ Registers and SRAM clock pins on ``core_clk`` itself get leaves in the
 same way, and every group of at most three leaves within 200 um gets a
 ``sky130_fd_sc_hd__clkbuf_4`` leaf driver in place of a gate. With
 three leaves a driver costs 0.40 ns against the gate's 0.48 ns, the
-closest of the clock buffers. Leaves with ``clkbuf_8`` gave 0.19 ns of
-clock-pin slew at the typical corner, against the 0.15 ns limit.
+closest of the clock buffers. Leaves of 28 registers on ``clkbuf_8``
+gave 0.19 ns of clock-pin slew at the typical corner, against the
+0.15 ns limit, which leaves of 20 meet.
 
 7 Balance
 ============================================================

@@ -73,13 +73,18 @@ foreach region [$block getRegions] {
 # The tree builder then sees a gate as a sink with a known delay
 # behind it and clocks it early by that much.
 #
-# Leaves are clkbuf_16. With clkbuf_8, a leaf of 28 registers spread
-# over its 150 um left 0.19 ns of clock-pin slew at the typical corner,
-# against the 0.15 ns limit.
-set leaf_master sky130_fd_sc_hd__clkbuf_16
-set leaf_size   28
+# Leaves are clkbuf_8 of at most 20 registers. A clkbuf_16 draws twice
+# the internal energy of a clkbuf_8 in every clock cycle, and release
+# 1.2's leaves of 28 registers on clkbuf_16 drew 19.4 mW of the clock
+# tree's 27.1 mW. A clkbuf_8 with 28 registers over 150 um left 0.19 ns
+# of clock-pin slew at the typical corner, against the 0.15 ns limit.
+# The canceller's ring slices are not split by count, so their leaves
+# stay clkbuf_16 (ring_master).
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set leaf_size   20
 set leaf_span   150.0
 set leaf_bits   4
+set ring_master sky130_fd_sc_hd__clkbuf_16
 
 # A gate drives its leaves itself, with no driver between. Where it
 # has more than gate_leaves, or they spread over more than gate_span
@@ -207,7 +212,7 @@ foreach inst $gates {
         }
         set part 0
         foreach pins [split_ring $bits] {
-            leaf_buffer clock_leaf_[join $key _]_$part $gate_net $pins
+            leaf_buffer clock_leaf_[join $key _]_$part $gate_net $pins $ring_master
             incr ring_leaves
             incr part
         }

@@ -322,6 +322,52 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
 puts "eco: $slew_resized drivers resized for slew"
 
 # ============================================================
+# Setup on the extracted wires
+# ============================================================
+
+# Repair before detailed routing sees global routes only, and a few
+# paths into the canceller's coefficient registers came out 0.28 ns
+# short once extracted. The failing paths' cells are resized, never
+# buffered, so no new cell needs room, and each resized cell's nets
+# are routed again.
+set setup_rounds 2
+set setup_resized 0
+for {set round 0} {$round < $setup_rounds} {incr round} {
+    extract_corners
+    if {[sta::worst_slack -max] >= 0.0} break
+
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -sequence size {*}$repair_setup_options
+    set resized {}
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend touched [$net getName]
+                }
+            }
+        }
+    }
+    puts "eco: setup round $round, worst [format %.3f [sta::worst_slack -max]] ns, [llength $resized] cells resized"
+    if {![llength $resized]} {
+        global_route -end_incremental
+        break
+    }
+    place_new_cells [dict keys $masters] $resized
+    route_again $touched
+    incr setup_resized [llength $resized]
+}
+puts "eco: $setup_resized cells resized for setup"
+
+# ============================================================
 # Delay cells
 # ============================================================
 
