@@ -247,8 +247,8 @@ decoders ended later than the canceller.
 
 Every clock gate (``sky130_fd_sc_hd__sdlclkp_4``) drives
 ``sky130_fd_sc_hd__clkbuf_8`` leaves of at most 20 registers and at
-most 150 um of half perimeter. The canceller's ring leaves (below) are
-``sky130_fd_sc_hd__clkbuf_16`` of 28 registers. Up to release 1.2 every
+most 150 um of half perimeter, and the canceller's ring leaves (below)
+take 14 registers on the same cell. Up to release 1.2 every
 leaf was a clkbuf_16 of up to 28 registers, and those leaves drew
 19.4 mW of the clock tree's 27.1 mW in release 1.2's workload. A
 clkbuf_8 draws about half the internal energy a cycle. A gate with more than three leaves, or
@@ -259,12 +259,16 @@ gated registers keep their function, and the sign-off's equivalence
 check proves them as enables. Release 1.2's 68 gates of the RTL took
 220 clones.
 
-In the canceller each leaf takes four bits of one rotating register
+In the canceller each leaf takes two bits of one rotating register
 (``coef_i``, ``coef_q`` or ``window`` of ``rtl/ecr_canceller_lane.sv``)
-across all seven positions, which is 28 registers. A slice that is
+across all seven positions, which is 14 registers. A slice that is
 spread over more than 150 um is halved by bits, never by position, so
 each shift hop ``coef_i[k+1]`` to ``coef_i[k]`` always starts and ends
-on one leaf. With 12 lanes this gives 244 ring leaves.
+on one leaf. Up to release 1.2 a ring leaf took four bits on a
+clkbuf_16, 244 leaves with 12 lanes. Release 1.3 puts every leaf on a
+clkbuf_8: with the rings' leaves alone on clkbuf_16 they were clocked
+earlier than the leaves around them, and paths into the coefficient
+rings missed setup by 0.28 ns at ss once extracted.
 
 Registers and SRAM clock pins on ``core_clk`` itself get leaves in the
 same way, and every group of at most three leaves within 200 um gets a

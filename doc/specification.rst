@@ -394,7 +394,7 @@ pin straight to the canceller) and budgeted stage by stage to the
 farthest sink, because a stock tree would exceed the 4.0 ns insertion
 budget at the slow corner. The canceller's distribution has three
 buffer levels above its clock gates and leaves. Its leaves are
-sliced by bit, about 4 bits of I or Q across all seven positions (28
+sliced by bit, 2 bits of I or Q across all seven positions (14
 flops), so that every flop-to-flop hop of a rotating register stays on
 one leaf, with a local skew of at most 0.1 ns at the fast corner. Hold
 buffers are then expected below 3% of the standard-cell area.

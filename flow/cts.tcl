@@ -78,13 +78,14 @@ foreach region [$block getRegions] {
 # 1.2's leaves of 28 registers on clkbuf_16 drew 19.4 mW of the clock
 # tree's 27.1 mW. A clkbuf_8 with 28 registers over 150 um left 0.19 ns
 # of clock-pin slew at the typical corner, against the 0.15 ns limit.
-# The canceller's ring slices are not split by count, so their leaves
-# stay clkbuf_16 (ring_master).
+# The canceller's ring leaves take two bits (14 registers) on the same
+# cell: with four bits on clkbuf_16 they were clocked earlier than the
+# clkbuf_8 leaves around them, and paths into the coefficient rings
+# missed setup by 0.28 ns once extracted.
 set leaf_master sky130_fd_sc_hd__clkbuf_8
 set leaf_size   20
 set leaf_span   150.0
-set leaf_bits   4
-set ring_master sky130_fd_sc_hd__clkbuf_16
+set leaf_bits   2
 
 # A gate drives its leaves itself, with no driver between. Where it
 # has more than gate_leaves, or they spread over more than gate_span
@@ -94,7 +95,7 @@ set ring_master sky130_fd_sc_hd__clkbuf_16
 set gate_leaves 3
 set gate_span   200.0
 
-# In the canceller, a leaf takes four bits of one ring across all
+# In the canceller, a leaf takes two bits of one ring across all
 # seven positions, so every shift hop of a ring starts and ends on
 # the same leaf.
 set ring_pattern {^u_canceller\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(coef_i|coef_q|window)\\?\[([0-6])\\?\]\\?\[([0-9]+)\\?\]}
@@ -212,7 +213,7 @@ foreach inst $gates {
         }
         set part 0
         foreach pins [split_ring $bits] {
-            leaf_buffer clock_leaf_[join $key _]_$part $gate_net $pins $ring_master
+            leaf_buffer clock_leaf_[join $key _]_$part $gate_net $pins
             incr ring_leaves
             incr part
         }

@@ -70,9 +70,14 @@ global_route -congestion_report_file $report_dir/4_congestion.rpt -verbose
 
 set hold_margin 0.10
 
+# Setup is repaired with a margin here, because the global routes read
+# more slack than the extracted layout: a path into the canceller's
+# coefficient rings that repair left met came out 0.036 ns short.
+set route_setup_margin 0.15
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+repair_timing -setup -setup_margin $route_setup_margin {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 
 # scan_en is a constant in both modes, so repair leaves the slew of its
