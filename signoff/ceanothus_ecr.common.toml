@@ -103,7 +103,7 @@ reason = "scan_mode bypasses the reset synchronizers during test, and all clocks
 
 [[crossing]]
 scheme = "other"
-from   = ["u_tx_reset.held"]
+from   = ["u_tx_*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the last flop of chain 7 drives scan_out[7], which carries test data only in shift mode, where all four clocks form one synchronous group"
+reason = "the last flop of chain 7, a tx_clk flop that the stitch picks by location, drives scan_out[7], which carries test data only in shift mode, where all four clocks form one synchronous group"
