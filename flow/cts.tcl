@@ -137,13 +137,20 @@ proc split_group {pins size span} {
     concat [split_group [lrange $sorted 0 $half-1] $size $span] [split_group [lrange $sorted $half end] $size $span]
 }
 
-# A ring slice that is spread too far is halved by bits, never by
-# position, so that its shift hops stay on one leaf.
+# A ring slice that is spread too far is halved by bits, so that its
+# shift hops stay on one leaf, and a single bit by location.
 proc split_ring {bits} {
     set pins [concat {*}[dict values $bits]]
     lassign [span_of $pins] span_x span_y
-    if {[dict size $bits] <= 1 || $span_x + $span_y <= $::leaf_span} {
+    if {$span_x + $span_y <= $::leaf_span} {
         return [list $pins]
+    }
+    # One bit that still spreads too far is split by location, so a few
+    # of its hops cross leaves of the same gate. On clkbuf_8 a window
+    # bit spread over its seven positions gave 0.23 ns of clock-pin slew
+    # at tt.
+    if {[dict size $bits] <= 1} {
+        return [split_group $pins $::leaf_size $::leaf_span]
     }
     set keys [lsort -integer [dict keys $bits]]
     set half [expr {[llength $keys] / 2}]

@@ -188,34 +188,45 @@ if {[llength $antenna_pins]} {
 puts "eco: [llength $shields] antenna buffers added"
 
 # ============================================================
-# Macro clock pins
+# Clock pins
 # ============================================================
 
 # The clock plan bounds clock pin slew at 150 ps at tt. A leaf buffer
-# placed far from the one SRAM it drives can reach that bound, so the
-# driver of each macro clock pin over slew_bound at the slowest scene
-# becomes a clkbuf_16. At ss the slew is about 1.6 times that at tt.
-set slew_bound   0.20
+# placed far from the one SRAM it drives, or a ring leaf whose single
+# bit runs across seven positions far apart, can reach that bound, so
+# each leaf with a register or macro clock pin over its bound at the
+# slowest scene becomes a clkbuf_16. At ss the slew is about 1.6 times
+# that at tt. Macro pins are bound tighter, since a lone SRAM pin far
+# from its leaf sees the wire's full delay.
+set macro_slew_bound  0.20
+set leaf_slew_bound   0.22
 set strong_clock sky130_fd_sc_hd__clkbuf_16
 
 extract_corners
 set resized {}
 set touched {}
-foreach pin [get_pins *u_macro/clk*] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $slew_bound} continue
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set driver_cell [get_cells -of_objects $driver]
-    if {[get_property $driver_cell ref_name] eq $strong_clock} {
-        puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, driver already $strong_clock"
-        continue
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_leaf_* $name] || [string match clock_leaf_driver_* $name]} continue
+    if {[[$inst getMaster] getName] eq $strong_clock} continue
+    set net [[$inst findITerm X] getNet]
+    set worst 0.0
+    set over 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        set bound [expr {[[[$iterm getInst] getMaster] isBlock] ? $macro_slew_bound : $leaf_slew_bound}]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $bound} {
+            set over 1
+        }
     }
-    puts "eco: [get_full_name $pin] at [format %.3f $slew] ns, [get_full_name $driver_cell] to $strong_clock"
-    lappend resized [get_full_name $driver_cell]
-    lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver_cell]/A]]]
+    if {!$over} continue
+    puts "eco: [format %.3f $worst] ns below $name, to $strong_clock"
+    lappend resized $name
+    lappend touched [$net getName] [[[$inst findITerm A] getNet] getName]
 }
-set resized [lsort -unique $resized]
 if {[llength $resized]} {
     global_route -start_incremental
     set before [lmap inst [$block getInsts] {$inst getName}]
@@ -229,7 +240,7 @@ if {[llength $resized]} {
     place_new_cells $before $resized
     route_again $touched
 }
-puts "eco: [llength $resized] macro clock drivers resized"
+puts "eco: [llength $resized] clock leaves resized"
 
 # ============================================================
 # Slew on the routed wires
