@@ -944,6 +944,26 @@ well; it was not run on these mutants. The script fails without a case
 list, and on release 1.1's RTL, where no sed script of the list changes
 a file.
 
+6.6 Mutation check of release 1.3
+------------------------------------------------------------
+
+Release 1.3 changes the RTL of the commutators and the trellis
+decoder's reorder buffer, so the sign-off command draws its mutants
+afresh. On the release RTL (run ``mutants_1_3``, ``--only
+lock,design,bench,coverage,mutants``, 1,778 s for the mutants on eight
+cores) it caught 27 of 30 over all modules and 17 of 20 in control
+logic, and proved three others equivalent. The survivors are six of the
+seven listed in section 6 (the miss count is caught), each covered
+below the top level as given there.
+
+A first draw, on an RTL that also held the canceller's coefficients in
+place (review finding R13-6), caught only 25 of 30, and its note said
+the check could not model the design: an array written under several
+gated clocks became a memory cell in its proof, so no survivor was
+tried for equivalence. That RTL did not go into the release, and the
+commutator's pointers, which had the same form, were written as
+registers of their own generate blocks before the run above.
+
 7 Netlist equivalence
 ============================================================
 

@@ -44,3 +44,16 @@ eco_erasure_2,6_final,12,3024x2157,func+shift,0.726,0.000,0.086,none,0,3030231,4
 eco_erasure_3,6_final,12,3024x2157,func+shift,0.933,0.000,0.086,none,0,3030231,46.46,gate on the ring and fill term (+0.993 ns through it); 23 spares in 11 groups; 46 nets; electrical and slack pass; own checks and proof against 1.1 pass
 release_4,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.2 (0071534) from a clean checkout: base equal to release_3; SIGNOFF FAIL on record alone (two new erasure figures not recorded); every other check and own check passed
 release_5,6_final,12,3024x2157,func+shift,0.934,0.000,0.087,none,0,3030231,46.46,make signoff of release 1.2 (4250beb) from a clean checkout: base equal to release_3; SIGNOFF PASS under --release with frozen (31 checks); own checks; both proofs and bench figures pass
+power_r12,6_final,12,3024x2157,func,0.934,0.000,0.087,none,0,3030231,46.46,release 1.2 (4250beb) rebuilt; sign-off power check alone: 149.93 mW; P_logic 80.14 mW
+base_1_3,6_final,12,3024x2157,func+shift,1.577,0.000,0.091,none,0,3041314,46.63,release 1.2's change in the sources; P_logic 82.62 mW; timed placement added 6135 buffers; utilization over 46.5
+repair_1,6_final,12,3024x2157,func+shift,0.172,0.000,0.079,none,0,3004138,46.06,untimed placement; setup repair of failing paths only; reset pin trees; P_logic 79.67 mW
+store_1,6_final,12,3024x2157,func+shift,-0.220,-9.426,0.088,none,0,3044159,46.67,coefficients held in place (phase decode; readback through lane selection); P_logic 69.53 mW
+store_2,6_final,12,3024x2157,func+shift,-0.120,-0.371,0.083,none,0,3068946,47.05,store_1 with 5% slew and load margins; no fewer slew buffers
+store_3,6_final,12,3024x2157,func+shift,0.168,0.000,0.079,none,0,3043749,46.66,one-hot turn register; readback update formed in the next cycle; P_logic 69.33 mW
+store_4,6_final,12,3024x2157,func+shift,0.261,0.000,0.082,none,0,3045522,46.69,store_3 with clkbuf_8 leaves of 20; P_logic 66.05 mW
+store_5,6_final,12,3024x2157,func+shift,0.265,0.000,0.083,none,0,3039033,46.59,store_4 with gates on commutator pointers and reorder entries; P_logic 60.96 mW; utilization over 46.5 so the store is dropped
+store_6,6_final,12,3024x2157,func+shift,0.293,0.000,0.080,none,0,3039594,46.60,store_5 without the tree stage's slew repair; same area
+gates_1,6_final,12,3024x2157,func+shift,-0.279,-7.727,0.080,none,0,2985455,45.77,rotating coefficients; gates on pointers and entries; clkbuf_8 leaves off the rings; paths into the coefficient rings short
+gates_2,6_final,12,3024x2157,func+shift,-0.024,-0.024,0.093,none,0,2988064,45.81,gates_1 with setup repair on extracted wires in the ECO stage
+gates_3,6_final,12,3024x2157,func+shift,-0.036,-0.036,0.089,none,0,2986107,45.78,every leaf clkbuf_8; ring leaves of two bits
+gates_4,6_final,12,3024x2157,func+shift,-0.055,-0.055,0.090,none,0,n/a,n/a,route-stage setup margin 0.15 ns; repair stops at -0.23 on global routes

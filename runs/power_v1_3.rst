@@ -1,0 +1,413 @@
+============================================================
+Power analysis and recovery of release 1.3
+============================================================
+
+1 Where the power goes in release 1.2
+============================================================
+
+Release 1.2's layout was rebuilt at its commit and the sign-off
+command's power check was run on it alone (``signoff run
+signoff/ceanothus_ecr_eco.toml --only power``, run ``power_r12``). It
+gave 149.93 mW, equal to run ``release_5``. The figure of this job is
+the logic power P_logic = ``power_mw`` - ``macro_power_mw``, the
+workload run on the final netlist at tt with extracted parasitics.
+``make power-report`` (``scripts/power_report.py``) splits it by unit,
+class, clock gate and register from the check's ``instances.tsv``,
+activity and netlist, and its class totals equal the check's to
+0.001 mW.
+
+The totals are given below.
+
+.. list-table:: Release 1.2, run ``power_r12``
+   :header-rows: 1
+
+   * - Figure
+     - mW
+   * - ``power_mw``
+     - 149.93
+   * - ``macro_power_mw``
+     - 69.79
+   * - of which the configured 4 mW and 2 mW per macro
+     - 34.00
+   * - of which the SRAMs' typical Liberty view
+     - 35.79
+   * - P_logic
+     - 80.14
+   * - clock network, sequential, combinational
+     - 29.85, 36.56, 13.73
+   * - internal, switching, leakage
+     - 54.42, 25.72, 0.0003
+
+The SRAM figure is an estimate, since the macros have a typical view
+only. The configured 34 mW is the specification's figure for IR drop,
+and it is not moved by any logic measure.
+
+P_logic by unit of the specification is given below. A combinational
+cell without a register name is counted with the first register or
+macro that its output reaches, and the clock tree row holds every
+clock buffer, leaf and gate outside the canceller lanes.
+
+.. list-table:: Release 1.2, P_logic by unit (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock network
+     - Sequential
+     - Combinational
+     - Total
+     - Share
+   * - canceller lanes
+     - 2.40
+     - 20.73
+     - 9.70
+     - 32.83
+     - 41.0%
+   * - clock tree
+     - 27.12
+     - 0
+     - 0
+     - 27.12
+     - 33.8%
+   * - re-interleaver and regenerator
+     - 0.01
+     - 4.76
+     - 0.22
+     - 4.99
+     - 6.2%
+   * - trellis decoder
+     - 0.25
+     - 3.57
+     - 1.10
+     - 4.92
+     - 6.1%
+   * - canceller control
+     - 0
+     - 1.06
+     - 1.59
+     - 2.64
+     - 3.3%
+   * - deinterleaver
+     - 0.00
+     - 2.40
+     - 0.09
+     - 2.49
+     - 3.1%
+   * - FIFOs and synchronizers
+     - 0
+     - 1.14
+     - 0.10
+     - 1.24
+     - 1.5%
+   * - input and sync detection
+     - 0
+     - 0.87
+     - 0.28
+     - 1.15
+     - 1.4%
+   * - RS decoder
+     - 0.06
+     - 0.93
+     - 0.05
+     - 1.05
+     - 1.3%
+   * - registers
+     - 0
+     - 0.77
+     - 0.03
+     - 0.79
+     - 1.0%
+   * - reference delay
+     - 0
+     - 0.32
+     - 0.35
+     - 0.68
+     - 0.8%
+   * - port buffers, scan and spares, other
+     - 0
+     - 0.01
+     - 0.22
+     - 0.24
+     - 0.3%
+
+Clock gating covered 6,828 of 11,375 flop clock pins (60%). The
+canceller lanes' 36 gates held 4,848 of them, and each was open in
+94.1% of cycles, since a slot's seven ring cycles fill 94% of the core
+cycles, so they saved almost nothing. The RS decoder's and the trellis
+decoder's bank gates were open in 0 to 3% of cycles.
+
+Of the 4,005 flops on core_clk clocked in every cycle, 3,928 changed
+in fewer than one cycle in eight, at 14.14 mW (17.6% of P_logic), and
+3,126 of them hold through a feedback multiplexer. The largest of
+these registers were the two commutators' branch pointers (832 flops,
+3.14 mW), the trellis decoder's reorder entries (432, 1.63 mW), the
+clean FIFO's storage (184, 0.59 mW) and the regenerator's byte queue
+(224, 0.77 mW).
+
+The largest causes, each register with the logic that feeds it, are
+listed below.
+
+.. list-table:: Release 1.2, largest causes
+   :header-rows: 1
+
+   * - Cause
+     - mW
+     - Share of P_logic
+   * - clock tree buffers and gates (outside the lanes)
+     - 27.12
+     - 33.8%
+   * - canceller coefficient rings (``coef_i``, ``coef_q``, 3,360 flops)
+     - 16.73
+     - 20.9%
+   * - flops with enables that hold most cycles
+     - 14.14
+     - 17.6%
+   * - canceller products (``product_i``, ``product_q``)
+     - 6.80
+     - 8.5%
+   * - canceller lane sums
+     - 4.99
+     - 6.2%
+   * - canceller window rings
+     - 1.45
+     - 1.8%
+
+The suspects of the job were checked against these figures. The
+coefficient rings were confirmed as the largest register cause. Enable
+registers built as feedback multiplexers were confirmed (17.6%). The
+clock tree's 1,001 leaves, clkbuf_16 cells of up to 28 registers
+each, drew 19.42 mW with the switching of their nets, 72% of the tree's
+27.12 mW, and the 179 clkbuf_4 leaf drivers 2.02 mW. A clkbuf_16 draws
+about 0.17 pJ of internal energy a cycle, twice a clkbuf_8. Repair
+sizing was confirmed as an area cause more than a power cause, since
+all combinational logic is 13.7 mW: in the first layout of release 1.3
+(section 2) repair upsized 5,494 cells at placement on paths that met,
+and timed global placement added 6,135 buffers. Products and sums are formed only in ring cycles of enabled
+slots already, so no slot without a symbol computes them.
+
+2 Layouts of the respin
+============================================================
+
+Every layout below is built by the flow from the respin's sources, on
+release 1.2's outline (3,024 x 2,157 um core), with all 41 spare groups
+whole. Utilization is the project's own check, setup is at ss and hold
+at ff in the functional mode on the sign-off extractor's parasitics,
+and P_logic is the sign-off command's power check on that layout
+(``--only power``). The first layout, ``base_1_3``, took release 1.2's
+change into the sources and nothing else.
+
+.. list-table:: Layouts
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Utilization
+     - Setup, hold
+     - P_logic mW
+   * - ``power_r12``
+     - release 1.2 (commit 4250beb), rebuilt
+     - 46.46%
+     - +0.934, +0.087
+     - 80.14
+   * - ``base_1_3``
+     - release 1.2's change in the sources
+     - 46.63%
+     - +1.577, +0.091
+     - 82.62
+   * - ``repair_1``
+     - untimed global placement, setup repair of failing paths only,
+       reset pin trees
+     - 46.06%
+     - +0.172, +0.079
+     - 79.67
+   * - ``store_1``
+     - repair_1 and the coefficients held in place, selected by a
+       decode of the pass phase, readback through the lane selection
+     - 46.67%
+     - -0.220, +0.088
+     - 69.53
+   * - ``store_2``
+     - store_1 with 5% slew and load margins in place of 10%
+     - 47.05%
+     - -0.120, +0.083
+     - not run
+   * - ``store_3``
+     - store_1 with a one-hot turn register and the readback's update
+       formed in the next cycle
+     - 46.66%
+     - +0.168, +0.079
+     - 69.33
+   * - ``store_4``
+     - store_3 and clkbuf_8 leaves of 20 registers
+     - 46.69%
+     - +0.261, +0.082
+     - 66.05
+   * - ``store_5``
+     - store_4 and gates on the commutators' pointers and the reorder
+       entries
+     - 46.59%
+     - +0.265, +0.083
+     - 60.96
+   * - ``store_6``
+     - store_5 without the slew repair of the tree stage
+     - 46.60%
+     - +0.293, +0.080
+     - not run
+   * - ``gates_1``
+     - repair_1, clkbuf_8 leaves, gates on the pointers and entries,
+       the rotating coefficient register
+     - 45.77%
+     - -0.279, +0.080
+     - see below
+   * - ``gates_2``
+     - gates_1 and setup repair on the extracted layout in the ECO stage
+     - 45.81%
+     - -0.024, +0.093
+     - not run
+   * - ``gates_3``
+     - gates_2 with every leaf on clkbuf_8, ring leaves of two bits
+     - 45.78%
+     - -0.036, +0.089
+     - not run
+   * - ``gates_4``
+     - gates_3 with a 0.15 ns setup margin on global routes
+     - not measured
+     - -0.055, +0.090
+     - not run
+   * - ``gates_5``
+     - gates_4 with timing weights in placement, none of the placer's
+       buffers kept
+     - 45.87%
+     - +0.248, +0.085
+     - see the final row
+
+3 Measures
+============================================================
+
+Each measure is given below with its own figure, from the pair of
+layouts that differ by it alone, and its cost in area and slack.
+
+.. list-table:: Measures
+   :header-rows: 1
+
+   * - Measure
+     - Layouts
+     - P_logic
+     - Utilization
+     - Kept
+   * - untimed placement, repair of failing paths only
+     - base_1_3 to repair_1
+     - -2.95 mW
+     - -0.57 points
+     - yes, with timing weights (gates_5)
+   * - coefficients held in place
+     - repair_1 to store_1
+     - -10.14 mW
+     - +0.61 points
+     - no: utilization over the bound
+   * - clkbuf_8 leaves of 20 registers
+     - store_3 to store_4
+     - -3.28 mW
+     - +0.03 points (clock cells -12,000 um2, repair after it the rest)
+     - yes
+   * - gates on the commutators' pointers and the reorder entries
+     - store_4 to store_5
+     - -5.09 mW
+     - -0.10 points
+     - yes
+   * - 5% slew and load margins
+     - store_1 to store_2
+     - not run
+     - +0.38 points, no fewer slew buffers
+     - no
+   * - no slew repair at the tree stage
+     - store_5 to store_6
+     - not run
+     - +0.01 points, the route stage added the same buffers
+     - no
+
+The coefficient store held each lane's seven coefficients in place,
+each entry behind its own gate and read through a seven-way AND-OR
+selection. It removed 10.1 mW, the largest single cut, but the
+selection of 480 bits took about 14,000 um2 and synthesis built a
+faster multiplier behind it, 25,200 um2 in all before layout. With the
+clock leaves and the gates it still ended at 46.59%, over the
+project's 46.5% bound and far over the 46.32% that the job allows for
+repair's spread between runs, while the layouts without it landed near
+45.8%. The sign-off command's mutation check also could not model a
+first version, whose entries were one array written under seven gated
+clocks (a memory cell in its proof); the entries were then written as
+registers of their own.
+
+The canceller's slot timer paths into the coefficient rings were the
+critical paths of every layout with clkbuf_8 leaves. With the ring
+leaves alone on clkbuf_16 (gates_1) setup missed by 0.279 ns. With
+every leaf alike (gates_3) the ring leaf of the worst path was still
+clocked 0.43 ns before the slot timer's, and repair on the extracted
+layout left misses of 0.036 to 0.055 ns. Placement with timing weights
+then met it with +0.248 ns (gates_5).
+
+4 Reset pins
+============================================================
+
+Each reset pin's port buffer now drives a tree built by location
+(``flow/reset_tree.tcl``) with a buf_12 repeater every 600 um, in place
+of repair's buffers. ``make reset-report`` gives the figures below, at
+ss, with the worst slack of each pin's bound of one core period.
+
+.. list-table:: Reset pins at ss
+   :header-rows: 1
+
+   * - Pin
+     - Buffers, depth before (base_1_3)
+     - Slack before
+     - Buffers, depth after (gates_5)
+     - Slack after
+   * - ``core_rst_n``
+     - 14, 11
+     - +5.379 ns
+     - 12, 8
+     - +5.514 ns
+   * - ``cfg_rst_n``
+     - 6, 6
+     - +6.517 ns
+     - 4, 4
+     - +7.688 ns
+   * - ``rx_rst_n``
+     - 15, 15
+     - +5.813 ns
+     - 11, 11
+     - +6.490 ns
+   * - ``tx_rst_n``
+     - 13, 13
+     - +6.320 ns
+     - 6, 6
+     - +5.954 ns
+
+The counts include the port buffer. A first tree with buf_8 repeaters
+every 300 um (repair_1) passed 17 buffers from ``core_rst_n`` and kept
+only +3.406 ns.
+
+5 Spares and other checks
+============================================================
+
+``make spare-check`` on gates_5 finds all 41 groups whole, every input
+tied, and every point of the logic band within 268 um of a group
+(bound 300 um). The canceller and interleaver unit tests, the trellis
+unit test and the locked bench pass on the release RTL, and the
+sign-off command's mutation check (``--only
+lock,design,bench,coverage,mutants``) passed both bars with the six
+survivors of release 1.2, each covered below the top level
+(verification section 6).
+
+6 Not done or not checked
+============================================================
+
+* Registers with enables that hold most cycles beyond the pointers and
+  entries (about 9 mW in release 1.2: the clean FIFO's storage, the
+  regenerator's byte queue, the canceller's group sums and others) were
+  not gated.
+* gatesyn's own clock gating, tried on the first 1.3 netlist, gated
+  260 bits and left 986 enable bits with "late or untimed" enables, so
+  the gates were written in the RTL instead.
+* Power is judged on the workload with the SRAMs' typical view; their
+  figures are estimates.

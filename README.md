@@ -28,13 +28,35 @@ of release 1.2 were locked after that run, so a sign-off of commit
 release 1.1's, with the change applied only to a copy. The changed nets
 and used spares are marked in `runs/layout_v1_2_eco.png`.
 
-Release 1.3 is an all-layer respin in progress. The erasure change
-stands in `rtl/`, `model/`, `tb/` and `tests/`, the flow builds the
-layout from those sources with every spare group whole, and `make
-signoff` signs off that layout with `signoff/ceanothus_ecr.toml`. The
-patch, its configuration and the ECO targets stay at commit 4250beb.
-Until release 1.3 is named here, every figure below comes from
-`release_5`; `runs/table.csv` gives every layout run.
+Release 1.3 is an all-layer respin in progress, which takes release
+1.2's change into the sources and recovers logic power at the same
+clock, function and outline. The erasure change stands in `rtl/`,
+`model/`, `tb/` and `tests/`, the flow builds the layout from those
+sources with all 41 spare groups whole, and `make signoff` signs off
+that layout with `signoff/ceanothus_ecr.toml`. The patch, its
+configuration and the ECO targets stay at commit 4250beb. The power
+work (run record *Power analysis and recovery of release 1.3*)
+measured where release 1.2's 80.1 mW of logic power goes and changed:
+
+- placement with timing weights but none of the placer's own buffers,
+  and setup repair of failing paths only, where release 1.2's flow had
+  upsized and buffered paths that met;
+- a clock gate on each commutator branch pointer and each trellis
+  reorder entry, opened by its write, in place of enable multiplexers
+  on registers clocked every cycle (specification section 10, review
+  finding R13-7);
+- clock leaves on clkbuf_8 of at most 20 registers (14 on the
+  canceller rings) in place of clkbuf_16 of 28;
+- setup repair and slow clock leaves mended on the extracted layout in
+  the ECO stage, and the reset pins' nets built as trees.
+
+A coefficient store held in place was built and measured as well: it
+cut about 10 mW more, but its layouts reached 46.59% utilization
+against the 46.5% bound, so the canceller keeps its rotating register
+(review finding R13-6). Release 1.3 is not signed off yet: the sign-off
+figures of its final layout are to be recorded and its clean-checkout
+`make signoff` run. Until it is named here, every figure in the table
+below comes from `release_5`; `runs/table.csv` gives every layout run.
 
 RTL freeze was declared at commit 65794f3: after it, an RTL change needs
 a reason from a report, a review or a failing test. Release 1.2's
@@ -116,7 +138,9 @@ stay open, none of them a target:
 - Release 1.2's spare reach, masks and trunk spacing (run record of
   release 1.2) describe its layout at commit 4250beb. After it, the 30
   untouched spare groups reach every point of the logic band within
-  610 um; the respin builds all 41 groups again.
+  610 um; the respin's layouts carry all 41 groups again (reach 268 um
+  on the latest).
+- Release 1.3 (see above) is not yet recorded or signed off.
 - The clock latency budget aimed at 3.6 ns to the farthest canceller
   leaf and reached 3.69 ns, against the 4.0 ns limit. The spine and the
   gate with its leaf set it (run record of the latency budget).
@@ -130,11 +154,10 @@ stay open, none of them a target:
   which the measured latency margin covers.
 - The SRAMs have typical views only, so timing through them, power and
   IR drop are estimates. No test patterns were generated.
-- The nets from the four reset pins to the synchronizers and bypass
-  multiplexers are still buffered by repair, not designed: the worst,
-  from `core_rst_n` to the rx FIFO's write-side synchronizer, passes 28
-  repair buffers with +7.05 ns of recovery slack at tt (run record of
-  the reset trees).
+- In release 1.2 the nets from the four reset pins to the
+  synchronizers and bypass multiplexers were buffered by repair (28
+  buffers from `core_rst_n` to the rx FIFO). The respin builds them as
+  trees by location (run record of release 1.3's power, section 4).
 - Utilization stands 0.04 points under the 46.5% bound. Repair moved
   the routed area by up to 0.18 points between layouts that differed
   only in small changes to the reset trees (runs `reset_spares_2` and
