@@ -361,6 +361,15 @@ power in the workload run is 149.9 mW, of which the SRAMs take 69.8 mW
 and the clock 29.8 mW. For IR drop each 32-bit SRAM counts 4 mW and the
 1024 x 8 SRAM 2 mW. Both figures are estimates (section 8).
 
+``make power-report``, which ``make signoff`` runs after the sign-off
+command, splits the logic power (``power_mw`` less the SRAMs) of the
+workload run by unit, by class (clock network, sequential,
+combinational) and by component, gives each clock gate with its
+registers and enable duty, and lists the registers clocked every cycle
+that hold most cycles. For release 1.2 the logic power is 80.1 mW, of
+which the clock tree takes 27.1 mW and the canceller lanes 32.8 mW
+(run record *Power analysis and recovery of release 1.3*).
+
 8 SRAM models and estimates
 ============================================================
 

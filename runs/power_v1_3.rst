@@ -257,7 +257,7 @@ change into the sources and nothing else.
        the rotating coefficient register
      - 45.77%
      - -0.279, +0.080
-     - see below
+     - 70.22
    * - ``gates_2``
      - gates_1 and setup repair on the extracted layout in the ECO stage
      - 45.81%
@@ -278,7 +278,13 @@ change into the sources and nothing else.
        buffers kept
      - 45.87%
      - +0.248, +0.085
-     - see the final row
+     - 73.75
+   * - ``gates_6``
+     - gates_5 with far-spread ring bits split by location and slow
+       leaves made clkbuf_16 in the ECO stage
+     - 45.94%
+     - +0.285, +0.075
+     - 75.21
 
 3 Measures
 ============================================================
@@ -411,3 +417,43 @@ survivors of release 1.2, each covered below the top level
   the gates were written in the RTL instead.
 * Power is judged on the workload with the SRAMs' typical view; their
   figures are estimates.
+
+7 Result against the target
+============================================================
+
+The target is P_logic at least 10% below release 1.2's 80.14 mW, that
+is 72.13 mW or less, with every other target met. Three different
+attempts were made, and none reached it with every target met:
+
+.. list-table:: Attempts
+   :header-rows: 1
+
+   * - Attempt
+     - Best layout
+     - P_logic
+     - What stopped it
+   * - coefficients held in place, with gates and clkbuf_8 leaves
+     - ``store_5``
+     - 60.96 mW (-23.9%)
+     - utilization 46.59%, over the 46.5% bound
+   * - gates on the pointers and entries and clkbuf_8 leaves, on the
+       rotating register
+     - ``gates_1``
+     - 70.22 mW (-12.4%)
+     - setup -0.279 ns at ss and clock-pin slew over 0.15 ns at tt
+   * - the same with the timing and slew closed
+     - ``gates_6``
+     - 75.21 mW (-6.2%)
+     - the clock network grew back to 30.14 mW
+
+The best layout that meets every target checked so far is ``gates_6``
+at 75.21 mW (``power_mw`` 145.01 mW against 149.93 mW), with
+sequential power down from 36.56 to 30.95 mW by the gates. Its clock
+network drew 30.14 mW against release 1.2's 29.85 mW: closing the ring
+leaves' slew split 546 ring leaves where gates_1 had 221, the gates'
+1,424 leaves took 326 clones, and so the cut of each leaf's energy was
+spent on their number. Placement with timing weights spread the ring
+flops further than untimed placement did. The next steps are a ring
+leaf split only where slew needs it, placement that keeps each ring bit
+together, and gates on the remaining registers that hold most cycles
+(about 9 mW in release 1.2).

@@ -53,7 +53,9 @@ store_3,6_final,12,3024x2157,func+shift,0.168,0.000,0.079,none,0,3043749,46.66,o
 store_4,6_final,12,3024x2157,func+shift,0.261,0.000,0.082,none,0,3045522,46.69,store_3 with clkbuf_8 leaves of 20; P_logic 66.05 mW
 store_5,6_final,12,3024x2157,func+shift,0.265,0.000,0.083,none,0,3039033,46.59,store_4 with gates on commutator pointers and reorder entries; P_logic 60.96 mW; utilization over 46.5 so the store is dropped
 store_6,6_final,12,3024x2157,func+shift,0.293,0.000,0.080,none,0,3039594,46.60,store_5 without the tree stage's slew repair; same area
-gates_1,6_final,12,3024x2157,func+shift,-0.279,-7.727,0.080,none,0,2985455,45.77,rotating coefficients; gates on pointers and entries; clkbuf_8 leaves off the rings; paths into the coefficient rings short
+gates_1,6_final,12,3024x2157,func+shift,-0.279,-7.727,0.080,none,0,2985455,45.77,rotating coefficients; gates on pointers and entries; clkbuf_8 leaves off the rings; paths into the coefficient rings short; P_logic 70.22 mW
 gates_2,6_final,12,3024x2157,func+shift,-0.024,-0.024,0.093,none,0,2988064,45.81,gates_1 with setup repair on extracted wires in the ECO stage
 gates_3,6_final,12,3024x2157,func+shift,-0.036,-0.036,0.089,none,0,2986107,45.78,every leaf clkbuf_8; ring leaves of two bits
 gates_4,6_final,12,3024x2157,func+shift,-0.055,-0.055,0.090,none,0,n/a,n/a,route-stage setup margin 0.15 ns; repair stops at -0.23 on global routes
+gates_5,6_final,12,3024x2157,func+shift,0.248,0.000,0.085,none,0,2991972,45.87,timing weights in placement and none of its buffers; clock-pin slew 0.232 ns at tt on window ring leaves (sign-off clocks fails); P_logic 73.75 mW
+gates_6,6_final,12,3024x2157,func+shift,0.285,0.000,0.075,none,0,2996536,45.94,far ring bits split by location; 11 slow leaves made clkbuf_16 in the ECO stage; clock-pin slew 0.134 ns at tt; P_logic 75.21 mW (power_mw 145.01)

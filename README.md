@@ -53,9 +53,14 @@ measured where release 1.2's 80.1 mW of logic power goes and changed:
 A coefficient store held in place was built and measured as well: it
 cut about 10 mW more, but its layouts reached 46.59% utilization
 against the 46.5% bound, so the canceller keeps its rotating register
-(review finding R13-6). Release 1.3 is not signed off yet: the sign-off
-figures of its final layout are to be recorded and its clean-checkout
-`make signoff` run. Until it is named here, every figure in the table
+(review finding R13-6). The best layout so far that meets every
+checked target (run `gates_6`) draws 75.21 mW of logic power, 6.2% below
+release 1.2's 80.14 mW, against the job's 10%: the gates cut the
+sequential power by 5.6 mW, but the clock network grew back to
+30.1 mW with the leaves and clones that closing slew and timing took
+(run record, section 7). Release 1.3 is not signed off yet: the
+sign-off figures of its final layout are to be recorded and its
+clean-checkout `make signoff` run. Until it is named here, every figure in the table
 below comes from `release_5`; `runs/table.csv` gives every layout run.
 
 RTL freeze was declared at commit 65794f3: after it, an RTL change needs
@@ -176,14 +181,19 @@ four-state reset check, the flow through global placement with its
 checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off of the placed design and the floorplan check. It ends
 with a line `N passed, N failed`, in about 20 minutes on 15 cores (run
-record *CI time with the function checks in the background*). `make
+record *CI time with the function checks in the background*); a dry run
+on a clean clone of commit 234081e with an empty HOME, beside two layout
+runs, gave 9 passed, 0 failed in 26.6 minutes. `make
 signoff` builds the layout from a clean checkout to GDS, runs the whole
 sign-off with `--release`, then the project's own scripts, the proof of
 the final netlist against the RTL and the bench figure runs, and builds
 and reads back the hand-off views (`make handoff`, into
 `build/handoff`). With a row in `signoff/pending` it must be run as
 `make signoff SIGNOFF_RELEASE=`, and the release is then not signed off
-under the release bars.
+under the release bars. `make signoff SIGNOFF_RELEASE=--record` records
+the sign-off figures of the layout in `runs/signoff.csv`, which a
+release run then compares against, and `make power-report` prints the
+logic power by unit, class, clock gate and cause.
 
 ## Required tools
 
