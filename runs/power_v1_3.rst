@@ -285,6 +285,11 @@ change into the sources and nothing else.
      - 45.94%
      - +0.285, +0.075
      - 75.21
+   * - ``gates_7``
+     - gates_6 with the ring leaves back on clkbuf_16 of four bits
+     - 46.01%
+     - +0.294, +0.094
+     - 78.83
 
 3 Measures
 ============================================================
@@ -452,7 +457,9 @@ sequential power down from 36.56 to 30.95 mW by the gates. Its clock
 network drew 30.14 mW against release 1.2's 29.85 mW: closing the ring
 leaves' slew split 546 ring leaves where gates_1 had 221, the gates'
 1,424 leaves took 326 clones, and so the cut of each leaf's energy was
-spent on their number. Placement with timing weights spread the ring
+spent on their number. Ring leaves of four bits on clkbuf_16 with the
+same split (gates_7) drew 78.83 mW, 3.6 mW more. Placement with timing
+weights spread the ring
 flops further than untimed placement did. The next steps are a ring
 leaf split only where slew needs it, placement that keeps each ring bit
 together, and gates on the remaining registers that hold most cycles
