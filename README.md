@@ -60,13 +60,16 @@ sequential power by 5.6 mW, but the clock network grew back to
 30.1 mW with the leaves and clones that closing slew and timing took
 (run record, section 7). Release 1.3 is not signed off yet: the
 sign-off figures of its final layout are to be recorded and its
-clean-checkout `make signoff` run. Until it is named here, every figure in the table
-below comes from `release_5`; `runs/table.csv` gives every layout run.
+clean-checkout `make signoff` run. Until it is named here, every
+figure in the table below comes from `release_5`; `runs/table.csv` gives every layout run.
 
 RTL freeze was declared at commit 65794f3: after it, an RTL change needs
 a reason from a report, a review or a failing test. Release 1.2's
 change has the review finding R3-1 as its reason, and the change record
-in specification section 10 says so.
+in specification section 10 says so. Release 1.3's gates on the
+commutator pointers and reorder entries have the power analysis of
+release 1.2 as their reason (run record *Power analysis and recovery of
+release 1.3*, section 1).
 
 The releases are listed below.
 
