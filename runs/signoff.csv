@@ -2,16 +2,16 @@ name,figure,value
 ceanothus_ecr,bench_cycles_per_symbol,7
 ceanothus_ecr,bench_erasure_change_new_rule,0
 ceanothus_ecr,bench_erasure_change_old_rule,11012
-ceanothus_ecr,cell_area_um2,668056
+ceanothus_ecr,cell_area_um2,634220
 ceanothus_ecr,core_area_um2,6.52273e+06
 ceanothus_ecr,die_area_um2,6.78266e+06
-ceanothus_ecr,excepted_endpoints,284
+ceanothus_ecr,excepted_endpoints,290
 ceanothus_ecr,exceptions,16
-ceanothus_ecr,hold_slack_ns,0.086816
+ceanothus_ecr,hold_slack_ns,0.075835
 ceanothus_ecr,max_delays_ns,12.5
 ceanothus_ecr,period_ns,12.5
-ceanothus_ecr,power_mw,149.922
-ceanothus_ecr,setup_slack_ns,0.933716
-ceanothus_ecr,synth_cells,41656
-ceanothus_ecr,timed_endpoints,53746
-ceanothus_ecr,wire_length_um,2.63913e+06
+ceanothus_ecr,power_mw,145.005
+ceanothus_ecr,setup_slack_ns,0.285754
+ceanothus_ecr,synth_cells,39113
+ceanothus_ecr,timed_endpoints,54283
+ceanothus_ecr,wire_length_um,2.86177e+06
