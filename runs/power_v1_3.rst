@@ -464,3 +464,21 @@ flops further than untimed placement did. The next steps are a ring
 leaf split only where slew needs it, placement that keeps each ring bit
 together, and gates on the remaining registers that hold most cycles
 (about 9 mW in release 1.2).
+
+8 Record run
+============================================================
+
+``make signoff SIGNOFF_RELEASE=--record`` on a clean clone of commit
+234081e (run ``record_1_3``) rebuilt gates_6 from the checkout, with
+the same figures as the layout above (``power_mw`` 145.01 mW), and the
+sign-off command ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3546 s
+   PASS  mutants      2 of 2 items passed, 3729 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ceanothus_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are committed in ``runs/signoff.csv``. The release run
+under ``--release`` was not made.

@@ -58,10 +58,14 @@ checked target (run `gates_6`) draws 75.21 mW of logic power, 6.2% below
 release 1.2's 80.14 mW, against the job's 10%: the gates cut the
 sequential power by 5.6 mW, but the clock network grew back to
 30.1 mW with the leaves and clones that closing slew and timing took
-(run record, section 7). Release 1.3 is not signed off yet: the
-sign-off figures of its final layout are to be recorded and its
-clean-checkout `make signoff` run. Until it is named here, every
-figure in the table below comes from `release_5`; `runs/table.csv` gives every layout run.
+(run record, section 7). Three different attempts missed the 10%, so
+the release goes on with that figure. `make signoff
+SIGNOFF_RELEASE=--record` on a clean clone of commit 234081e (run
+`record_1_3`) rebuilt that layout and ended SIGNOFF PASS with 29
+checks, DRC, LVS and mutants among them, and its figures stand in
+`runs/signoff.csv`. Release 1.3 is not named yet: its clean-checkout
+`make signoff` under `--release` has not been run. Until it is named
+here, every figure in the table below comes from `release_5`; `runs/table.csv` gives every layout run.
 
 RTL freeze was declared at commit 65794f3: after it, an RTL change needs
 a reason from a report, a review or a failing test. Release 1.2's
@@ -148,7 +152,9 @@ stay open, none of them a target:
   untouched spare groups reach every point of the logic band within
   610 um; the respin's layouts carry all 41 groups again (reach 268 um
   on the latest).
-- Release 1.3 (see above) is not yet recorded or signed off.
+- Release 1.3 (see above) is recorded (run `record_1_3`) but its
+  release run under `--release` is still to be made; its logic power
+  misses the job's 10% cut (75.21 mW against 72.13 mW).
 - The clock latency budget aimed at 3.6 ns to the farthest canceller
   leaf and reached 3.69 ns, against the 4.0 ns limit. The spine and the
   gate with its leaf set it (run record of the latency budget).
