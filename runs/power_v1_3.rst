@@ -290,6 +290,11 @@ change into the sources and nothing else.
      - 46.01%
      - +0.294, +0.094
      - 78.83
+   * - ``gates_8``
+     - gates_7 splitting a ring bit only over twice a leaf's span
+     - 45.94%
+     - +0.259, +0.088
+     - 76.61
 
 3 Measures
 ============================================================
@@ -458,7 +463,8 @@ network drew 30.14 mW against release 1.2's 29.85 mW: closing the ring
 leaves' slew split 546 ring leaves where gates_1 had 221, the gates'
 1,424 leaves took 326 clones, and so the cut of each leaf's energy was
 spent on their number. Ring leaves of four bits on clkbuf_16 with the
-same split (gates_7) drew 78.83 mW, 3.6 mW more. Placement with timing
+same split (gates_7) drew 78.83 mW, 3.6 mW more, and with a bit split
+only over twice a leaf's span (gates_8, 401 ring leaves) 76.61 mW. Placement with timing
 weights spread the ring
 flops further than untimed placement did. The next steps are a ring
 leaf split only where slew needs it, placement that keeps each ring bit
