@@ -486,5 +486,10 @@ sign-off command ended:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ceanothus_ecr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its figures are committed in ``runs/signoff.csv``. The release run
-under ``--release`` was not made.
+The own checks that ``make signoff`` runs after it all passed (clock,
+hold-buffer, utilization, scan chain and shift, four-state reset, reset
+trees, spare groups, hand-off views and their read-back), ``make
+equiv-final`` ended EQUIVALENT, and ``make power-report`` gave P_logic
+75.212 mW (clock network 30.138, sequential 30.952, combinational
+14.122). Its figures are committed in ``runs/signoff.csv``. The release
+run under ``--release`` was not made.

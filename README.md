@@ -62,8 +62,10 @@ sequential power by 5.6 mW, but the clock network grew back to
 the release goes on with that figure. `make signoff
 SIGNOFF_RELEASE=--record` on a clean clone of commit 234081e (run
 `record_1_3`) rebuilt that layout and ended SIGNOFF PASS with 29
-checks, DRC, LVS and mutants among them, and its figures stand in
-`runs/signoff.csv`. Release 1.3 is not named yet: its clean-checkout
+checks, DRC, LVS and mutants among them; every own check, the proof of
+the final netlist against the RTL, the hand-off read-back and the bench
+figures (latency margin 44.29 symbol periods) passed with it, and its
+figures stand in `runs/signoff.csv`. Release 1.3 is not named yet: its clean-checkout
 `make signoff` under `--release` has not been run. Until it is named
 here, every figure in the table below comes from `release_5`; `runs/table.csv` gives every layout run.
 
