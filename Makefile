@@ -329,7 +329,8 @@ signoff-checks: $(FLOW_DIR)/6_final.gds $(NETLIST)
 	exit $$status
 
 # Logic power by unit, class, clock gate and cause, from the sign-off
-# command's power check (POWER_RUN is its output folder)
+# command's power check (POWER_RUN is its output folder). The report
+# joins the hand-off views.
 POWER_RUN ?= build/signoff/$(TOP)
 
 power-report:
@@ -337,6 +338,7 @@ power-report:
 	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v \
 	    --report $(POWER_RUN)/report.json --tsv build/power_report > build/power_report.txt \
 	    || { cat build/power_report.txt; exit 1; }
+	mkdir -p $(HANDOFF_DIR) && cp build/power_report.txt $(HANDOFF_DIR)/$(TOP)_power.txt
 	@sed -n '1,/^P_logic by unit and power/p' build/power_report.txt
 
 # Latency margin of the codeword buffer, sync timing across relock and
