@@ -318,7 +318,10 @@ region onto its edge, so the regions are removed at the start of
 The figures below come from the routed layout of the latency-budget
 run (stage ``6_final``, run record of the latency budget), timed in one
 session per corner with the parasitics extracted by the kit's rules of
-that RC corner. Every path through an SRAM uses its typical view at all
+that RC corner. Release 1.3's layout (run ``release_6``) reaches
+3.876 ns of insertion delay with 0.400 ns of skew on ``core_clk`` and
+``cfg_clk`` at ss, and the integration notes, section 3.1, give its
+figures at every corner. Every path through an SRAM uses its typical view at all
 corners, so figures that involve an SRAM clock pin are estimates.
 
 .. list-table:: Insertion delay and skew of the routed layout (ns)
@@ -439,12 +442,55 @@ session, by ``make reset-report``.
      - 0.38-7.95 / 0.21-4.42 / 0.14-2.92
      - +3.337 / +7.262 / +8.903
      - +0.433 / +0.209 / +0.123
-   * - reset trees
+   * - reset trees, release 1.1
      - ss / tt / ff
      - 11
      - 2.28-3.36 / 1.26-1.88 / 0.82-1.24
      - +7.724 / +9.698 / +10.499
      - +1.972 / +1.034 / +0.670
+   * - reset trees, release 1.3 (run ``release_6``)
+     - ss / tt / ff
+     - 12
+     - 2.65-3.96 / 1.47-2.17 / 0.97-1.41
+     - +7.350 / +9.494 / +10.388
+     - +2.209 / +1.205 / +0.769
 
 The run record of the reset trees gives every domain and the runs that
 led to these rules.
+
+Each reset pin's port buffer drives the synchronizers of its domain and
+the FIFO sides that it resets. Up to release 1.2 repair buffered these
+nets, 28 buffers from ``core_rst_n`` alone. From release 1.3 each gets
+a tree by the same rules, with a ``buf_12`` repeater every 600 um on
+its branches. The pin nets are bounded by the 12.5 ns maximum delay of
+the reset pins, and their figures at ss in run ``release_6`` are
+listed below, with the port buffer counted.
+
+.. list-table:: Reset pin nets at ss
+   :header-rows: 1
+
+   * - Pin
+     - Loads
+     - Buffers
+     - Deepest
+     - Slack
+   * - ``core_rst_n``
+     - 7
+     - 12
+     - 8
+     - +5.538 ns
+   * - ``cfg_rst_n``
+     - 3
+     - 4
+     - 4
+     - +7.429 ns
+   * - ``rx_rst_n``
+     - 5
+     - 13
+     - 13
+     - +6.275 ns
+   * - ``tx_rst_n``
+     - 6
+     - 6
+     - 6
+     - +6.004 ns

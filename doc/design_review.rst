@@ -241,32 +241,32 @@ store (R13-6) was read in the same way before its RTL was written.
      - CI and ``make signoff`` start from a copy of the sources with the erasure patch applied. On sources that already hold the change the patch fails, and the base and ECO layout steps mean nothing there.
      - serious
      - The change stands in ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` in the same commit that points CI and ``make signoff`` at the block's own configuration. The patch, its design file, configuration and ECO targets stay at the release 1.2 commit.
-     - CI on that commit; ``signoff lock``
-     - open
+     - CI on that commit; ``signoff lock``; CI dry run on the release commit (9 passed, 0 failed) and the lock check of ``release_6``
+     - closed
    * - R13-2
      - Release 1.2 can no longer be signed off from its own commit, since its bench and model are release 1.1's and differ from the locked files.
      - minor
      - The README states that release 1.2's verdict rests on its release run, that its layout is rebuilt at its commit, and that only the lock check now fails there.
      - README
-     - open
+     - closed
    * - R13-3
      - A cut of logic power by 10% moves ``power_mw`` by more than 5%, and cell area with it, against the record check's 2%. CI cannot record.
      - serious
      - The sign-off is run with ``--record`` on the final layout and ``runs/signoff.csv`` is committed before the release run from a clean checkout.
-     - record run, then the release run
-     - open
+     - record run ``record_1_3``, then the release run ``release_6``, whose record check passed 18 of 18 figures
+     - closed
    * - R13-4
      - The outline has no margin: 46.46% against the 46.5% bound, a repair spread of 0.18 points, a die-area goal that allows no growth, and a respin that adds logic, whole spare groups and clock gates.
      - serious
      - Standard-cell area is a budget of the job. The first layout of release 1.3 gives the start, and each measure reports its area change, with sizing recovery paying for what others add.
-     - utilization check on the first layout and on each measure's layout (power run record)
-     - open
+     - utilization check on the first layout and on each measure's layout (power run record); 45.94% in ``release_6``
+     - closed
    * - R13-5
      - The mutation bar counts the locked bench alone, with one mutant to spare, and a new enable that the bench cannot see would count as a survivor.
      - serious
      - Each new enable is seen by the locked bench or proved by the sign-off to change no output, shown by a mutation run before the measure lands. A change of the canceller's microarchitecture or clocking gets a specification change and a row here first.
-     - sign-off mutation check on the release RTL; the mutants of R13-6
-     - open
+     - sign-off mutation check on the release RTL (``mutants_1_3`` and ``release_6``: 27 of 30 and 17 of 20, the six known survivors); the mutants of R13-6
+     - closed
    * - R13-6
      - Coefficients held in place lose the ring's C6 register, which held the value written in the read cycle of a readback. A readback that captures the selected entry in that cycle returns the value before that pass's update, one step behind the model whenever adaptation is on.
      - serious
@@ -277,8 +277,8 @@ store (R13-6) was read in the same way before its RTL was written.
      - A gate on a position register that took the lock state into its enable would stop the commutators' branch pointers or the trellis decoder's reorder entries during an unlock, and the chain would lose its place (DR-06). A gate that is not opened in shift would break the scan chains through the 1,264 flops behind the new gates.
      - serious
      - Each new gate (52 branch pointers in each commutator, 48 reorder entries) opens on the register's own write condition alone, never on lock, and ``scan_en`` opens every gate in shift.
-     - interleavers and trellis unit tests (the trellis test unlocks for three segments), bench ``fade`` and ``relock``; scan shift simulation on the routed netlist
-     - open
+     - interleavers and trellis unit tests (the trellis test unlocks for three segments), bench ``fade`` and ``relock``; scan shift simulation on the routed netlist, passed in ``release_6``
+     - closed
 
 5 Runs
 ============================================================

@@ -11,9 +11,9 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``release_5`` (``make signoff`` from a clean checkout of
-commit 4250beb, release 1.2, which builds the hand-off views from the
-changed layout as well). The runs are listed in the run table.
+come from run ``release_6`` (``make signoff`` from a clean checkout of
+commit 192b145, release 1.3, which builds the hand-off views as
+well). The runs are listed in the run table.
 
 2 Pins
 ============================================================
@@ -118,57 +118,57 @@ data.
      - Limit (insertion / skew)
    * - ``core_clk``, ``cfg_clk``
      - ss_100C_1v60
-     - 3.686
-     - 3.295
-     - 0.391
+     - 3.876
+     - 3.476
+     - 0.400
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - tt_025C_1v80
-     - 2.115
-     - 1.866
-     - 0.248
+     - 2.185
+     - 1.939
+     - 0.246
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - ff_n40C_1v95
-     - 1.407
-     - 1.226
-     - 0.181
+     - 1.473
+     - 1.279
+     - 0.194
      - 4.0 / 0.6
    * - ``rx_clk``
      - ss_100C_1v60
-     - 2.803
-     - 2.734
-     - 0.069
+     - 2.683
+     - 2.621
+     - 0.062
      - 3.0 / 0.5
    * - ``rx_clk``
      - tt_025C_1v80
-     - 1.592
-     - 1.549
-     - 0.043
+     - 1.516
+     - 1.481
+     - 0.035
      - 3.0 / 0.5
    * - ``rx_clk``
      - ff_n40C_1v95
-     - 1.083
-     - 1.050
-     - 0.033
+     - 1.028
+     - 1.006
+     - 0.021
      - 3.0 / 0.5
    * - ``tx_clk``
      - ss_100C_1v60
-     - 2.682
-     - 2.668
-     - 0.014
+     - 2.661
+     - 2.652
+     - 0.008
      - 3.0 / 0.5
    * - ``tx_clk``
      - tt_025C_1v80
-     - 1.529
-     - 1.519
-     - 0.010
+     - 1.521
+     - 1.515
+     - 0.005
      - 3.0 / 0.5
    * - ``tx_clk``
      - ff_n40C_1v95
-     - 1.049
      - 1.043
-     - 0.006
+     - 1.040
+     - 0.003
      - 3.0 / 0.5
 
 The clocking document derives the core/cfg figure stage by stage.
@@ -226,42 +226,45 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.211 / 1.939
-     - 47.470 / 1.702
-     - 47.975 / 1.609
+     - 46.631 / 2.025
+     - 47.727 / 1.757
+     - 48.158 / 1.653
    * - ``rx_clean_*`` outputs
-     - 44.804 / 3.641
-     - 47.744 / 1.384
-     - 48.813 / 0.546
+     - 44.615 / 3.711
+     - 47.597 / 1.407
+     - 48.728 / 0.542
    * - ``tx_*`` outputs
-     - 39.059 / 3.712
-     - 41.930 / 1.425
-     - 42.955 / 0.591
+     - 38.863 / 3.749
+     - 41.852 / 1.423
+     - 42.889 / 0.552
    * - ``cfg_*`` inputs
-     - 5.427 / 0.469
-     - 8.766 / 0.184
-     - 10.160 / 0.087
+     - 3.510 / 0.457
+     - 7.980 / 0.176
+     - 9.751 / 0.073
    * - ``cfg_*`` outputs
-     - 10.668 / 0.954
-     - 11.886 / 0.466
-     - 12.366 / 0.278
+     - 10.955 / 0.923
+     - 12.049 / 0.447
+     - 12.474 / 0.270
    * - ``scan_in``, ``scan_en``
-     - 2.569 / 0.881
-     - 4.651 / 0.408
-     - 5.500 / 0.212
+     - 2.306 / 0.670
+     - 4.559 / 0.321
+     - 5.484 / 0.169
    * - ``scan_out``
-     - 5.043 / 1.148
-     - 6.217 / 0.580
-     - 6.682 / 0.384
+     - 3.883 / 1.197
+     - 5.606 / 0.588
+     - 6.244 / 0.376
 
-In shift the worst port slack is 16.177 / 0.439 ns at ss, 19.516 /
-0.184 ns at tt and 20.893 / 0.087 ns at ff, on the ``cfg_*`` and
-``rx_*`` inputs except for setup at ff, which is worst on the
-``rx_clean_*`` outputs.
+In shift the worst port slack is 14.260 / 0.458 ns at ss, 18.730 /
+0.176 ns at tt and 20.501 / 0.074 ns at ff, each on the ``cfg_*``
+inputs.
 
-Release 1.2's logic lies behind the ``cfg_*`` inputs, and their setup
-slack in func fell from 5.743 to 5.427 ns at ss (release 1.1, run
-``release_3``). Every other port figure is within 1 ps of release 1.1's.
+The setup slack of the ``cfg_*`` inputs in func fell from 5.427 ns in
+release 1.2 to 3.510 ns at ss. Its worst path runs from
+``cfg_araddr[11]`` through the address decode to ``u_regs.rdata[11]``
+in about 7.6 ns of logic. Release 1.3's flow repairs only the paths
+that fail, and this path, which meets, keeps the small cells of
+synthesis (an ``or4_1`` alone takes 1.25 ns). Release 1.2's path was
+not compared cell by cell.
 
 5 Resets
 ============================================================
@@ -298,11 +301,11 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,350 pins 2.28 to 3.36 ns after
-the synchronizer's scan bypass multiplexer, through 11 stages. Two of
-the pins are release 1.2's: the spare flops that hold the slot copy of
-ERASURE_ADAPT and the error sample's valid flag, joined to the nearest
-leaf of the tree.
+At ss the core reset arrives at its 3,350 pins 2.65 to 3.96 ns after
+the synchronizer's scan bypass multiplexer, through 12 stages, with
++7.350 ns of recovery and +2.209 ns of removal slack. Each reset pin
+drives its synchronizers and bypass multiplexers through a buffer tree
+of its own as well (clocking document, section 9).
 
 6 Scan
 ============================================================
@@ -323,8 +326,12 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops each
      - Domains
      - Lock-up latches
-   * - 0 to 6
+   * - 0, 2, 4, 6
      - 1,407
+     - ``core_clk``
+     - none
+   * - 1, 3, 5
+     - 1,408
      - ``core_clk``
      - none
    * - 7
@@ -338,11 +345,9 @@ The scan document gives the order within each chain and the chain list
 that the layout writes. The shift simulation on the routed netlist
 passes every chain. No test patterns are delivered with the block.
 
-Release 1.2 uses three spare flops (``spare_regs1_dfrtp_0``, the core
-copy of CONTROL bit 2; ``spare_c02r2_dfrtp_0``, its slot copy;
-``spare_c02r2_dfrtp_1``, the error sample's valid flag). They are plain
-reset flops, as every spare flop is, and lie on no chain, so the chains
-and their lengths are release 1.1's.
+Release 1.2 held the two copies of CONTROL bit 2 and the error
+sample's valid flag in spare flops on no chain. In release 1.3 they are
+flops of the RTL and lie on the chains, which hold 11,260 flops in all.
 
 7 Power
 ============================================================
@@ -357,18 +362,145 @@ The static IR drop of the block, from its met5 straps to the cells, is
 specification allows 3% of the supply per rail (54 mV) from the chip's
 supply pins to the cells, and the drops of the levels add, so the block
 uses 1.6% of that budget and leaves the rest to the chip's grid. The
-power in the workload run is 149.9 mW, of which the SRAMs take 69.8 mW
-and the clock 29.8 mW. For IR drop each 32-bit SRAM counts 4 mW and the
-1024 x 8 SRAM 2 mW. Both figures are estimates (section 8).
+power in the workload run at tt is 145.0 mW, of which the SRAMs take
+69.8 mW (34.0 mW from the 4 mW and 2 mW per macro counted for IR drop,
+35.8 mW from their typical view). Both figures are estimates
+(section 8). Release 1.2 drew 149.9 mW.
 
 ``make power-report``, which ``make signoff`` runs after the sign-off
 command, splits the logic power (``power_mw`` less the SRAMs) of the
-workload run by unit, by class (clock network, sequential,
-combinational) and by component, gives each clock gate with its
-registers and enable duty, and lists the registers clocked every cycle
-that hold most cycles. For release 1.2 the logic power is 80.1 mW, of
-which the clock tree takes 27.1 mW and the canceller lanes 32.8 mW
-(run record *Power analysis and recovery of release 1.3*).
+workload run by unit, by class and by component, gives each clock gate
+with its registers and enable duty, and lists the registers clocked
+every cycle that hold most cycles. The logic power of release 1.3 is
+75.2 mW, against 80.1 mW in release 1.2, and is split by unit and class
+below (mW).
+
+.. list-table:: Logic power by unit and class, release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - Clock network
+     - Sequential
+     - Combinational
+     - Total
+   * - canceller lanes
+     - 3.23
+     - 20.11
+     - 9.45
+     - 32.80
+   * - clock tree
+     - 26.26
+     - 0
+     - 0
+     - 26.26
+   * - canceller control
+     - 0
+     - 1.06
+     - 2.29
+     - 3.35
+   * - re-interleaver and regenerator
+     - 0.12
+     - 3.00
+     - 0.22
+     - 3.34
+   * - trellis decoder
+     - 0.34
+     - 1.92
+     - 1.01
+     - 3.27
+   * - FIFOs and synchronizers
+     - 0
+     - 1.14
+     - 0.13
+     - 1.27
+   * - input and sync detection
+     - 0
+     - 0.87
+     - 0.31
+     - 1.18
+   * - RS decoder
+     - 0.06
+     - 0.93
+     - 0.05
+     - 1.04
+   * - deinterleaver
+     - 0.12
+     - 0.83
+     - 0.09
+     - 1.04
+   * - registers
+     - 0
+     - 0.77
+     - 0.03
+     - 0.80
+   * - reference delay
+     - 0
+     - 0.32
+     - 0.42
+     - 0.75
+   * - port buffers, scan and spares, other
+     - 0
+     - 0
+     - 0.12
+     - 0.12
+   * - all
+     - 30.14
+     - 30.95
+     - 14.12
+     - 75.21
+
+Internal power is 49.36 mW of it, switching 25.86 mW and leakage
+0.27 uW. The clock gates and their clones sit in the units that they
+gate, so the lanes' clock network is their gates.
+
+Of the 10,833 flops on ``core_clk``, 8,144 (75.2%) are clocked through
+a gate, against 60% in release 1.2. Every other clock's flops are
+clocked every cycle. The gates are opened by their enables as listed
+below, in the workload run.
+
+.. list-table:: Clock gates in the workload run
+   :header-rows: 1
+
+   * - Gates
+     - Flops behind each
+     - Open
+   * - canceller lanes, coefficient rings (12)
+     - 280
+     - 94.1% of cycles
+   * - canceller lanes, window rings (12)
+     - 78
+     - 94.1%
+   * - canceller lanes, sums (12)
+     - 48
+     - 94.1%
+   * - trellis decoder, ACS pipeline and best state
+     - 188, 59
+     - 77.0%, 38.5%
+   * - trellis decoder, traceback
+     - 19
+     - 25.7%
+   * - trellis decoder, ACS banks (12)
+     - 64
+     - 1.1%
+   * - trellis decoder, reorder entries (48)
+     - 9
+     - 0.1%
+   * - RS decoder, by stage (13)
+     - 16 to 160
+     - 0 to 3.2%
+   * - interleavers, capture, divider, word and request (4)
+     - 12 to 55
+     - 0.6% to 3.2%
+   * - commutator branch pointers, deinterleaver and re-interleaver (52 each)
+     - 8, 9
+     - 0.1% at most
+
+The lanes' gates close only in the core cycles that carry no ring
+pass, so they save little. The other gates save most of their flops'
+clock power. The 2,612 ungated ``core_clk`` flops whose value changes
+in fewer than one cycle in eight draw 9.2 mW, the clean FIFO's storage
+(0.59 mW) the most (run record *Power analysis and recovery of release
+1.3*).
 
 8 SRAM models and estimates
 ============================================================
@@ -408,6 +540,17 @@ outline are unchanged, so a chip that holds release 1.1 takes release
 1.2 by the new views alone. The floorplan document, section 8.5, lists
 the spare cells used.
 
+9.2 Release 1.3
+------------------------------------------------------------
+
+Release 1.3 is an all-layer respin with the function, registers and
+pins of release 1.2. ERASURE_ADAPT and its logic now stand in the RTL,
+so every mask changes, and the placement and routing are new. The
+outline, the pin positions, the macro positions and the supply straps
+are release 1.2's, and a chip takes release 1.3 by its new views. The
+logic power falls from 80.1 to 75.2 mW (section 7), and all 41 spare
+groups are whole again.
+
 10 Hand-off views
 ============================================================
 
@@ -441,6 +584,9 @@ at the fast corner too.
    * - SDC
      - ``ceanothus_ecr_func.sdc``, ``ceanothus_ecr_shift.sdc``
      - constraints of the two modes, written by the timer after the tree
+   * - Power report
+     - ``ceanothus_ecr_power.txt``
+     - logic power of the workload run at tt by unit, class and component, each clock gate with its flops and enable duty, and the flops that hold most cycles (``make power-report``, after the sign-off command's power check)
 
 The committed SDC computes each port budget against the tree's mean
 arrival through a procedure file of the sign-off command, so it cannot be read
@@ -489,34 +635,34 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.459
      - +0.457
-     - +0.934
+     - +0.460
+     - +0.286
    * - func
      - tt_025C_1v80
-     - +0.184
-     - +0.184
-     - +4.607
+     - +0.176
+     - +0.179
+     - +4.479
    * - func
      - ff_n40C_1v95
-     - +0.087
-     - +0.087
-     - +4.971
+     - +0.073
+     - +0.076
+     - +4.874
    * - shift
      - ss_100C_1v60
-     - +0.378
-     - +0.378
-     - +11.927
+     - +0.458
+     - +0.460
+     - +12.581
    * - shift
      - tt_025C_1v80
+     - +0.176
      - +0.179
-     - +0.180
-     - +16.106
+     - +16.223
    * - shift
      - ff_n40C_1v95
-     - +0.087
-     - +0.087
-     - +17.155
+     - +0.074
+     - +0.076
+     - +17.233
 
 The block's figures are reproduced from the hand-off views by linking
 ``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
@@ -531,14 +677,14 @@ by another tool can differ. The router's own extractor read 8.8% more
 capacitance with the same rules and 0.26 ns less setup slack at ss,
 which is why the hand-off SPEF now comes from the sign-off extractor
 (run record *Hand-off timing against sign-off*). At tt the hand-off
-views read +4.459 ns of setup slack in func, 0.148 ns below the
+views read +4.342 ns of setup slack in func, 0.137 ns below the
 sign-off figure. On the release 1.0 layout the gap was at most 0.03 ns
 and came from the SDC counting each port budget from one reference
 register at every corner. The path behind the gap on this layout has
 not been identified, and its cause was not checked.
 
-Hold repair over all modes and corners together left 288 hold buffers
-of 1,874 um2, 0.28% of the 668,056 um2 of standard cells (limit 8%),
+Hold repair over all modes and corners together left 251 hold buffers
+of 1,807 um2, 0.28% of the 634,220 um2 of standard cells (limit 8%),
 as the project's hold-buffer script counts them on the final layout.
 
 12 Not run or not checked
@@ -550,8 +696,8 @@ stated.
 * The SRAMs have no slow or fast view, so no corner is timed with the
   SRAMs' own slow or fast delays (section 8).
 * No test patterns were generated and no fault coverage was measured.
-  The 36 first synchronizer stages and the three flops that release 1.2
-  adds are not on any chain.
+  The 36 first synchronizer stages and the spare flops are not on any
+  chain.
 * The timing models hold func only. Shift is timed on the netlist with
   the shift SDC.
 * The block was not timed in the chip's context. Its drop adds to the

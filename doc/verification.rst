@@ -1008,3 +1008,8 @@ since a CONTROL read then differs; a register to hold or cut that is
 missing on either side stops the script. Both proofs against release
 1.1 stand at the release 1.2 commit, since from release 1.3 on the
 layout is built from the changed sources.
+
+On release 1.3's layout (run ``release_6``) the sign-off command proved
+10,710 of 11,296 registers' next states against the RTL and left 586 of
+34,460 compare points to random cycles, and ``make equiv-final`` proved
+the final netlist against the RTL at every point.

@@ -56,3 +56,26 @@ it on four cores.
 The function checks are now the whole length of the run. The other
 steps end after 508 s, so the mutants (692 s at eleven jobs) set the
 time.
+
+4 Release 1.3
+============================================================
+
+A dry run on a clean clone of commit 192b145 (release 1.3) with an
+empty HOME took 22.4 minutes, beside the release run's flow and
+sign-off. The function checks set the time, as before, while the layout
+shared the cores with them.
+
+::
+
+    PASS  unit  (148 s)
+    PASS  erasure-mutants  (148 s)
+    PASS  mutant-proofs  (2 s)
+    PASS  reset-x  (1 s)
+    PASS  flow  (71 s)
+    PASS  equivalence  (72 s)
+    PASS  early  (285 s)
+    PASS  floorplan  (42 s)
+    PASS  lock-design-bench  (1347 s)
+
+    9 passed, 0 failed
+    real    22m27.030s

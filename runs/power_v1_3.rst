@@ -376,28 +376,28 @@ ss, with the worst slack of each pin's bound of one core period.
    * - Pin
      - Buffers, depth before (base_1_3)
      - Slack before
-     - Buffers, depth after (gates_5)
+     - Buffers, depth after (release_6)
      - Slack after
    * - ``core_rst_n``
      - 14, 11
      - +5.379 ns
      - 12, 8
-     - +5.514 ns
+     - +5.538 ns
    * - ``cfg_rst_n``
      - 6, 6
      - +6.517 ns
      - 4, 4
-     - +7.688 ns
+     - +7.429 ns
    * - ``rx_rst_n``
      - 15, 15
      - +5.813 ns
-     - 11, 11
-     - +6.490 ns
+     - 13, 13
+     - +6.275 ns
    * - ``tx_rst_n``
      - 13, 13
      - +6.320 ns
      - 6, 6
-     - +5.954 ns
+     - +6.004 ns
 
 The counts include the port buffer. A first tree with buf_8 repeaters
 every 300 um (repair_1) passed 17 buffers from ``core_rst_n`` and kept
@@ -406,7 +406,7 @@ only +3.406 ns.
 5 Spares and other checks
 ============================================================
 
-``make spare-check`` on gates_5 finds all 41 groups whole, every input
+``make spare-check`` on the release layout (``release_6``) finds all 41 groups whole, every input
 tied, and every point of the logic band within 268 um of a group
 (bound 300 um). The canceller and interleaver unit tests, the trellis
 unit test and the locked bench pass on the release RTL, and the
@@ -471,6 +471,53 @@ leaf split only where slew needs it, placement that keeps each ring bit
 together, and gates on the remaining registers that hold most cycles
 (about 9 mW in release 1.2).
 
+The clock network of the release layout is split by kind of cell
+below, each with its output net (mW, run ``release_6``).
+
+.. list-table:: Clock network of release 1.3
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - mW
+   * - distribution buffers (buf_16, clkbuf_16) from the pins to the
+       leaf drivers and gates
+     - 235
+     - 7.55
+   * - canceller ring leaves (clkbuf_8)
+     - 546
+     - 6.92
+   * - leaves of ungated registers (clkbuf_8)
+     - 398
+     - 5.55
+   * - gate clones (sdlclkp_4)
+     - 326
+     - 3.04
+   * - leaves below gates (clkbuf_8)
+     - 480
+     - 2.24
+   * - trim buffers (clkbuf_2)
+     - 632
+     - 2.07
+   * - leaf drivers (clkbuf_4)
+     - 183
+     - 1.63
+   * - clock gates of the RTL (sdlclkp_4)
+     - 220
+     - 0.84
+   * - trees of the tree builder (cfg, rx, tx)
+     - 41
+     - 0.29
+   * - all
+     - 3,061
+     - 30.14
+
+The distribution's buf_16 stages set the insertion delay, 3.876 ns at
+ss against the 4.0 ns limit, and the trim buffers hold the skew at
+0.400 ns, so neither was reduced for power. Smaller distribution cells
+or fewer trims were not tried, because the 0.124 ns of insertion margin
+left no room for a slower tree.
+
 8 Record run
 ============================================================
 
@@ -492,4 +539,129 @@ trees, spare groups, hand-off views and their read-back), ``make
 equiv-final`` ended EQUIVALENT, and ``make power-report`` gave P_logic
 75.212 mW (clock network 30.138, sequential 30.952, combinational
 14.122). Its figures are committed in ``runs/signoff.csv``. The release
-run under ``--release`` was not made.
+run follows in section 9.
+
+9 Release run
+============================================================
+
+``make signoff`` on a clean clone of commit 192b145 (run
+``release_6``, 85 minutes), with the release bars of ``--release``,
+rebuilt the layout of ``record_1_3`` byte for byte (the same final
+DEF) and ended as follows.
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 2135 s
+   PASS  mutants      2 of 2 items passed, 3302 s
+   PASS  drc          3 of 3 items passed, 3589 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ceanothus_ecr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of the sign-off command equalled ``record_1_3``'s but the
+bench's simulation time, and the record check compared the 18 recorded
+figures within its 2%. Every own check that ``make signoff`` runs after
+it passed (clock, hold-buffer, utilization, scan chain and shift,
+four-state reset, reset trees, hand-off views and their read-back,
+spare groups, power report), ``make equiv-final`` ended EQUIVALENT, and
+the bench figures gave a latency margin of 44.29 symbol periods, a sync
+shift of 0 across relock and the erasure figures 0 and 11,012.
+
+The logic power before and after the respin is given below by class,
+from ``make power-report`` on runs ``power_r12`` and ``release_6``
+(mW).
+
+.. list-table:: P_logic by class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (``power_r12``)
+     - Release 1.3 (``release_6``)
+     - Change
+   * - clock network
+     - 29.85
+     - 30.14
+     - +0.29
+   * - sequential
+     - 36.56
+     - 30.95
+     - -5.61
+   * - combinational
+     - 13.73
+     - 14.12
+     - +0.39
+   * - P_logic
+     - 80.14
+     - 75.21
+     - -4.93 (-6.2%)
+   * - ``power_mw``
+     - 149.93
+     - 145.01
+     - -4.92
+
+By unit, the largest moves are listed below (mW). The gates on the
+commutator pointers and the reorder entries cut the deinterleaver, the
+re-interleaver and the trellis decoder, while the canceller control's
+combinational power rose from 1.59 to 2.29 mW, for a reason that was
+not examined.
+
+.. list-table:: P_logic by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - canceller lanes
+     - 32.83
+     - 32.80
+   * - clock tree
+     - 27.12
+     - 26.26
+   * - re-interleaver and regenerator
+     - 4.99
+     - 3.34
+   * - trellis decoder
+     - 4.92
+     - 3.27
+   * - deinterleaver
+     - 2.49
+     - 1.04
+   * - canceller control
+     - 2.64
+     - 3.35
+
+The worst setup path at ss in func (+0.286 ns) runs from the slot
+timer's ``slot_phase[0]`` through the lane's coefficient update, two
+carry chains of full adders, into ``u_canceller.g_lane[2].u_lane.coef_q[6][17]``.
+Its capture clock comes through a clone of the lane's coefficient gate
+and a ring leaf, 0.47 ns earlier than the launch clock, which passes a
+region feed, a clkbuf_4 leaf driver and an ungated leaf:
+
+.. code-block:: text
+
+   Startpoint: u_slot_timer.slot_phase[0]$_DFFE_PP1P_
+   Endpoint: u_canceller.g_lane[2].u_lane.coef_q[6][17]$_DFF_P_
+      3.9333 ^ u_slot_timer.slot_phase[0]$_DFFE_PP1P_/CLK (sky130_fd_sc_hd__sdfstp_4)
+     14.9135   data arrival time
+     15.9613 ^ u_canceller.g_lane[2].u_lane.coef_q[6][17]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+     15.1993   data required time
+      0.2858   slack (MET)
+
+The worst hold path, at ff in func (+0.076 ns), runs from the input
+``cfg_araddr[5]`` (minimum input delay 0 against its reference
+register) through its input buffer and one a22o_1 into
+``u_regs.coef_index[3]``:
+
+.. code-block:: text
+
+   Startpoint: cfg_araddr[5] (input port clocked by cfg_clk)
+   Endpoint: u_regs.coef_index[3]$_DFFE_PP_
+      1.5434   data arrival time
+      1.4676   data required time
+      0.0758   slack (MET)
+
+The routed layout of the release is shown below. The canceller's lanes
+fill the west band beside the reference delay's SRAM, the decoders
+lie between the SRAM rows, and the regenerator sits near the east
+edge.
+
+.. image:: ../doc/layout.png

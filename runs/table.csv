@@ -62,3 +62,4 @@ gates_6,6_final,12,3024x2157,func+shift,0.285,0.000,0.075,none,0,2996536,45.94,f
 gates_7,6_final,12,3024x2157,func+shift,0.294,0.000,0.094,none,0,3001304,46.01,gates_6 with ring leaves of four bits on clkbuf_16; 519 ring leaves; P_logic 78.83 mW
 record_1_3,6_final,12,3024x2157,func+shift,0.286,0.000,0.076,none,0,2993154,45.94,make signoff SIGNOFF_RELEASE=--record on a clean clone of 234081e (gates_6): SIGNOFF PASS with 29 checks; figures recorded; power_mw 145.01; P_logic 75.21 mW
 gates_8,6_final,12,3024x2157,func+shift,0.259,0.000,0.088,none,0,2996536,45.94,gates_7 splitting a ring bit only over twice a leaf's span; 401 ring leaves; P_logic 76.61 mW
+release_6,6_final,12,3024x2157,func+shift,0.286,0.000,0.076,none,0,2993154,45.94,make signoff of release 1.3 (192b145) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to record_1_3; P_logic 75.21 mW (power_mw 145.01)
