@@ -28,7 +28,7 @@ export FLOW_NETLIST   := $(NETLIST)
 export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
-        picture clock-stages clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
+        picture clock-stages clock-split clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
         handoff handoff-read handoff-bad equiv-final reset-report spare-check power-report erasure-mutants ci ci-lock-design-bench ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
@@ -275,6 +275,11 @@ clock-check: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
 	    grep -E "^(PASS|FAIL|NOTE)|^[a-z_]+ +(ss|tt|ff) " $(FLOW_DIR)/clock_check_$$corner.log; \
 	done; exit $$status
 
+clock-split: $(FLOW_DIR)/$(CHECK_STAGE).odb $(SPEF_STAMP)
+	CLOCK_STAGE=$(CHECK_STAGE) CLOCK_CORNER=ss CLOCK_PARASITICS=$(FLOW_DIR)/$(CHECK_STAGE)_ss.spef \
+	    $(PNR_RUN) scripts/report_clock_stages.tcl > $(FLOW_DIR)/clock_split_ss.log 2>&1; \
+	    status=$$?; sed -n '/^latest/,$$p' $(FLOW_DIR)/clock_split_ss.log | grep -E "^(PASS|FAIL)|^ *[a-z][a-z ]+ +[0-9.]+ +[0-9.]+$$|^core_clk|^latest|^earliest"; exit $$status
+
 hold-check: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	HOLD_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/report_hold_buffers.tcl > $(FLOW_DIR)/hold_check.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)|^hold buffers" $(FLOW_DIR)/hold_check.log; exit $$status
@@ -298,7 +303,7 @@ backend-bad: $(FLOW_DIR)/3_cts.odb
 # From a clean checkout to the GDS, then the sign-off command and the
 # project's own checks. Every check runs, and the target fails if any
 # of them failed.
-SIGNOFF_CHECKS := clock-check hold-check util-check scan-check scan-shift reset-x reset-report handoff spare-check \
+SIGNOFF_CHECKS := clock-check clock-split hold-check util-check scan-check scan-shift reset-x reset-report handoff spare-check \
                   power-report
 
 signoff:
