@@ -425,9 +425,16 @@ enables. The gates are listed below.
      - correction list
      - when an entry is added, aligned or applied
 
-The buffer port, the input register, the slot status entries, the
-packet checks and the decoder's sequencer are on the free clock, so the
-buffer keeps its place while the arithmetic is stopped.
+Three more gates hold registers that load on a single event, with
+enables that leave ``seg_lock`` out: ``u_wdata_gate`` on the buffer
+port's write data, opened when an incoming byte or a correction is
+granted the port, and ``g_slot[s].u_packet_gate`` on the packet number
+and field of slot s, opened by each byte written to that slot. The
+buffer's read data register is gated inside ``ecr_sram_32x256``.
+
+The rest of the buffer port, the input register, the slot ready flags,
+the packet checks and the decoder's sequencer are on the free clock, so
+the buffer keeps its place while the arithmetic is stopped.
 
 9 Invalid-packet pattern
 ============================================================

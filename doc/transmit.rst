@@ -36,10 +36,10 @@ In this section T is the symbol period (92.92 ns) and c the
 2 Ports
 ============================================================
 
-The regenerator's ports are listed in the following table. It has no
-clock gate, so it has no ``scan_en`` port. ``pos_seg_lock`` and
-``pos_retimed`` are connected but not used, because every timing
-decision waits for a field sync confirmation or a load.
+The regenerator's ports are listed in the following table.
+``pos_seg_lock`` and ``pos_retimed`` are connected but not used,
+because every timing decision waits for a field sync confirmation or a
+load.
 
 .. list-table:: ``ecr_regen`` ports
    :header-rows: 1
@@ -52,6 +52,10 @@ decision waits for a field sync confirmation or a load.
      - in
      - 1, 1
      - ``core_clk`` and core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the byte queue and held byte gates
    * - ``pos_strobe``, ``pos_seg_lock``, ``pos_field_lock``
      - in
      - 1, 1, 1
@@ -211,6 +215,13 @@ most 48 symbols. A byte that is not yet there when needed holds the step back
 (section 4). ``rib_field`` is the parity of the field whose data the
 byte belongs to, and ``rib_index`` wraps from 64,583 to 0 with a change
 of parity.
+
+Each of the 16 queue entries and each encoder's held byte is a
+register of its own behind an ``ecr_clock_gate`` with ``scan_en`` as
+test enable. An entry's gate opens when a byte arrives at the queue
+tail that points to it, and a held byte's gate when its encoder
+consumes a byte outside a halt or an initialization. The queue
+pointers, the count and the interleave counters stay on the free clock.
 
 3.3 Field sync segment
 ------------------------------------------------------------

@@ -41,8 +41,9 @@ crossing. No unit instantiates a kit cell or macro directly.
 1.1 SRAM wrapper
 ------------------------------------------------------------
 
-All three SRAM wrappers have the same ports. Port 1 of the macro is
-tied off inside the wrapper.
+All three SRAM wrappers have the same ports, but for ``scan_en``, which
+only the two 32-bit wrappers have. Port 1 of the macro is tied off
+inside the wrapper.
 
 .. list-table:: SRAM wrapper ports
    :header-rows: 1
@@ -55,6 +56,10 @@ tied off inside the wrapper.
      - in
      - 1
      - ``core_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the read data gate (32-bit wrappers only)
    * - ``en``
      - in
      - 1
@@ -89,6 +94,11 @@ the next read returns. A write presented in cycle t is visible to a read
 presented in cycle t + 1 or later. A read and a write in the same cycle
 are not possible (one port).
 
+In the 32-bit wrappers the ``rdata`` register is clocked through
+``ecr_clock_gate``, opened only at the end of cycle t + 1 of a read. The
+8x1024 wrapper keeps its enable: the reference delay reads four of its
+bits, and a gate on four flops does not pay.
+
 1.2 Clock gate, synchronizers and FIFO
 ------------------------------------------------------------
 
@@ -102,7 +112,8 @@ clock enable.
 reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
 ``scan_mode`` and ``rst_n_out``.
 
-``ecr_async_fifo`` has parameters ``WIDTH`` and ``DEPTH_LOG2`` and ports:
+``ecr_async_fifo`` has parameters ``WIDTH``, ``DEPTH_LOG2`` and
+``GATE_STORAGE`` (default 0) and ports:
 
 .. list-table:: Crossing FIFO ports
    :header-rows: 1
@@ -116,6 +127,9 @@ reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
    * - ``wr_domain_rst_n``, ``rd_domain_rst_n``
      - in
      - the two domains' reset pins, unsynchronized
+   * - ``scan_en``
+     - in
+     - test enable of the word gates
    * - ``scan_mode``
      - in
      - reset synchronizer bypass
@@ -148,6 +162,12 @@ Each side of the FIFO is reset by both reset pins and released through a
 reset synchronizer in its own clock. So the FIFO is empty, drops writes
 and shows empty while either domain is in reset, and starts flushed when
 both are out.
+
+With ``GATE_STORAGE`` = 1 each word is a register of its own behind an
+``ecr_clock_gate`` on ``wr_clk``, opened only by a write to that word.
+The top level sets it on the clean and tx FIFOs, which are written on
+``core_clk``, and leaves the rx FIFO, written on ``rx_clk``, with its
+enable.
 
 2 Symbol slot
 ============================================================

@@ -149,12 +149,14 @@ module ceanothus_ecr #(
         .rd_empty        (rxf_rd_empty),
         .rd_level        (),
         .rd_ready        (rxf_rd_ready),
+        .scan_en         (scan_en),
         .scan_mode       (scan_mode)
     );
 
     ecr_async_fifo #(
-        .WIDTH      (23),
-        .DEPTH_LOG2 (3)
+        .WIDTH        (23),
+        .DEPTH_LOG2   (3),
+        .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
         .wr_clk          (core_clk),
         .wr_domain_rst_n (core_rst_n),
@@ -170,6 +172,7 @@ module ceanothus_ecr #(
         .rd_empty        (clf_rd_empty),
         .rd_level        (clf_rd_level),
         .rd_ready        (),
+        .scan_en         (scan_en),
         .scan_mode       (scan_mode)
     );
 
@@ -388,6 +391,7 @@ module ceanothus_ecr #(
     ecr_regen u_regen (
         .clk            (core_clk),
         .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
         .pos_strobe     (pos_strobe),
         .pos_seg_lock   (pos_seg_lock),
         .pos_field_lock (pos_field_lock),
@@ -415,8 +419,9 @@ module ceanothus_ecr #(
     );
 
     ecr_async_fifo #(
-        .WIDTH      (7),
-        .DEPTH_LOG2 (3)
+        .WIDTH        (7),
+        .DEPTH_LOG2   (3),
+        .GATE_STORAGE (1'b1)
     ) u_tx_fifo (
         .wr_clk          (core_clk),
         .wr_domain_rst_n (core_rst_n),
@@ -432,6 +437,7 @@ module ceanothus_ecr #(
         .rd_empty        (txf_rd_empty),
         .rd_level        (txf_rd_level),
         .rd_ready        (),
+        .scan_en         (scan_en),
         .scan_mode       (scan_mode)
     );
 

@@ -3,8 +3,9 @@
 // ============================================================
 
 module ecr_async_fifo #(
-    parameter int WIDTH      = 8,
-    parameter int DEPTH_LOG2 = 3
+    parameter int WIDTH        = 8,
+    parameter int DEPTH_LOG2   = 3,
+    parameter bit GATE_STORAGE = 1'b0
 ) (
     input  logic                wr_clk,
     input  logic                wr_domain_rst_n,
@@ -22,6 +23,7 @@ module ecr_async_fifo #(
     output logic [DEPTH_LOG2:0] rd_level,
     output logic                rd_ready,
 
+    input  logic                scan_en,
     input  logic                scan_mode
 );
 
@@ -78,9 +80,30 @@ module ecr_async_fifo #(
         end
     end
 
-    always_ff @(posedge wr_clk) begin
-        if (wr_accept) begin
-            mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    // Word gates, set where the write clock is core_clk
+    if (GATE_STORAGE) begin : g_gated
+        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_word
+            logic             word_clock;
+            logic [WIDTH-1:0] word_data;
+
+            ecr_clock_gate u_word_gate (
+                .clk         (wr_clk),
+                .enable      (wr_accept && (wr_bin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry))),
+                .test_enable (scan_en),
+                .gclk        (word_clock)
+            );
+
+            always_ff @(posedge word_clock) begin
+                word_data <= wr_data;
+            end
+
+            assign mem[entry] = word_data;
+        end
+    end else begin : g_plain
+        always_ff @(posedge wr_clk) begin
+            if (wr_accept) begin
+                mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+            end
         end
     end
 

@@ -176,33 +176,36 @@ module ecr_deinterleave (
     assign write_word = {4{held_byte}};
 
     ecr_sram_32x512 u_di_ram0 (
-        .clk   (clk),
-        .en    (ram_enable[0]),
-        .we    (write_cycle),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[0]),
+        .we      (write_cycle),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[0])
     );
 
     ecr_sram_32x512 u_di_ram1 (
-        .clk   (clk),
-        .en    (ram_enable[1]),
-        .we    (write_cycle),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[1]),
+        .we      (write_cycle),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[1])
     );
 
     ecr_sram_32x512 u_di_ram2 (
-        .clk   (clk),
-        .en    (ram_enable[2]),
-        .we    (write_cycle),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[2])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[2]),
+        .we      (write_cycle),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[2])
     );
 
     // ------------------------------------------------------------

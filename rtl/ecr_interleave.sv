@@ -327,33 +327,36 @@ module ecr_interleave (
     assign write_word = {4{new_byte}};
 
     ecr_sram_32x512 u_ri_ram0 (
-        .clk   (clk),
-        .en    (ram_enable[0]),
-        .we    (finish),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[0]),
+        .we      (finish),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[0])
     );
 
     ecr_sram_32x512 u_ri_ram1 (
-        .clk   (clk),
-        .en    (ram_enable[1]),
-        .we    (finish),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[1]),
+        .we      (finish),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[1])
     );
 
     ecr_sram_32x512 u_ri_ram2 (
-        .clk   (clk),
-        .en    (ram_enable[2]),
-        .we    (finish),
-        .wmask (write_mask),
-        .addr  (word_addr),
-        .wdata (write_word),
-        .rdata (read_word[2])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_enable[2]),
+        .we      (finish),
+        .wmask   (write_mask),
+        .addr    (word_addr),
+        .wdata   (write_word),
+        .rdata   (read_word[2])
     );
 
     // ------------------------------------------------------------

@@ -5,6 +5,7 @@
 module ecr_regen (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        pos_strobe,
     input  logic        pos_seg_lock,
@@ -178,6 +179,7 @@ module ecr_regen (
     ecr_regen_trellis u_trellis (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .halt         (load_start),
         .init         (init_now),
         .init_encoder (init_encoder),

@@ -5,6 +5,7 @@
 module ecr_regen_trellis (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        halt,
     input  logic        init,
@@ -103,10 +104,23 @@ module ecr_regen_trellis (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (arrive) begin
-            queue[queue_tail] <= rib_byte;
+    // Each entry clocked only when written
+    for (genvar entry = 0; entry < 16; entry++) begin : g_queue
+        logic       entry_clock;
+        logic [7:0] entry_byte;
+
+        ecr_clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (arrive && (queue_tail == 4'(entry))),
+            .test_enable (scan_en),
+            .gclk        (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_byte <= rib_byte;
         end
+
+        assign queue[entry] = entry_byte;
     end
 
     // ============================================================
@@ -202,16 +216,32 @@ module ecr_regen_trellis (
         end
     end
 
-    // Reset because the symbols stepped before the first consume still
-    // clock the precoders.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int e = 0; e < 12; e++) begin
-                byte_held[e] <= '0;
+    // Held bytes are reset because the symbols stepped before the first
+    // consume still clock the precoders.
+    logic hold_load;
+
+    assign hold_load = consume && !halt && !init;
+
+    for (genvar entry = 0; entry < 12; entry++) begin : g_held
+        logic       held_clock;
+        logic [7:0] held_byte;
+
+        ecr_clock_gate u_held_gate (
+            .clk         (clk),
+            .enable      (hold_load && (encoder == 4'(entry))),
+            .test_enable (scan_en),
+            .gclk        (held_clock)
+        );
+
+        always_ff @(posedge held_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                held_byte <= '0;
+            end else begin
+                held_byte <= queue[queue_head];
             end
-        end else if (consume && !halt && !init) begin
-            byte_held[encoder] <= queue[queue_head];
         end
+
+        assign byte_held[entry] = held_byte;
     end
 
 endmodule

@@ -476,26 +476,43 @@ module ecr_rs_dec (
             ram_we    <= 1'b1;
             ram_addr  <= {in_slot, in_pos[7:2]};
             ram_wmask <= 4'b0001 << in_pos[1:0];
-            ram_wdata <= {4{in_byte}};
         end else if (grant_fix) begin
             ram_we    <= fix_write;
             ram_addr  <= {decode_slot, head_pos[7:2]};
             ram_wmask <= 4'b0001 << head_pos[1:0];
-            ram_wdata <= {4{fix_byte}};
         end else if (grant_tx) begin
             ram_we    <= 1'b0;
             ram_addr  <= cwr_addr;
         end
     end
 
+    // Write data
+    logic wdata_clock;
+
+    ecr_clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (grant_byte || grant_fix),
+        .test_enable (scan_en),
+        .gclk        (wdata_clock)
+    );
+
+    always_ff @(posedge wdata_clock) begin
+        if (grant_byte) begin
+            ram_wdata <= {4{in_byte}};
+        end else begin
+            ram_wdata <= {4{fix_byte}};
+        end
+    end
+
     ecr_sram_32x256 u_cw_ram (
-        .clk   (clk),
-        .en    (ram_en),
-        .we    (ram_we),
-        .wmask (ram_wmask),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_en),
+        .we      (ram_we),
+        .wmask   (ram_wmask),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (ram_rdata)
     );
 
     assign cwr_rdata = ram_rdata;
@@ -510,9 +527,7 @@ module ecr_rs_dec (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cw_ready  <= 4'b0000;
-            cw_packet <= '0;
-            cw_field  <= 4'b0000;
+            cw_ready <= 4'b0000;
         end else begin
             // Slots are written with constant indices: a part-select
             // with a variable base on the left was not read alike by
@@ -522,15 +537,40 @@ module ecr_rs_dec (
                     cw_ready[slot] <= 1'b1;
                 end
                 if (in_valid && in_slot == 2'(slot)) begin
-                    cw_ready[slot]           <= 1'b0;
-                    cw_packet[9 * slot +: 9] <= in_packet;
-                    cw_field[slot]           <= in_field;
+                    cw_ready[slot] <= 1'b0;
                 end
                 if (cwr_release && cwr_release_slot == 2'(slot)) begin
                     cw_ready[slot] <= 1'b0;
                 end
             end
         end
+    end
+
+    // Packet and field by slot
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+        logic       slot_clock;
+        logic [8:0] slot_packet;
+        logic       slot_field;
+
+        ecr_clock_gate u_packet_gate (
+            .clk         (clk),
+            .enable      (in_valid && (in_slot == 2'(slot))),
+            .test_enable (scan_en),
+            .gclk        (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                slot_packet <= '0;
+                slot_field  <= 1'b0;
+            end else begin
+                slot_packet <= in_packet;
+                slot_field  <= in_field;
+            end
+        end
+
+        assign cw_packet[9 * slot +: 9] = slot_packet;
+        assign cw_field[slot]           = slot_field;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@
 
 module ecr_sram_32x512 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        en,
     input  logic        we,
     input  logic [3:0]  wmask,
@@ -15,6 +16,7 @@ module ecr_sram_32x512 (
     logic [31:0] macro_dout;
     logic [31:0] port1_dout;
     logic        read_pending;
+    logic        rdata_clock;
 
     // Port 0 only. Port 1 shares the clock, so its pins are timed, and
     // is never selected.
@@ -32,13 +34,21 @@ module ecr_sram_32x512 (
         .dout1  (port1_dout)
     );
 
-    // Read data leaves the macro after the falling edge, so it is
-    // registered here before any logic.
     always_ff @(posedge clk) begin
         read_pending <= en & ~we;
-        if (read_pending) begin
-            rdata <= macro_dout;
-        end
+    end
+
+    ecr_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gclk        (rdata_clock)
+    );
+
+    // Read data leaves the macro after the falling edge, so it is
+    // registered here before any logic.
+    always_ff @(posedge rdata_clock) begin
+        rdata <= macro_dout;
     end
 
 endmodule

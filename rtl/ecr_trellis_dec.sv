@@ -162,13 +162,14 @@ module ecr_trellis_dec (
     assign ram_addr    = write_issue ? write_addr : read_addr;
 
     ecr_sram_32x256 u_tb_ram (
-        .clk   (clk),
-        .en    (ram_en),
-        .we    (ram_we),
-        .wmask (ram_wmask),
-        .addr  (ram_addr),
-        .wdata ({decisions, decisions}),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (ram_en),
+        .we      (ram_we),
+        .wmask   (ram_wmask),
+        .addr    (ram_addr),
+        .wdata   ({decisions, decisions}),
+        .rdata   (ram_rdata)
     );
 
     // ========================================================

@@ -86,7 +86,7 @@ reason = "level flag of the tx side, held for many tx cycles, two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_rx_fifo.mem*", "u_clean_fifo.mem*", "u_tx_fifo.mem*"]
+from   = ["u_rx_fifo.mem*", "u_clean_fifo.g_gated.g_word*", "u_tx_fifo.g_gated.g_word*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
 
 [[crossing]]

@@ -62,8 +62,9 @@ module ecr_clean_fifo_tb;
     logic                rd_ready;
 
     ecr_async_fifo #(
-        .WIDTH      (WIDTH),
-        .DEPTH_LOG2 (DEPTH_LOG2)
+        .WIDTH        (WIDTH),
+        .DEPTH_LOG2   (DEPTH_LOG2),
+        .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
         .wr_clk          (core_clk),
         .wr_domain_rst_n (core_rst_n),
@@ -79,6 +80,7 @@ module ecr_clean_fifo_tb;
         .rd_empty        (rd_empty),
         .rd_level        (rd_level),
         .rd_ready        (rd_ready),
+        .scan_en         (1'b0),
         .scan_mode       (1'b0)
     );
 

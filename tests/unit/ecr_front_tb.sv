@@ -185,6 +185,7 @@ module ecr_front_tb;
         .rd_data         (rxf_rd_data),
         .rd_empty        (rxf_empty),
         .rd_level        (rxf_rd_level),
+        .scan_en         (1'b0),
         .scan_mode       (1'b0)
     );
 
@@ -229,8 +230,9 @@ module ecr_front_tb;
     assign clf_wr_data = {1'b1, 1'b0, slot_sample_i, 1'b0, slot_sample_q};
 
     ecr_async_fifo #(
-        .WIDTH      (23),
-        .DEPTH_LOG2 (3)
+        .WIDTH        (23),
+        .DEPTH_LOG2   (3),
+        .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
         .wr_clk          (clk),
         .wr_domain_rst_n (core_rst_pin_n),
@@ -245,6 +247,7 @@ module ecr_front_tb;
         .rd_data         (clf_rd_data),
         .rd_empty        (clf_empty),
         .rd_level        (clf_level),
+        .scan_en         (1'b0),
         .scan_mode       (1'b0)
     );
 

@@ -104,6 +104,7 @@ module ecr_regen_pacing_tb;
     ecr_regen u_regen (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
         .pos_strobe     (pos_strobe),
         .pos_seg_lock   (1'b1),
         .pos_field_lock (pos_field_lock),

@@ -157,6 +157,7 @@ module ecr_transmit_tb;
         .rd_data         (rxf_rd_data),
         .rd_empty        (rxf_rd_empty),
         .rd_level        (),
+        .scan_en         (1'b0),
         .scan_mode       (1'b0)
     );
 
@@ -311,6 +312,7 @@ module ecr_transmit_tb;
     ecr_regen u_regen (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (1'b0),
         .pos_strobe     (pos_strobe),
         .pos_seg_lock   (1'b1),
         .pos_field_lock (pos_field_lock),
@@ -338,8 +340,9 @@ module ecr_transmit_tb;
     );
 
     ecr_async_fifo #(
-        .WIDTH      (7),
-        .DEPTH_LOG2 (3)
+        .WIDTH        (7),
+        .DEPTH_LOG2   (3),
+        .GATE_STORAGE (1'b1)
     ) u_tx_fifo (
         .wr_clk          (clk),
         .wr_domain_rst_n (core_rst_pin_n),
@@ -354,6 +357,7 @@ module ecr_transmit_tb;
         .rd_data         (txf_rd_data),
         .rd_empty        (txf_rd_empty),
         .rd_level        (txf_rd_level),
+        .scan_en         (1'b0),
         .scan_mode       (1'b0)
     );
 

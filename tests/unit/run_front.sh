@@ -6,11 +6,15 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/front/unit}
+cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
+    -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module ecr_front_tb \
     -Mdir "$build/obj" -o ecr_front_tb \
+    -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+    "$root/rtl/ecr_clock_gate.sv" \
     "$root/rtl/ecr_sync.sv" \
     "$root/rtl/ecr_reset_sync.sv" \
     "$root/rtl/ecr_async_fifo.sv" \

@@ -7,13 +7,17 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/regen/unit}
+cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
+    -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module ecr_transmit_tb \
     -Mdir "$build/obj" -o ecr_transmit_tb \
+    -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
     "$root/tb/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.v" \
+    "$rtl/ecr_clock_gate.sv" \
     "$rtl/ecr_sync.sv" \
     "$rtl/ecr_reset_sync.sv" \
     "$rtl/ecr_async_fifo.sv" \
