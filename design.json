@@ -29,6 +29,7 @@
     "rtl/ecr_tx_if.sv",
     "rtl/ecr_ref_delay.sv",
     "rtl/ecr_canceller_lane.sv",
+    "rtl/ecr_coef_update.sv",
     "rtl/ecr_canceller.sv",
     "rtl/ecr_regs.sv",
     "rtl/ceanothus_ecr.sv"

@@ -13,10 +13,11 @@ every symbol slot of seven ``core_clk`` cycles it produces one cleaned
 sample, subtracts the estimate from the received sample, and adapts
 every tap once by sign-error LMS.
 
-Each lane holds seven complex coefficients in a rotating register. The
-register advances once in each of the seven cycles of a slot, so each
-coefficient passes the lane's multiplier and update adder once per slot
-and the register is back in its home position at the end of the slot.
+Each lane holds seven complex coefficients in seven entries that stay
+in place. In each of the seven cycles of a slot the lane reads one
+entry, passes it through its multiplier and update adder, and writes
+the result back to the same entry, so every coefficient is used and
+updated once per slot. Each entry is clocked only in its own cycle.
 The reference symbols are held in a second rotating register, the
 window, which runs through all lanes. Lane sums are added in a
 pipelined tree after the last cycle of the slot.
@@ -263,14 +264,31 @@ tap of row 6 - p:
 So tap 0 (lane 0, row 0) passes in phase 6, when the newest word w(m)
 is available.
 
-4.2 Coefficient ring
+4.2 Coefficient entries
 ------------------------------------------------------------
 
-Each lane holds its coefficients in seven 40-bit positions C0 to C6 (I
-and Q). C0 is the arithmetic point. In every ring cycle C0 takes C1, C1
-takes C2 and so on, and C6 takes the updated C0. Every hop except
-C0 to C6 is flop to flop. After seven ring cycles every coefficient is
-back in its home position, where C(i) holds row 6 - i.
+Each lane holds its coefficients in seven 40-bit entries E0 to E6 (I
+and Q), where E(p) holds row 6 - p. A pass is seven consecutive cycles
+with pass phases 0 to 6: the cycles of an enabled slot, with the slot
+phase, or a sweep (section 6.3), with the sweep phase. In the pass
+cycle with phase p the lane reads E(p) into the arithmetic point (C0
+below), and E(p) takes the updated value at the end of that cycle. The
+read is a selection by pass phase that gives 0 in phase 7, when no pass
+runs. Every entry is read and written exactly once per pass, and an
+entry that is not in its cycle keeps its value.
+
+Releases 1.3 and earlier kept the coefficients in a rotating register,
+which shifted all seven positions in every pass cycle. Each pass cycle
+then clocked 40 x 7 coefficient flops in every lane, where the entries
+clock 40. In release 1.3's workload the rotating register and its
+leaves drew about 20 mW of 75.2 mW of logic power (run record *Power
+recovery of release 1.4*). The values read, written and used in the
+estimate are the same in both structures.
+
+The readback (section 6.4) takes the entry in turn of one lane. Each
+lane gives its entry, I or Q, on its readback outputs only while a
+readback of that lane waits, and 0 otherwise, so the wires from the
+twelve lanes to the readback stay quiet in normal operation.
 
 4.3 Window
 ------------------------------------------------------------
@@ -293,24 +311,25 @@ The window holds N + 3 symbol registers of 4 bits (valid and z):
      - 2
      - the two symbols that fall out of the last lane
 
-In a ring cycle X(L, i) takes X(L, i + 1). X(L, 6) takes the symbol at
+In a pass cycle of an enabled slot X(L, i) takes X(L, i + 1). X(L, 6) takes the symbol at
 the arithmetic point of lane L - 1, and X(0, 6) takes
 X(``LANES`` - 1, 1). The symbol at the arithmetic point is X(L, 0),
 except in lane 0 during phase 6, where it is the word register. In this
-way every symbol moves one tap per slot. In the phase 0 ring cycle,
+way every symbol moves one tap per slot. In the phase 0 pass cycle,
 tail 0 takes X(``LANES`` - 1, 0) and tail 1 takes tail 0.
 
 The update of tap k needs the word that is two taps older than the one
 in the estimate. Lane L reads it from X(L + 2, 0). Lanes ``LANES`` - 2
 and ``LANES`` - 1 read the symbol that lanes 0 and 1 used one cycle
 earlier, or in phase 0 tail 0 and tail 1. The increment
-x0 x 2^step is formed one ring cycle ahead in a register of each lane,
-so that the ring hop holds only the 20-bit addition and saturation.
+x0 x 2^step is formed one pass cycle ahead in a register of each lane,
+so that the path from an entry back to an entry holds only the
+selection, the 20-bit addition and saturation.
 
 4.4 Clock gates
 ------------------------------------------------------------
 
-Each lane has three ``ecr_clock_gate`` cells with ``test_enable`` tied
+Each lane has nine ``ecr_clock_gate`` cells with ``test_enable`` tied
 to ``scan_en``. Their enables are listed in the following table.
 
 .. list-table:: Clock gates of a lane
@@ -319,17 +338,17 @@ to ``scan_en``. Their enables are listed in the following table.
    * - Gate
      - Registers
      - Enabled in
-   * - coefficient
-     - C0 to C6
-     - ring cycles of enabled slots, sweep cycles
+   * - entry p (seven gates)
+     - E(p)
+     - pass cycles with pass phase p, in enabled slots and sweeps
    * - window
      - X(L, 0..6), increment, products
-     - ring cycles of enabled slots
+     - pass cycles of enabled slots
    * - sum
      - lane sum
-     - the cycle after each ring cycle of an enabled slot
+     - the cycle after each pass cycle of an enabled slot
 
-The coefficient and window registers have no reset. A clearing sweep
+The coefficient entries and window registers have no reset. A clearing sweep
 runs right after reset (section 6.2), and the fill count keeps the
 estimate and the update off until every symbol in use is real.
 
@@ -347,7 +366,7 @@ through the idle cycles.
    * - Cycle
      - Action
    * - phase 0 to 6
-     - each lane multiplies C0 (c16) by r of its symbol into the product register and writes back C0 plus increment to C6
+     - each lane multiplies C0 (c16) by r of its symbol into the product register and writes C0 plus increment back to its entry
    * - phase 3
      - y(n) = s(n) - est(n) is registered into ``cln_i``, ``cln_q``, ``cln_valid``
    * - phase 6
@@ -370,30 +389,30 @@ registers y = s in phase 3 and pulses ``cln_strobe`` in phase 6.
 6.1 Enable and adaptation
 ------------------------------------------------------------
 
-With en(m) = 0 the rings of slot m are gated off, the window does not
-move and y(m) = s(m). Because en is sampled in phase 6 and applies to a
-whole slot, every ring stops and starts in its home position. Setting
-``adapt_enable`` to 0 forces the increment to 0 from the next slot on,
-while the rings keep rotating and the estimate stays in use. The
+With en(m) = 0 no entry of slot m is written, the window does not move
+and y(m) = s(m). Because en is sampled in phase 6 and applies to a
+whole slot, a pass is always whole. Setting ``adapt_enable`` to 0
+forces the increment to 0 from the next slot on, while the passes go
+on and the estimate stays in use. The
 coefficients then keep their values exactly.
 
 6.2 Coefficient clear
 ------------------------------------------------------------
 
 ``coef_clear`` sets a pending clear, which is also set by reset. The
-next pass of the coefficient rings that starts after the cycle in which
-the clear was set is a clearing pass and writes 0 at every hop. A pass
-is either the ring cycles of an enabled slot or a sweep. The clear
+next pass that starts after the cycle in which the clear was set is a
+clearing pass and writes 0 to every entry. A pass is either the cycles
+of an enabled slot or a sweep. The clear
 also sets the fill count to 0 (section 3.5), which holds adaptation
 for N + 3 slots and keeps the estimate off for N slots.
 
 6.3 Sweep
 ------------------------------------------------------------
 
-When work waits for the coefficient rings and no slot brings them, the
-canceller rotates them itself. A sweep is seven consecutive cycles in
-which the coefficient rings rotate with zero increment, with pass
-phases 0 to 6 as in a slot. A sweep runs in the seven cycles that
+When work waits for a pass and no slot brings one, the canceller runs
+a pass itself. A sweep is seven consecutive cycles in which every
+entry is read and written back with zero increment, with pass phases
+0 to 6 as in a slot. A sweep runs in the seven cycles that
 follow a cycle in which all of the following hold:
 
 * a readback accepted in an earlier cycle waits for its capture, or a

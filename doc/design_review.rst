@@ -280,7 +280,73 @@ store (R13-6) was read in the same way before its RTL was written.
      - interleavers and trellis unit tests (the trellis test unlocks for three segments), bench ``fade`` and ``relock``; scan shift simulation on the routed netlist, passed in ``release_6``
      - closed
 
-5 Runs
+5 Reading of the release 1.4 respin
+============================================================
+
+The job of release 1.4, a respin that takes logic power below release
+1.3's at the same clock, function, pins and outline, was read against
+release 1.3's records before any change was made.
+
+.. list-table:: Findings on the release 1.4 respin
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R14-1
+     - In the store held in place the selected entry feeds the product and the update in the same cycle. A register after the selection would spread read, update and write-back over two cycles, against the one-cycle update of the specification, and the slot schedule has no spare cycle for a later estimate.
+     - serious
+     - Each entry is read, updated and written back in the pass cycle of its phase, with no register between (canceller section 4.2). The area is paid by the product's form, the quiet readback outputs and the gates on holding registers, each with its figure (run record *Power recovery of release 1.4*).
+     - canceller unit test with the check of the entry in turn against the pass phase; bench ``throughput`` and ``margin``
+     - open
+   * - R14-2
+     - Withdrawing the utilization margin lets in a layout that a later fix pushes over the 46.5% bound, since repair moved routed area by up to 0.18 points between layouts that differ by small changes.
+     - serious
+     - Every layout kept for the release lands at 46.32% or less. The lower bound stays at 45.5%, with a smaller outline below it.
+     - utilization check on each layout of the run record
+     - open
+   * - R14-3
+     - The trims were judged against the wrong slack: the worst setup path of release 1.3 is captured through a gate clone and a ring leaf 0.47 ns early, and the early leaves are the trimmed ones.
+     - minor
+     - A change of the trims is judged by setup on the slot timer's paths into the canceller's coefficients, by hold at ff and by skew at port registers, with the trim target kept 0.10 ns below the latest register.
+     - worst setup path and trims of each layout (run record)
+     - open
+   * - R14-4
+     - The insertion-delay margin of release 1.3 (0.124 ns) was spent without a split by stage, and the measures act on the latest register's gate and leaf.
+     - serious
+     - The latest core register's delay is split by stage on release 1.3's and release 1.2's layouts before any clock measure (clocking section 7), and every layout reports its latest register's latency.
+     - ``make clock-split`` on ``release_6`` and ``release_5``, and on each layout
+     - open
+   * - R14-5
+     - Counting only layouts that meet every target as attempts would give release 1.3 one attempt, and the job no end if no layout beats release 1.3.
+     - minor
+     - An attempt is a different, well-founded set of measures taken to a routed layout and judged against every target, its timing closure included. A layout below 75.21 mW that meets every target is released as 1.4, and otherwise release 1.3 stays the release with the result in the README.
+     - run record, README
+     - open
+   * - R14-6
+     - Each lane's entry in turn runs to the one readback register of the canceller. With the entries' values changing in every pass cycle, those twelve 40-bit buses toggle at the pass rate, and release 1.3's slew repair put 349 buffers on them (0.78 mW against 0.21 mW in release 1.2).
+     - minor
+     - A lane drives its readback outputs only while a readback of that lane waits (canceller section 4.2).
+     - canceller unit test, which fails when the select of the Q readback is held at 0
+     - open
+   * - R14-7
+     - The spare group of a control unit is placed at the median of the unit's cells. When placement moves that median beside a macro, where rows are cut, the group lies on no row and placement stops.
+     - minor
+     - Such a group moves to the nearest row above or below (floorplan section 8.3).
+     - placement of the store's first layout, which stopped before the fix
+     - open
+   * - R14-8
+     - A gate on a register array that is written one entry at a time (FIFO words, byte queue, held bytes, packet numbers) opens on the wrong entry when its index term is off by one, and data is lost without any timing or structural check seeing it. A gate on an SRAM read-data register that opens one cycle early takes the read data before the macro gives it.
+     - serious
+     - Each of the 57 new gates opens on its register's own write condition, with ``scan_en`` in shift and never on lock (R13-7). Registers stay whole under one gate only where they share a write condition.
+     - unit tests clean FIFO, transmit, RS decoder, interleavers and trellis, each failing on a mutant of its gates' enables (7 of 7 caught); bench ``axi``, ``fade``, ``throughput``, ``relock`` and ``workload``
+     - open
+
+6 Runs
 ============================================================
 
 A row is closed when its run exists and passed on the RTL of this

@@ -129,11 +129,15 @@ are gated off while segment sync is unlocked. Position counters
 (trellis phase, commutators, codeword and byte index) are never gated
 by the lock state, so the chain keeps its place through an unlock. The
 commutators' branch pointers and the trellis decoder's reorder entries
-are clocked only in the cycles that write them. The canceller's rotating
-registers are clock-enabled from the slot schedule, so they rotate
-exactly seven times a slot, and are gated off while the canceller is
+are clocked only in the cycles that write them. The canceller's window
+ring is clock-enabled from the slot schedule, so it rotates exactly
+seven times a slot, and each coefficient entry is clocked only in the
+pass cycle of its own phase. Both are gated off while the canceller is
 disabled. Turning adaptation off forces the coefficient increment to
-zero and never stops the rings. ``scan_en`` forces every gate on during
+zero and never stops the passes. The FIFO words written on
+``core_clk``, the regenerator's byte queue and held bytes, and the read
+data registers of the 32-bit SRAMs are clocked only when written, on
+the write alone and never on lock. ``scan_en`` forces every gate on during
 shift. ``scan_mode`` bypasses the reset synchronizers, so the reset pins
 reach the flops directly during test.
 
@@ -393,10 +397,11 @@ the trunk is designed (placed buffers on a double-spaced route from the
 pin straight to the canceller) and budgeted stage by stage to the
 farthest sink, because a stock tree would exceed the 4.0 ns insertion
 budget at the slow corner. The canceller's distribution has three
-buffer levels above its clock gates and leaves. Its leaves are
-sliced by bit, 2 bits of I or Q across all seven positions (14
-flops), so that every flop-to-flop hop of a rotating register stays on
-one leaf, with a local skew of at most 0.1 ns at the fast corner. Hold
+buffer levels above its clock gates and leaves. The leaves of each
+lane's window ring are sliced by bit, 2 bits across all seven
+positions (14 flops), so that every flop-to-flop hop of the ring stays
+on one leaf, with a local skew of at most 0.1 ns at the fast corner.
+Each coefficient entry (40 flops) has its own gate and leaves. Hold
 buffers are then expected below 3% of the standard-cell area.
 
 .. list-table:: Clock tree targets
@@ -469,7 +474,8 @@ Release 1.1 is the layout that went to masks. Release 1.2 was made
 after the RTL freeze in metal only, on that layout's spare cells.
 Release 1.3 is an all-layer respin that takes release 1.2's change into
 the sources and recovers logic power at the same clock, function and
-outline. Each change is listed below with its reason.
+outline, and release 1.4 is a second such respin. Each change is listed
+below with its reason.
 
 .. list-table:: Changes after release 1.1
    :header-rows: 1
@@ -498,3 +504,18 @@ outline. Each change is listed below with its reason.
        release 1.2's 80.1 mW of logic power, these 1,264 flops 4.8 mW
        of it (run record *Power analysis and recovery of release 1.3*,
        review finding R13-7).
+   * - 1.4
+     - The canceller's coefficients are held in seven entries per lane,
+       each read, updated and written back in the pass cycle of its
+       phase and clocked only then, in place of a rotating register
+       (canceller sections 1, 4.2 and 4.4). A lane drives its readback
+       outputs only while it is read. The storage of the clean and tx
+       FIFOs, the regenerator's byte queue and held bytes, the RS
+       decoder's write data and packet numbers, and the read data
+       registers of the 32-bit SRAMs are clocked only in the cycles
+       that write them (transmit section 2, RS decoder section 8).
+       Function, schedule and readback at the ports are unchanged.
+     - The rotating register and its leaves drew about 20 mW of release
+       1.3's 75.2 mW of logic power, and registers with enables that
+       hold most cycles 9.2 mW (run record *Power recovery of release
+       1.4*, review findings R14-1, R14-6 and R14-8).

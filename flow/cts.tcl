@@ -95,10 +95,11 @@ set leaf_bits   2
 set gate_leaves 3
 set gate_span   200.0
 
-# In the canceller, a leaf takes two bits of one ring across all
-# seven positions, so every shift hop of a ring starts and ends on
-# the same leaf.
-set ring_pattern {^u_canceller\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(coef_i|coef_q|window)\\?\[([0-6])\\?\]\\?\[([0-9]+)\\?\]}
+# In the canceller, a leaf takes two bits of the window ring across
+# all seven positions, so every shift hop of the ring starts and ends
+# on the same leaf. The coefficient entries hold in place and are
+# grouped by location like other registers.
+set ring_pattern {^u_canceller\.g_lane\\?\[([0-9]+)\\?\]\.u_lane\.(window)\\?\[([0-6])\\?\]\\?\[([0-9]+)\\?\]}
 
 # Pins are placed by the centre of their shapes, which for an SRAM is
 # far from the macro's origin.

@@ -211,8 +211,10 @@ module ecr_canceller #(
     logic [3:0]         arith_symbol [LANES];
     logic [3:0]         next_symbol  [LANES];
     logic [3:0]         last_symbol  [LANES];
-    logic signed [19:0] written_i    [LANES];
-    logic signed [19:0] written_q    [LANES];
+    logic signed [19:0] readback_value     [LANES];
+    logic signed [5:0]  readback_increment [LANES];
+    logic               readback_i         [LANES];
+    logic               readback_q         [LANES];
     logic signed [23:0] lane_sum_i   [LANES];
     logic signed [23:0] lane_sum_q   [LANES];
 
@@ -280,6 +282,7 @@ module ecr_canceller #(
 
         ecr_canceller_lane u_lane (
             .clk              (clk),
+            .rst_n            (rst_n),
             .scan_en          (scan_en),
             .ring_enable      (ring_cycle),
             .slot_enable      (slot_ring),
@@ -297,8 +300,10 @@ module ecr_canceller #(
             .arith_symbol     (arith_symbol[lane]),
             .next_symbol      (next_symbol[lane]),
             .last_symbol      (last_symbol[lane]),
-            .written_i        (written_i[lane]),
-            .written_q        (written_q[lane]),
+            .readback_i         (readback_i[lane]),
+            .readback_q         (readback_q[lane]),
+            .readback_value     (readback_value[lane]),
+            .readback_increment (readback_increment[lane]),
             .lane_sum_i       (lane_sum_i[lane]),
             .lane_sum_q       (lane_sum_q[lane])
         );
@@ -416,6 +421,50 @@ module ecr_canceller #(
     assign read_accept = coef_read_req && !read_wait && !read_take && !coef_read_ack;
     assign read_hit = read_wait && ring_cycle && pass_phase == read_phase;
 
+    // Only the lane being read drives its entry, and the others give 0
+    logic signed [19:0] lanes_value;
+    logic signed [5:0]  lanes_increment;
+
+    always_comb begin
+        lanes_value = 20'sd0;
+        lanes_increment = 6'sd0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            readback_i[lane] = read_wait && !read_select_q && read_lane == LANE_BITS'(lane);
+            readback_q[lane] = read_wait && read_select_q && read_lane == LANE_BITS'(lane);
+            lanes_value = lanes_value | readback_value[lane];
+            lanes_increment = lanes_increment | readback_increment[lane];
+        end
+    end
+
+    // The tap's entry and the terms of its update are captured in the
+    // read cycle, and the update is formed again in the take cycle, so
+    // that the lane selection stays off the update's path.
+    logic signed [19:0] capture_value;
+    logic signed [5:0]  capture_increment;
+    logic               capture_update;
+    logic               capture_negative;
+    logic               capture_clear;
+    logic signed [19:0] capture_updated;
+
+    always_ff @(posedge clk) begin
+        if (read_hit) begin
+            capture_value <= lanes_value;
+            capture_increment <= lanes_increment;
+            capture_update <= update_on;
+            capture_negative <= read_select_q ? error_negative_q : error_negative_i;
+            capture_clear <= clear_now;
+        end
+    end
+
+    ecr_coef_update u_readback_update (
+        .coef      (capture_value),
+        .increment (capture_increment),
+        .enable    (capture_update),
+        .negative  (capture_negative),
+        .clear     (capture_clear),
+        .updated   (capture_updated)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_wait <= 1'b0;
@@ -429,14 +478,9 @@ module ecr_canceller #(
         end else begin
             coef_read_ack <= read_take;
             read_take <= 1'b0;
+            // An index of N or more is answered with 0
             if (read_take) begin
-                if (read_zero) begin
-                    coef_read_data <= 20'd0;
-                end else if (read_select_q) begin
-                    coef_read_data <= written_q[read_lane];
-                end else begin
-                    coef_read_data <= written_i[read_lane];
-                end
+                coef_read_data <= read_zero ? 20'd0 : capture_updated;
             end
             if (read_accept) begin
                 read_lane <= read_lane_index[LANE_BITS-1:0];

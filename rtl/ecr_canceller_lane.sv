@@ -4,6 +4,7 @@
 
 module ecr_canceller_lane (
     input  logic               clk,
+    input  logic               rst_n,
     input  logic               scan_en,
 
     input  logic               ring_enable,
@@ -25,8 +26,10 @@ module ecr_canceller_lane (
     output logic [3:0]         arith_symbol,
     output logic [3:0]         next_symbol,
     output logic [3:0]         last_symbol,
-    output logic signed [19:0] written_i,
-    output logic signed [19:0] written_q,
+    input  logic               readback_i,
+    input  logic               readback_q,
+    output logic signed [19:0] readback_value,
+    output logic signed [5:0]  readback_increment,
     output logic signed [23:0] lane_sum_i,
     output logic signed [23:0] lane_sum_q
 );
@@ -35,16 +38,8 @@ module ecr_canceller_lane (
     // Clock gates
     // ========================================================
 
-    logic coef_clock;
     logic window_clock;
     logic sum_clock;
-
-    ecr_clock_gate u_coef_gate (
-        .clk         (clk),
-        .enable      (ring_enable),
-        .test_enable (scan_en),
-        .gclk        (coef_clock)
-    );
 
     ecr_clock_gate u_window_gate (
         .clk         (clk),
@@ -97,71 +92,127 @@ module ecr_canceller_lane (
     end
 
     // ========================================================
-    // Coefficient ring
+    // Coefficient store
     // ========================================================
+
+    // Entry e holds the coefficients of row 6 - e. They are read and
+    // written back in the pass cycle of phase e, the only cycle in which
+    // the entry's clock gate opens.
+    //
+    // The entry in turn is a one-hot register that advances in every
+    // pass cycle, so the selection comes straight from flops. Passes are
+    // always whole, so it points at entry 0 whenever no pass runs.
 
     logic signed [19:0] coef_i [7];
     logic signed [19:0] coef_q [7];
+    logic [6:0]         entry_turn;
+    logic signed [19:0] read_i;
+    logic signed [19:0] read_q;
+    logic signed [19:0] next_i;
+    logic signed [19:0] next_q;
 
-    function automatic logic signed [19:0] update_coef(
-        input logic signed [19:0] coef,
-        input logic signed [5:0]  step_value,
-        input logic               enable,
-        input logic               negative,
-        input logic               clear
-    );
-        logic signed [20:0] delta;
-        logic signed [20:0] sum;
-        if (!enable) begin
-            delta = 21'sd0;
-        end else if (negative) begin
-            delta = -21'(step_value);
-        end else begin
-            delta = 21'(step_value);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_turn <= 7'b0000001;
+        end else if (ring_enable) begin
+            entry_turn <= {entry_turn[5:0], entry_turn[6]};
         end
-        sum = 21'(coef) + delta;
-        if (clear) begin
-            return 20'sd0;
-        end else if (sum > 21'sd524287) begin
-            return 20'sd524287;
-        end else if (sum < -21'sd524288) begin
-            return -20'sd524288;
-        end else begin
-            return sum[19:0];
-        end
-    endfunction
-
-    always_ff @(posedge coef_clock) begin
-        for (int i = 0; i < 6; i++) begin
-            coef_i[i] <= coef_i[i + 1];
-            coef_q[i] <= coef_q[i + 1];
-        end
-        coef_i[6] <= update_coef(coef_i[0], increment, update_on, error_negative_i, clear_now);
-        coef_q[6] <= update_coef(coef_q[0], increment, update_on, error_negative_q, clear_now);
     end
 
-    assign written_i = coef_i[6];
-    assign written_q = coef_q[6];
+    // Read: AND-OR over the entries
+    always_comb begin
+        read_i = 20'sd0;
+        read_q = 20'sd0;
+        for (int e = 0; e < 7; e++) begin
+            read_i = read_i | (coef_i[e] & {20{entry_turn[e]}});
+            read_q = read_q | (coef_q[e] & {20{entry_turn[e]}});
+        end
+    end
+
+    ecr_coef_update u_update_i (
+        .coef      (read_i),
+        .increment (increment),
+        .enable    (update_on),
+        .negative  (error_negative_i),
+        .clear     (clear_now),
+        .updated   (next_i)
+    );
+
+    ecr_coef_update u_update_q (
+        .coef      (read_q),
+        .increment (increment),
+        .enable    (update_on),
+        .negative  (error_negative_q),
+        .clear     (clear_now),
+        .updated   (next_q)
+    );
+
+    // Write back: one clock gate per entry, open in its pass cycle only
+    for (genvar e = 0; e < 7; e++) begin : g_entry
+        logic               entry_clock;
+        logic signed [19:0] entry_i;
+        logic signed [19:0] entry_q;
+
+        ecr_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (ring_enable && entry_turn[e]),
+            .test_enable (scan_en),
+            .gclk        (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_i <= next_i;
+            entry_q <= next_q;
+        end
+
+        assign coef_i[e] = entry_i;
+        assign coef_q[e] = entry_q;
+    end
+
+    // Readback of the entry in turn. The outputs stay at 0 unless this
+    // lane is being read, so the long wires to the readback do not
+    // follow the entries in every pass cycle.
+    assign readback_value = (read_i & {20{readback_i}}) | (read_q & {20{readback_q}});
+    assign readback_increment = increment & {6{readback_i || readback_q}};
 
     // ========================================================
     // Products
     // ========================================================
 
-    logic signed [6:0]  regressor;
+    // The regressor 8 * s - 23 of symbol s is 1 + 8a + 16b with a and b
+    // small, so each product is a sum of three shifted copies of the
+    // coefficient.
+    function automatic logic signed [21:0] scale(
+        input logic signed [15:0] coef,
+        input logic        [3:0]  symbol
+    );
+        logic signed [21:0] base;
+        logic signed [21:0] eights;
+        logic signed [21:0] sixteens;
+        base = 22'(coef);
+        case (symbol[2:0])
+            3'd0, 3'd2: eights = -(base <<< 3);
+            3'd4, 3'd6: eights = base <<< 3;
+            default:    eights = 22'sd0;
+        endcase
+        case (symbol[2:0])
+            3'd0, 3'd1: sixteens = -(base <<< 4);
+            3'd5, 3'd6: sixteens = base <<< 4;
+            3'd7:       sixteens = base <<< 5;
+            default:    sixteens = 22'sd0;
+        endcase
+        if (!symbol[3]) begin
+            return 22'sd0;
+        end
+        return base + eights + sixteens;
+    endfunction
+
     logic signed [21:0] product_i;
     logic signed [21:0] product_q;
 
-    always_comb begin
-        if (arith_symbol[3]) begin
-            regressor = $signed({1'b0, arith_symbol[2:0], 3'b000}) - 7'sd23;
-        end else begin
-            regressor = 7'sd0;
-        end
-    end
-
     always_ff @(posedge window_clock) begin
-        product_i <= 22'($signed(coef_i[0][19:4]) * regressor);
-        product_q <= 22'($signed(coef_q[0][19:4]) * regressor);
+        product_i <= scale(read_i[19:4], arith_symbol);
+        product_q <= scale(read_q[19:4], arith_symbol);
     end
 
     // ========================================================

@@ -378,6 +378,21 @@ module ecr_canceller_tb;
         end
     end
 
+    // The entry in turn of every lane follows the pass phase, which
+    // holds only while every pass is whole
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_turn_check
+        always @(negedge clk) begin
+            if (rst_n && u_dut.ring_cycle
+                && u_dut.g_lane[lane].u_lane.entry_turn !== 7'(1 << u_dut.pass_phase)) begin
+                errors++;
+                if (errors < 10) begin
+                    $display("%0t lane %0d entry in turn %b in pass phase %0d", $time, lane,
+                             u_dut.g_lane[lane].u_lane.entry_turn, u_dut.pass_phase);
+                end
+            end
+        end
+    end
+
     // ========================================================
     // Stimulus
     // ========================================================

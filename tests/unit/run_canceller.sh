@@ -18,6 +18,7 @@ for lanes in ${LANES_LIST:-16 13}; do
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
         "$rtl/ecr_clock_gate.sv" \
         "$rtl/ecr_canceller_lane.sv" \
+        "$rtl/ecr_coef_update.sv" \
         "$rtl/ecr_canceller.sv" \
         "$root/tests/unit/ecr_canceller_tb.sv" > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
     echo "LANES=$lanes"
