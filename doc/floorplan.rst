@@ -484,7 +484,9 @@ stitching, as the table below lists.
      - as above
 
 The cells of a group are set side by side from their tie cell, and the
-detailed placer legalizes them. A group that lies in a guide region
+detailed placer legalizes them. A unit's median can fall beside a
+macro, where rows are cut, and such a group moves to the nearest row
+above or below it. A group that lies in a guide region
 (section 3) joins the region's group, since the legalizer pushes any
 other cell out of a region. Instances are named
 ``spare_<group>_<cell>``, with grid groups named by column and row

@@ -40,13 +40,12 @@ buffer_ports -inputs -outputs
 # Global placement
 # ============================================================
 
-# Nets are weighted by timing, but the placer keeps none of its own
-# buffers and sizes: in the first release 1.3 layout it added 6,135
-# buffers and sizes worth 42,284 um2 (13%) while every path met, and
-# utilization reached 46.63%. Placed without timing, the slot timer's
-# paths into the canceller's coefficient rings missed setup by 0.04 to
-# 0.06 ns after routing.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 \
+# Placement is not driven by timing. With timing weights the paths into
+# the canceller's coefficient entries came out about 1 ns short at
+# global route all the same, and their repair then resized some 5,400
+# cells where an untimed placement needed about 600 (0.27 points of
+# utilization).
+global_placement -density $place_density \
     -routability_driven -pad_left $cell_pad -pad_right $cell_pad
 
 # ============================================================

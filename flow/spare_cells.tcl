@@ -177,6 +177,18 @@ set spare_area 0.0
 foreach {group x y} $spare_points {
     set start_x [expr {$x - $spare_width / 2}]
     set place [spare_row_of $start_x $y]
+
+    # A median that falls where rows are cut (beside a macro) moves to
+    # the nearest row, up or down in steps of one row height.
+    for {set step 1} {$place eq "" && $step <= 40} {incr step} {
+        foreach offset [list [expr {$step * $spare_height}] [expr {-$step * $spare_height}]] {
+            set place [spare_row_of $start_x [expr {$y + $offset}]]
+            if {$place ne ""} {
+                set y [expr {$y + $offset}]
+                break
+            }
+        }
+    }
     if {$place eq ""} {
         error "spare_cells: group $group at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) is on no row"
     }
