@@ -72,8 +72,11 @@ set hold_margin 0.10
 
 # Setup is repaired with a margin here, because the global routes read
 # more slack than the extracted layout: a path into the canceller's
-# coefficient rings that repair left met came out 0.036 ns short.
-set route_setup_margin 0.15
+# coefficient rings that repair left met came out 0.036 ns short. With
+# 0.15 ns, the repair's finishing step resized 4,800 cells of the
+# coefficient store's layout to lift ends that already met by 0.08 ns
+# (0.26 points of utilization), so the margin is 0.10 ns.
+set route_setup_margin 0.10
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
