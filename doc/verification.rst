@@ -665,6 +665,10 @@ Each survivor and what now covers it is given in the table below.
      - bit 22 held at 0
      - event counter unit test, ``run_regs_counters.sh``
      - survivor
+   * - ``ecr_canceller_lane``, readback increment (release 1.4)
+     - bit 1 of lane 1's increment inverted on its readback outputs
+     - canceller unit test, ``run_canceller.sh``
+     - survivor
 
 6.1 Caught
 ------------------------------------------------------------
@@ -963,6 +967,32 @@ gated clocks became a memory cell in its proof, so no survivor was
 tried for equivalence. That RTL did not go into the release, and the
 commutator's pointers, which had the same form, were written as
 registers of their own generate blocks before the run above.
+
+6.7 Mutation check of release 1.4
+------------------------------------------------------------
+
+Release 1.4 changes the canceller's lanes and readback and puts clock
+gates on the FIFO words, the regenerator's queue and held bytes, the RS
+decoder's write data and packet numbers and the SRAM read data, so the
+mutants are drawn afresh. On the release RTL (run ``mutants_1_4``,
+``--only lock,design,bench,coverage,mutants``, 1,980 s for the mutants
+on eight cores) the check caught 26 of 30 over all modules and 17 of
+20 in control logic, proved three others equivalent and set 25 aside
+by its rule for RAM pins and scan mode. The survivors are the six of
+section 6 and one new one: bit 1 of lane 1's increment inverted on the
+lane's readback outputs. A read that lands in a pass cycle with
+adaptation on then returns the coefficient updated by a wrong step.
+The bench's readbacks did not land in such a cycle of lane 1, so the
+mutant is covered by the canceller unit test, whose readbacks run
+while the canceller adapts. ``tests/run_unit_mutants.sh`` applies it
+to every lane and sees ``run_canceller.sh`` fail, and a copy with the
+change in lane 1 alone fails the same test with 265 mismatches. Both
+bars pass, the one over all modules with no mutant to spare.
+
+Every entry of the coefficient store is a register of its own generate
+block. Written as one array under seven gated clocks, as in the first
+store of release 1.3, the store became a memory cell in the check's
+proofs (section 6.6).
 
 7 Netlist equivalence
 ============================================================

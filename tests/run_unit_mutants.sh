@@ -29,6 +29,7 @@ else
         "regen_debt regen_pacing"
         "interleave_finish interleavers"
         "regs_rs_failed regs_counters"
+        "canceller_readback_increment canceller"
     )
 fi
 
