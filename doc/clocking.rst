@@ -380,6 +380,68 @@ The other clock figures of the same layout are listed below.
 
 Every limit of section 2 is met at every corner.
 
+8.1 Insertion delay by stage
+------------------------------------------------------------
+
+``make clock-split`` times the final layout at ss with its extracted
+parasitics and splits the clock path of the latest ``core_clk``
+register by stage. In release 1.2 the latest register was an ungated
+canceller control register fed through region 3 (3.686 ns), so its
+column below is that of the latest register under the canceller hub
+(3.677 ns). The table compares releases 1.2 (run ``release_5``), 1.3
+(run ``release_6``) and 1.4 (run ``release_7``).
+
+.. list-table:: Latest core register's insertion delay at ss by stage (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+   * - pin and trunk
+     - 0.396
+     - 0.397
+     - 0.397
+   * - distribution (spine, hub, branch levels)
+     - 2.355
+     - 2.655
+     - 2.660
+   * - gate or clone
+     - 0.569
+     - 0.451
+     - 0.465
+   * - leaf
+     - 0.355
+     - 0.372
+     - 0.372
+   * - register wire
+     - 0.001
+     - 0.002
+     - 0.003
+   * - latest register
+     - 3.677
+     - 3.876
+     - 3.898
+   * - branch levels below the hub
+     - 2
+     - 3
+     - 3
+   * - gates, clones and drivers under the hub
+     - 200
+     - 324
+     - 269
+
+The rise of release 1.3 lies in the distribution (+0.300 ns). Its
+two-bit ring leaves and their gate clones raised the canceller's gates
+and drivers from 200 to 324, and a branch level takes at most 14, so a
+third buf_16 level was added below the hub (+0.269 ns, the hub itself
+0.024 ns slower). The gate stage was 0.118 ns faster, since its leaves
+were clkbuf_8 in place of clkbuf_16. In release 1.4 the coefficient
+entries hold in place, each with its own gate, and the canceller has
+269 gates, clones and drivers, still more than the 224 that two levels
+take, so the third level stays and the latest register (a lane sum
+behind a clone of its gate) lies within 0.022 ns of release 1.3's.
+
 9 Reset trees
 ============================================================
 

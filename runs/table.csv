@@ -63,3 +63,13 @@ gates_7,6_final,12,3024x2157,func+shift,0.294,0.000,0.094,none,0,3001304,46.01,g
 record_1_3,6_final,12,3024x2157,func+shift,0.286,0.000,0.076,none,0,2993154,45.94,make signoff SIGNOFF_RELEASE=--record on a clean clone of 234081e (gates_6): SIGNOFF PASS with 29 checks; figures recorded; power_mw 145.01; P_logic 75.21 mW
 gates_8,6_final,12,3024x2157,func+shift,0.259,0.000,0.088,none,0,2996536,45.94,gates_7 splitting a ring bit only over twice a leaf's span; 401 ring leaves; P_logic 76.61 mW
 release_6,6_final,12,3024x2157,func+shift,0.286,0.000,0.076,none,0,2993154,45.94,make signoff of release 1.3 (192b145) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to record_1_3; P_logic 75.21 mW (power_mw 145.01)
+store_7,6_final,12,3024x2157,func+shift,0.304,0.000,0.079,none,0,3023386,46.35,release 1.3's sources with the coefficients held in place; timing weights in placement; P_logic 59.90 mW (power_mw 129.69)
+store_8,6_final,12,3024x2157,func+shift,0.348,0.000,0.077,none,0,3026238,46.40,store_7 with quiet readback outputs; 40 more leaf drivers than store_7; P_logic 60.99 mW (power_mw 130.78)
+store_9,6_final,12,3024x2157,func+shift,0.250,0.000,0.078,none,0,3020382,46.31,store_8 placed without timing; 526 cells resized on global routes
+store_10,6_final,12,3024x2157,func+shift,0.422,0.000,0.084,none,0,3044026,46.67,store_8 with 57 gates on registers that hold most cycles; 6172 cells resized on global routes
+store_11,6_final,12,3024x2157,func+shift,0.438,0.000,0.082,none,0,3032200,46.49,store_10 with the product as a sum of three shifted copies; 5390 cells resized on global routes
+store_12,6_final,12,3024x2157,func+shift,0.315,0.000,0.090,none,0,3015117,46.22,store_11 placed without timing; 605 resized; P_logic 56.93 mW (power_mw 126.72); entries one array under seven clocks
+store_13,6_final,12,3024x2157,func+shift,0.236,0.000,0.085,none,0,3030151,46.46,store_12 with each entry a register of its own block; 5547 cells resized on global routes with the 0.15 ns margin
+store_14,6_final,12,3024x2157,func+shift,0.254,0.000,0.085,none,0,3013686,46.20,store_13 without the repair's finishing step on global routes; 750 resized
+store_15,6_final,12,3024x2157,func+shift,0.278,0.000,0.085,none,0,3013654,46.20,store_13 with a 0.10 ns setup margin on global routes; 746 resized; insertion 3.898 ns; layout of release 1.4
+record_1_4,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20,make signoff SIGNOFF_RELEASE=--record on a clean clone of c19e908 (store_15): SIGNOFF PASS with 29 checks; figures recorded; power_mw 125.51; P_logic 55.72 mW; own checks and proof passed; the margin run hit its 600 s watchdog under load and the bench script stopped without a line

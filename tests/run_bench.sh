@@ -12,7 +12,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
-watchdog=${BENCH_WATCHDOG:-300}
+watchdog=${BENCH_WATCHDOG:-600}
 # short runs first, so a fault is reported early
 all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock erasure workload relock_phases margin"
 
@@ -60,7 +60,9 @@ done
 status=0
 for test in "${tests[@]}"; do
     log="$build/$test.log"
-    # the margin run simulates one field for each of eight tx phases
+    # The margin run simulates one field for each of eight tx phases.
+    # With the coefficients held in place it took 590 s alone and
+    # relock_phases over 300 s, against 425 s and 190 s before.
     limit=$watchdog
     [ "$test" != margin ] || limit=$((2 * watchdog))
     start=$(date +%s.%N)
@@ -71,8 +73,9 @@ for test in "${tests[@]}"; do
     code=$?
     set -e
     wall=$(python3 -c "import time; print(f'{time.time() - $start:.1f}')")
-    # the simulator's own report follows the bench's last line
-    verdict=$(grep -v '^- ' "$log" | tail -n 1)
+    # The simulator's own report follows the bench's last line, and a
+    # run stopped by the watchdog may leave an empty log.
+    verdict=$(grep -v '^- ' "$log" | tail -n 1 || true)
     printf '%-12s %6s s  exit %3d  %s\n' "$test" "$wall" "$code" "$verdict"
     if [ "$code" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
         status=1
