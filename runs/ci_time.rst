@@ -79,3 +79,27 @@ shared the cores with them.
 
     9 passed, 0 failed
     real    22m27.030s
+
+5 Release 1.4
+============================================================
+
+A dry run on a clean clone of commit 6b8d152 (release 1.4) with an
+empty HOME took 27.8 minutes, beside the release run's flow and
+sign-off. The function checks set the time: the bench now simulates
+about 1.4 times slower with the coefficients held in place, and the
+mutants repeat its runs.
+
+::
+
+    PASS  unit  (195 s)
+    PASS  erasure-mutants  (165 s)
+    PASS  mutant-proofs  (1 s)
+    PASS  reset-x  (1 s)
+    PASS  flow  (61 s)
+    PASS  equivalence  (25 s)
+    PASS  early  (283 s)
+    PASS  floorplan  (40 s)
+    PASS  lock-design-bench  (1671 s)
+
+    9 passed, 0 failed
+    real    27m50.466s

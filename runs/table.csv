@@ -73,3 +73,4 @@ store_13,6_final,12,3024x2157,func+shift,0.236,0.000,0.085,none,0,3030151,46.46,
 store_14,6_final,12,3024x2157,func+shift,0.254,0.000,0.085,none,0,3013686,46.20,store_13 without the repair's finishing step on global routes; 750 resized
 store_15,6_final,12,3024x2157,func+shift,0.278,0.000,0.085,none,0,3013654,46.20,store_13 with a 0.10 ns setup margin on global routes; 746 resized; insertion 3.898 ns; layout of release 1.4
 record_1_4,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20,make signoff SIGNOFF_RELEASE=--record on a clean clone of c19e908 (store_15): SIGNOFF PASS with 29 checks; figures recorded; power_mw 125.51; P_logic 55.72 mW; own checks and proof passed; the margin run hit its 600 s watchdog under load and the bench script stopped without a line
+release_7,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20,make signoff of release 1.4 (6b8d152) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to record_1_4; P_logic 55.72 mW (power_mw 125.51)
