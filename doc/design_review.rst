@@ -272,7 +272,7 @@ store (R13-6) was read in the same way before its RTL was written.
      - serious
      - The store was built with a readback that captures the entry and the terms of its update in the read cycle and forms the updated value in the next (a first version through the lane selection missed setup by 0.22 ns at ss). It cut logic power by about 10 mW, but its layouts reached 46.59% utilization against the 46.5% bound, so release 1.3 keeps the rotating register (run record *Power analysis and recovery of release 1.3*, section 3).
      - canceller unit test with a check of the entry in turn against the pass phase; 5 of 5 mutants of the readback source, clear term, entry enable and turn caught; bench passed
-     - closed, not in the release
+     - closed, not in release 1.3; taken into release 1.4 (R14-1)
    * - R13-7
      - A gate on a position register that took the lock state into its enable would stop the commutators' branch pointers or the trellis decoder's reorder entries during an unlock, and the chain would lose its place (DR-06). A gate that is not opened in shift would break the scan chains through the 1,264 flops behind the new gates.
      - serious
@@ -301,50 +301,50 @@ release 1.3's records before any change was made.
      - In the store held in place the selected entry feeds the product and the update in the same cycle. A register after the selection would spread read, update and write-back over two cycles, against the one-cycle update of the specification, and the slot schedule has no spare cycle for a later estimate.
      - serious
      - Each entry is read, updated and written back in the pass cycle of its phase, with no register between (canceller section 4.2). The area is paid by the product's form, the quiet readback outputs and the gates on holding registers, each with its figure (run record *Power recovery of release 1.4*).
-     - canceller unit test with the check of the entry in turn against the pass phase; bench ``throughput`` and ``margin``
-     - open
+     - canceller unit test with the check of the entry in turn against the pass phase; bench ``throughput`` (7 core cycles a symbol) and ``margin`` (44.29 symbol periods) in ``release_7``
+     - closed
    * - R14-2
      - Withdrawing the utilization margin lets in a layout that a later fix pushes over the 46.5% bound, since repair moved routed area by up to 0.18 points between layouts that differ by small changes.
      - serious
      - Every layout kept for the release lands at 46.32% or less. The lower bound stays at 45.5%, with a smaller outline below it.
-     - utilization check on each layout of the run record
-     - open
+     - utilization check on each layout of the run record; 46.20% in ``record_1_4`` and ``release_7``
+     - closed
    * - R14-3
      - The trims were judged against the wrong slack: the worst setup path of release 1.3 is captured through a gate clone and a ring leaf 0.47 ns early, and the early leaves are the trimmed ones.
      - minor
      - A change of the trims is judged by setup on the slot timer's paths into the canceller's coefficients, by hold at ff and by skew at port registers, with the trim target kept 0.10 ns below the latest register.
-     - worst setup path and trims of each layout (run record)
-     - open
+     - worst setup path and trims of the release layout (run record, sections 4 and 8); the trims were not changed
+     - closed
    * - R14-4
      - The insertion-delay margin of release 1.3 (0.124 ns) was spent without a split by stage, and the measures act on the latest register's gate and leaf.
      - serious
      - The latest core register's delay is split by stage on release 1.3's and release 1.2's layouts before any clock measure (clocking section 7), and every layout reports its latest register's latency.
-     - ``make clock-split`` on ``release_6`` and ``release_5``, and on each layout
-     - open
+     - ``make clock-split`` on ``release_6`` and ``release_5``, then on each layout of the run record; 3.898 ns in ``release_7``
+     - closed
    * - R14-5
      - Counting only layouts that meet every target as attempts would give release 1.3 one attempt, and the job no end if no layout beats release 1.3.
      - minor
      - An attempt is a different, well-founded set of measures taken to a routed layout and judged against every target, its timing closure included. A layout below 75.21 mW that meets every target is released as 1.4, and otherwise release 1.3 stays the release with the result in the README.
-     - run record, README
-     - open
+     - run record section 3, README; ``store_15`` met every target at 55.72 mW
+     - closed
    * - R14-6
      - Each lane's entry in turn runs to the one readback register of the canceller. With the entries' values changing in every pass cycle, those twelve 40-bit buses toggle at the pass rate, and release 1.3's slew repair put 349 buffers on them (0.78 mW against 0.21 mW in release 1.2).
      - minor
      - A lane drives its readback outputs only while a readback of that lane waits (canceller section 4.2).
-     - canceller unit test, which fails when the select of the Q readback is held at 0
-     - open
+     - canceller unit test, which fails when the select of the Q readback is held at 0 and on the readback increment mutant (verification section 6.7); canceller control 1.80 mW of combinational power in ``record_1_4``
+     - closed
    * - R14-7
      - The spare group of a control unit is placed at the median of the unit's cells. When placement moves that median beside a macro, where rows are cut, the group lies on no row and placement stops.
      - minor
      - Such a group moves to the nearest row above or below (floorplan section 8.3).
-     - placement of the store's first layout, which stopped before the fix
-     - open
+     - placement of the store's first layout, which stopped before the fix; spare check of ``release_7`` (41 groups whole, reach 264 um)
+     - closed
    * - R14-8
      - A gate on a register array that is written one entry at a time (FIFO words, byte queue, held bytes, packet numbers) opens on the wrong entry when its index term is off by one, and data is lost without any timing or structural check seeing it. A gate on an SRAM read-data register that opens one cycle early takes the read data before the macro gives it.
      - serious
      - Each of the 57 new gates opens on its register's own write condition, with ``scan_en`` in shift and never on lock (R13-7). Registers stay whole under one gate only where they share a write condition.
-     - unit tests clean FIFO, transmit, RS decoder, interleavers and trellis, each failing on a mutant of its gates' enables (7 of 7 caught); bench ``axi``, ``fade``, ``throughput``, ``relock`` and ``workload``
-     - open
+     - unit tests clean FIFO, transmit, RS decoder, interleavers and trellis, each failing on a mutant of its gates' enables (7 of 7 caught); bench ``axi``, ``fade``, ``throughput``, ``relock`` and ``workload``; sign-off crossings and scan shift simulation in ``release_7``
+     - closed
 
 6 Runs
 ============================================================

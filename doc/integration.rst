@@ -11,8 +11,8 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``release_6`` (``make signoff`` from a clean checkout of
-commit 192b145, release 1.3, which builds the hand-off views as
+come from run ``release_7`` (``make signoff`` from a clean checkout of
+commit 6b8d152, release 1.4, which builds the hand-off views as
 well). The runs are listed in the run table.
 
 2 Pins
@@ -118,57 +118,57 @@ data.
      - Limit (insertion / skew)
    * - ``core_clk``, ``cfg_clk``
      - ss_100C_1v60
-     - 3.876
-     - 3.476
-     - 0.400
+     - 3.898
+     - 3.461
+     - 0.437
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - tt_025C_1v80
-     - 2.185
-     - 1.939
-     - 0.246
+     - 2.169
+     - 1.970
+     - 0.199
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - ff_n40C_1v95
-     - 1.473
-     - 1.279
-     - 0.194
+     - 1.456
+     - 1.304
+     - 0.152
      - 4.0 / 0.6
    * - ``rx_clk``
      - ss_100C_1v60
-     - 2.683
-     - 2.621
-     - 0.062
+     - 2.846
+     - 2.718
+     - 0.128
      - 3.0 / 0.5
    * - ``rx_clk``
      - tt_025C_1v80
-     - 1.516
-     - 1.481
-     - 0.035
+     - 1.609
+     - 1.524
+     - 0.085
      - 3.0 / 0.5
    * - ``rx_clk``
      - ff_n40C_1v95
-     - 1.028
-     - 1.006
-     - 0.021
+     - 1.084
+     - 1.026
+     - 0.058
      - 3.0 / 0.5
    * - ``tx_clk``
      - ss_100C_1v60
-     - 2.661
-     - 2.652
+     - 2.654
+     - 2.639
+     - 0.015
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - tt_025C_1v80
+     - 1.514
+     - 1.507
      - 0.008
      - 3.0 / 0.5
    * - ``tx_clk``
-     - tt_025C_1v80
-     - 1.521
-     - 1.515
-     - 0.005
-     - 3.0 / 0.5
-   * - ``tx_clk``
      - ff_n40C_1v95
-     - 1.043
-     - 1.040
-     - 0.003
+     - 1.041
+     - 1.036
+     - 0.005
      - 3.0 / 0.5
 
 The clocking document derives the core/cfg figure stage by stage.
@@ -226,45 +226,45 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.631 / 2.025
-     - 47.727 / 1.757
-     - 48.158 / 1.653
+     - 46.474 / 1.829
+     - 47.626 / 1.645
+     - 48.104 / 1.574
    * - ``rx_clean_*`` outputs
-     - 44.615 / 3.711
-     - 47.597 / 1.407
-     - 48.728 / 0.542
+     - 44.901 / 3.621
+     - 47.788 / 1.360
+     - 48.841 / 0.542
    * - ``tx_*`` outputs
-     - 38.863 / 3.749
-     - 41.852 / 1.423
-     - 42.889 / 0.552
+     - 39.198 / 3.848
+     - 41.980 / 1.472
+     - 42.974 / 0.587
    * - ``cfg_*`` inputs
-     - 3.510 / 0.457
-     - 7.980 / 0.176
-     - 9.751 / 0.073
+     - 3.582 / 0.404
+     - 8.128 / 0.177
+     - 9.737 / 0.085
    * - ``cfg_*`` outputs
-     - 10.955 / 0.923
-     - 12.049 / 0.447
-     - 12.474 / 0.270
+     - 10.752 / 1.027
+     - 11.978 / 0.489
+     - 12.438 / 0.296
    * - ``scan_in``, ``scan_en``
-     - 2.306 / 0.670
-     - 4.559 / 0.321
-     - 5.484 / 0.169
+     - 2.815 / 0.819
+     - 4.796 / 0.366
+     - 5.627 / 0.172
    * - ``scan_out``
-     - 3.883 / 1.197
-     - 5.606 / 0.588
-     - 6.244 / 0.376
+     - 4.527 / 1.477
+     - 5.938 / 0.733
+     - 6.487 / 0.493
 
-In shift the worst port slack is 14.260 / 0.458 ns at ss, 18.730 /
-0.176 ns at tt and 20.501 / 0.074 ns at ff, each on the ``cfg_*``
-inputs.
+In shift the worst port setup slack is on the ``cfg_*`` inputs, with
+14.332 ns at ss, 18.878 ns at tt and 20.487 ns at ff. The worst port
+hold slack in shift is on the ``rx_*`` inputs, with 0.329 ns at ss,
+0.145 ns at tt and 0.074 ns at ff.
 
-The setup slack of the ``cfg_*`` inputs in func fell from 5.427 ns in
-release 1.2 to 3.510 ns at ss. Its worst path runs from
-``cfg_araddr[11]`` through the address decode to ``u_regs.rdata[11]``
-in about 7.6 ns of logic. Release 1.3's flow repairs only the paths
-that fail, and this path, which meets, keeps the small cells of
-synthesis (an ``or4_1`` alone takes 1.25 ns). Release 1.2's path was
-not compared cell by cell.
+The setup slack of the ``cfg_*`` inputs in func is 3.582 ns at ss,
+against 3.510 ns in release 1.3 and 5.427 ns in release 1.2. In the
+flow's final timing report its worst path runs from ``cfg_araddr[11]``
+through the address decode to ``u_regs.rdata[27]`` in about 7.9 ns of
+logic, of which an ``or4b_2`` takes 1.86 ns and an ``or4bb_1``
+1.61 ns.
 
 5 Resets
 ============================================================
@@ -301,9 +301,9 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,350 pins 2.65 to 3.96 ns after
+At ss the core reset arrives at its 3,434 pins 2.48 to 4.20 ns after
 the synchronizer's scan bypass multiplexer, through 12 stages, with
-+7.350 ns of recovery and +2.209 ns of removal slack. Each reset pin
++6.886 ns of recovery and +2.006 ns of removal slack. Each reset pin
 drives its synchronizers and bypass multiplexers through a buffer tree
 of its own as well (clocking document, section 9).
 
@@ -326,16 +326,16 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops each
      - Domains
      - Lock-up latches
-   * - 0, 2, 4, 6
-     - 1,407
+   * - 0, 2, 5
+     - 1,421
      - ``core_clk``
      - none
-   * - 1, 3, 5
-     - 1,408
+   * - 1, 3, 4, 6
+     - 1,422
      - ``core_clk``
      - none
    * - 7
-     - 1,408
+     - 1,422
      - ``core_clk``, then ``cfg_clk``, ``rx_clk``, ``tx_clk``
      - ``scan_lockup_7_0`` to ``scan_lockup_7_2``, one at each change of domain
 
@@ -346,8 +346,9 @@ that the layout writes. The shift simulation on the routed netlist
 passes every chain. No test patterns are delivered with the block.
 
 Release 1.2 held the two copies of CONTROL bit 2 and the error
-sample's valid flag in spare flops on no chain. In release 1.3 they are
-flops of the RTL and lie on the chains, which hold 11,260 flops in all.
+sample's valid flag in spare flops on no chain. Since release 1.3 they
+are flops of the RTL and lie on the chains. In release 1.4 the chains
+hold 11,373 flops in all, against 11,260 in release 1.3.
 
 7 Power
 ============================================================
@@ -362,20 +363,20 @@ The static IR drop of the block, from its met5 straps to the cells, is
 specification allows 3% of the supply per rail (54 mV) from the chip's
 supply pins to the cells, and the drops of the levels add, so the block
 uses 1.6% of that budget and leaves the rest to the chip's grid. The
-power in the workload run at tt is 145.0 mW, of which the SRAMs take
+power in the workload run at tt is 125.5 mW, of which the SRAMs take
 69.8 mW (34.0 mW from the 4 mW and 2 mW per macro counted for IR drop,
 35.8 mW from their typical view). Both figures are estimates
-(section 8). Release 1.2 drew 149.9 mW.
+(section 8). Release 1.3 drew 145.0 mW.
 
 ``make power-report``, which ``make signoff`` runs after the sign-off
 command, splits the logic power (``power_mw`` less the SRAMs) of the
 workload run by unit, by class and by component, gives each clock gate
 with its registers and enable duty, and lists the registers clocked
-every cycle that hold most cycles. The logic power of release 1.3 is
-75.2 mW, against 80.1 mW in release 1.2, and is split by unit and class
+every cycle that hold most cycles. The logic power of release 1.4 is
+55.7 mW, against 75.2 mW in release 1.3, and is split by unit and class
 below (mW).
 
-.. list-table:: Logic power by unit and class, release 1.3
+.. list-table:: Logic power by unit and class, release 1.4
    :header-rows: 1
 
    * - Unit
@@ -384,77 +385,77 @@ below (mW).
      - Combinational
      - Total
    * - canceller lanes
-     - 3.23
-     - 20.11
-     - 9.45
-     - 32.80
+     - 1.59
+     - 8.95
+     - 12.75
+     - 23.29
    * - clock tree
-     - 26.26
+     - 19.18
      - 0
      - 0
-     - 26.26
+     - 19.18
+   * - trellis decoder
+     - 0.30
+     - 1.84
+     - 1.05
+     - 3.20
    * - canceller control
      - 0
-     - 1.06
-     - 2.29
-     - 3.35
+     - 1.15
+     - 1.79
+     - 2.94
    * - re-interleaver and regenerator
-     - 0.12
-     - 3.00
-     - 0.22
-     - 3.34
-   * - trellis decoder
-     - 0.34
-     - 1.92
-     - 1.01
-     - 3.27
-   * - FIFOs and synchronizers
-     - 0
-     - 1.14
-     - 0.13
-     - 1.27
+     - 0.20
+     - 1.93
+     - 0.19
+     - 2.32
    * - input and sync detection
      - 0
      - 0.87
-     - 0.31
-     - 1.18
-   * - RS decoder
-     - 0.06
-     - 0.93
-     - 0.05
-     - 1.04
-   * - deinterleaver
-     - 0.12
-     - 0.83
-     - 0.09
-     - 1.04
+     - 0.33
+     - 1.20
    * - registers
      - 0
      - 0.77
      - 0.03
      - 0.80
+   * - deinterleaver
+     - 0.14
+     - 0.53
+     - 0.07
+     - 0.73
+   * - RS decoder
+     - 0.09
+     - 0.58
+     - 0.04
+     - 0.71
    * - reference delay
      - 0
      - 0.32
-     - 0.42
-     - 0.75
+     - 0.38
+     - 0.71
+   * - FIFOs and synchronizers
+     - 0.08
+     - 0.39
+     - 0.08
+     - 0.56
    * - port buffers, scan and spares, other
      - 0
      - 0
-     - 0.12
-     - 0.12
+     - 0.09
+     - 0.09
    * - all
-     - 30.14
-     - 30.95
-     - 14.12
-     - 75.21
+     - 21.58
+     - 17.33
+     - 16.80
+     - 55.72
 
-Internal power is 49.36 mW of it, switching 25.86 mW and leakage
-0.27 uW. The clock gates and their clones sit in the units that they
+Internal power is 33.30 mW of it, switching 22.41 mW and leakage
+0.28 uW. The clock gates and their clones sit in the units that they
 gate, so the lanes' clock network is their gates.
 
-Of the 10,833 flops on ``core_clk``, 8,144 (75.2%) are clocked through
-a gate, against 60% in release 1.2. Every other clock's flops are
+Of the 10,946 flops on ``core_clk``, 8,936 (81.6%) are clocked through
+a gate, against 75.2% in release 1.3. Every other clock's flops are
 clocked every cycle. The gates are opened by their enables as listed
 below, in the workload run.
 
@@ -464,9 +465,9 @@ below, in the workload run.
    * - Gates
      - Flops behind each
      - Open
-   * - canceller lanes, coefficient rings (12)
-     - 280
-     - 94.1% of cycles
+   * - canceller lanes, coefficient entries (84)
+     - 40
+     - 13.4% of cycles
    * - canceller lanes, window rings (12)
      - 78
      - 94.1%
@@ -485,22 +486,35 @@ below, in the workload run.
    * - trellis decoder, reorder entries (48)
      - 9
      - 0.1%
+   * - SRAM read data (8)
+     - 32
+     - 26.3% (traceback SRAM), 0.6% to 1.6% (others)
    * - RS decoder, by stage (13)
      - 16 to 160
      - 0 to 3.2%
+   * - RS decoder, write data (1) and packet numbers (4)
+     - 32, 10
+     - 3.2%, 0.8%
    * - interleavers, capture, divider, word and request (4)
      - 12 to 55
      - 0.6% to 3.2%
+   * - clean FIFO and tx FIFO words (8 each)
+     - 23, 7
+     - 1.7%, 1.6%
+   * - regenerator, held bytes (12) and byte queue (16)
+     - 8
+     - 0.3%, 0.2%
    * - commutator branch pointers, deinterleaver and re-interleaver (52 each)
      - 8, 9
      - 0.1% at most
 
-The lanes' gates close only in the core cycles that carry no ring
-pass, so they save little. The other gates save most of their flops'
-clock power. The 2,612 ungated ``core_clk`` flops whose value changes
-in fewer than one cycle in eight draw 9.2 mW, the clean FIFO's storage
-(0.59 mW) the most (run record *Power analysis and recovery of release
-1.3*).
+The lanes' window and sum gates close only in the core cycles that
+carry no ring pass, so they save little. The other gates save most of
+their flops' clock power. The 1,873 ungated ``core_clk`` flops whose
+value changes in fewer than one cycle in eight draw 6.7 mW, the
+canceller's ``group_q`` and ``group_i`` registers (0.27 and 0.26 mW)
+the most. In release 1.3 the 2,612 such flops drew 9.2 mW (run record
+*Power analysis and recovery of release 1.3*).
 
 8 SRAM models and estimates
 ============================================================
@@ -550,6 +564,21 @@ outline, the pin positions, the macro positions and the supply straps
 are release 1.2's, and a chip takes release 1.3 by its new views. The
 logic power falls from 80.1 to 75.2 mW (section 7), and all 41 spare
 groups are whole again.
+
+9.3 Release 1.4
+------------------------------------------------------------
+
+Release 1.4 is a second all-layer respin with the function, registers
+seen at the pins, timing budgets and pins of release 1.3. The
+canceller's coefficients are held in place, each lane reading and
+writing one entry per pass cycle, and the FIFO words, the
+regenerator's byte queue and held bytes, the RS decoder's write data
+and packet numbers and the read data of the eight 32-bit SRAMs are
+clocked only when written. The outline, the pin positions, the macro
+positions and the supply straps are release 1.3's, and a chip takes
+release 1.4 by its new views. The logic power falls from 75.2 to 55.7 mW (section 7).
+The scan chains are restitched over the new registers, so a test
+program of release 1.3 does not apply.
 
 10 Hand-off views
 ============================================================
@@ -635,34 +664,34 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.457
-     - +0.460
-     - +0.286
+     - +0.404
+     - +0.409
+     - +0.278
    * - func
      - tt_025C_1v80
-     - +0.176
-     - +0.179
-     - +4.479
+     - +0.177
+     - +0.183
+     - +4.594
    * - func
      - ff_n40C_1v95
-     - +0.073
-     - +0.076
-     - +4.874
+     - +0.085
+     - +0.086
+     - +4.890
    * - shift
      - ss_100C_1v60
-     - +0.458
-     - +0.460
-     - +12.581
+     - +0.329
+     - +0.329
+     - +13.352
    * - shift
      - tt_025C_1v80
-     - +0.176
-     - +0.179
-     - +16.223
+     - +0.145
+     - +0.143
+     - +16.017
    * - shift
      - ff_n40C_1v95
      - +0.074
-     - +0.076
-     - +17.233
+     - +0.071
+     - +17.113
 
 The block's figures are reproduced from the hand-off views by linking
 ``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
@@ -677,14 +706,16 @@ by another tool can differ. The router's own extractor read 8.8% more
 capacitance with the same rules and 0.26 ns less setup slack at ss,
 which is why the hand-off SPEF now comes from the sign-off extractor
 (run record *Hand-off timing against sign-off*). At tt the hand-off
-views read +4.342 ns of setup slack in func, 0.137 ns below the
-sign-off figure. On the release 1.0 layout the gap was at most 0.03 ns
-and came from the SDC counting each port budget from one reference
-register at every corner. The path behind the gap on this layout has
-not been identified, and its cause was not checked.
+views read +4.594 ns of setup slack in func, the sign-off figure, and
+every setup figure of the hand-off views lies within 0.002 ns of the
+sign-off figure of its mode and corner. On the release 1.0 layout the
+gap was at most 0.03 ns and came from the SDC counting each port budget
+from one reference register at every corner. On the release 1.3 layout
+the hand-off views read 0.137 ns less setup slack at tt than the
+sign-off command, and the path behind that gap was not identified.
 
-Hold repair over all modes and corners together left 251 hold buffers
-of 1,807 um2, 0.28% of the 634,220 um2 of standard cells (limit 8%),
+Hold repair over all modes and corners together left 356 hold buffers
+of 2,313 um2, 0.36% of the 651,479 um2 of standard cells (limit 8%),
 as the project's hold-buffer script counts them on the final layout.
 
 12 Not run or not checked

@@ -1043,3 +1043,11 @@ On release 1.3's layout (run ``release_6``) the sign-off command proved
 10,710 of 11,296 registers' next states against the RTL and left 586 of
 34,460 compare points to random cycles, and ``make equiv-final`` proved
 the final netlist against the RTL at every point.
+
+On release 1.4's layout (run ``release_7``) the sign-off command proved
+11,394 of 11,409 registers' next states against the RTL and left 15 of
+34,799 compare points to random cycles, all of them in the RS
+decoder's locator (bits 3 to 7 of its discrepancy, partial sum and one
+coefficient). The canceller's estimate sums, left to random cycles in
+every earlier release, are among the proved points. ``make
+equiv-final`` proved the final netlist against the RTL at every point.
