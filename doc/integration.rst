@@ -283,7 +283,7 @@ behaviour.
      - During
      - After release
    * - ``core_rst_n``
-     - ``tx_valid`` and ``rx_clean_valid`` fall at the next ``tx_clk`` and ``rx_clk`` edge; core register and coefficient accesses return SLVERR
+     - ``tx_valid`` and ``rx_clean_valid`` fall at the next ``tx_clk`` and ``rx_clk`` edge; core register accesses and coefficient reads return SLVERR
      - east pins restart at the first field lock; control registers at their reset values
    * - ``rx_rst_n``
      - ``rx_clean_valid`` = 0; the east pins keep sending, with packets that are not refreshed sent as the invalid-packet pattern

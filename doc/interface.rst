@@ -20,7 +20,10 @@ of the 40 ns period.
    * - ``rx_clk``
      - in
      - 1
-     - recovered symbol clock, 10.762 MHz
+     - recovered symbol clock, 10.762 MHz. Once the rx domain has left
+       reset, ``rx_clk`` runs without a pause. A front end that stops or
+       slips its recovered clock holds ``rx_rst_n`` low across the stop,
+       which realigns the reference.
    * - ``rx_rst_n``
      - in
      - 1
@@ -40,7 +43,8 @@ of the 40 ns period.
    * - ``rx_clean_valid``
      - out
      - 1
-     - cleaned sample present
+     - ``rx_valid`` of the sample, so 0 marks the cleaned sample of an
+       erasure, whose value is on the data pins
    * - ``rx_clean_i``, ``rx_clean_q``
      - out
      - 11, 11
@@ -165,7 +169,7 @@ outputs change at most 11 ns after it.
 ============================================================
 
 The registers are 32 bits wide at byte addresses on the AXI4-Lite port.
-Control values live in the core domain as its own copies, reset by
+Control values and the counters live in the core domain, reset by
 ``core_rst_n`` only, so a cfg reset alone leaves the canceller running.
 Reads of control registers return the core's copies.
 
@@ -196,7 +200,11 @@ Reads of control registers return the core's copies.
      - STATUS
      - RO
      - 0
-     - bit 0 SEG_LOCK, bit 1 FIELD_LOCK, bit 2 TX_RUNNING, bit 3 REGEN_ALIGNED, bit 4 CORE_READY
+     - bit 0 SEG_LOCK, bit 1 FIELD_LOCK, bit 2 TX_RUNNING, bit 3 REGEN_ALIGNED, bit 4 CORE_READY.
+       REGEN_ALIGNED is set by each load and then gives the last
+       comparison. CORE_READY is 1 once the register block sees the core
+       out of reset. STATUS reads OKAY at any time, with bits 4:0 at 0 in
+       a core reset.
    * - 0x010
      - RS_CORRECTED
      - RO, write clears
@@ -216,7 +224,7 @@ Reads of control registers return the core's copies.
      - LOCK_LOSS_COUNT
      - RO, write clears
      - 0
-     - losses of segment lock, saturating
+     - losses of segment lock, the drop at an rx reset included, saturating
    * - 0x024
      - LANES
      - RO
@@ -242,12 +250,14 @@ canceller samples CANCEL_EN, ADAPT_EN, ERASURE_ADAPT and STEP once a
 slot, so a write takes effect at the next slot boundary. Writing
 BULK_DELAY, even with its present value, clears every coefficient and
 holds adaptation for one window. Write strobes are honoured per byte for
-CONTROL and BULK_DELAY. A write of any value to a counter clears it.
+CONTROL and BULK_DELAY. Reads return the fields as written. Bits not
+listed read 0 and ignore writes. A write of any value to a counter
+clears it.
 
 Responses are OKAY (0), SLVERR (2) and DECERR (3). An unmapped address,
 or a coefficient index k at or above ``LANES`` x 7, returns DECERR.
 Writes to read-only registers other than the counters are ignored with
-OKAY.
+OKAY, in a core reset too.
 
 3 Transfers
 ============================================================
@@ -315,7 +325,8 @@ does and what is seen at the ports during and right after it.
 A reset ends when its synchronizer releases the domain: two edges of the
 domain's clock after the pin rises. The register block sees the core out
 of reset four ``core_clk`` cycles after ``core_rst_n`` rises, so a core
-register or coefficient access accepted before then still returns SLVERR.
+register access or coefficient read accepted before then still returns
+SLVERR.
 A transfer offered in the first cycle after a reset ends is handled
 normally.
 
@@ -329,4 +340,6 @@ not in the codeword buffer when it is due, is sent as the invalid-packet
 pattern: codeword bytes 0 to 10 equal to 0xFF and bytes 11 to 206 equal
 to 0x00, trellis encoded like data. A receiver's RS decoder finds it
 uncorrectable, so missing packets are recognizable as bad. A packet
-found uncorrectable here is sent as received.
+found uncorrectable here is sent as received. After a restart that is
+not the first after a core reset, bytes that leave the re-interleaver's
+delayed branches within 10,608 bytes of it come from the earlier stream.

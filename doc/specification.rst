@@ -24,8 +24,9 @@ programmable bulk delay to the canceller, which subtracts their echo
 from the received samples. The cleaned samples leave on the west edge.
 
 Corrected codewords keep their parity and their randomization. The
-regenerated stream therefore equals the original transmitter's stream,
-and no byte-level re-encoding is needed.
+regenerated stream carries the original transmitter's bytes, so no
+byte-level re-encoding is needed. Its trellis encoders start from their
+own state, so its symbols can differ from the original's.
 
 The size is set by the canceller, which has ``LANES`` lanes of seven
 complex taps. ``LANES`` may be 12 to 20 and is chosen at the first
@@ -84,7 +85,10 @@ every mode.
    * - ``rx_clk``
      - 10.762 MHz (92.92 ns)
      - front end's recovered symbol clock
-     - asynchronous
+     - asynchronous. Once the rx domain has left reset, ``rx_clk`` runs
+       without a pause. A front end that stops or slips its recovered
+       clock holds ``rx_rst_n`` low across the stop, which realigns the
+       reference.
    * - ``tx_clk``
      - 10.762 MHz (92.92 ns)
      - modulator, frequency-locked to ``rx_clk``, unknown phase

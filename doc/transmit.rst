@@ -311,11 +311,12 @@ start after a load (S1) from the segment number. The byte stream
 restarts at the second row that begins after S1, or at the first row
 of the field when S1 is a field sync segment. Writing into the
 tx FIFO starts at the next segment start after S1 (S2) at which the
-tx FIFO write side is ready and ``tx_running`` is 0, so every byte
-sent was fetched after the load and the tx side is stopped. The first
-entry written carries the start marker. A field sync segment may be
-the first segment written, because its precode symbols come from the
-history.
+tx FIFO write side is ready and the tx side is stopped
+(``tx_running`` = 0). After a restart that is not the first after a
+core reset, bytes that leave the re-interleaver's delayed branches
+within 10,608 bytes of it come from the earlier stream. The first entry
+written carries the start marker. A field sync segment may be the first
+segment written, because its precode symbols come from the history.
 
 5.3 Allowance
 ------------------------------------------------------------
@@ -407,7 +408,7 @@ The following table gives what is produced and sent in each case.
    * - tx FIFO underflow
      - load, write start at S2
      - ``tx_valid`` = 0 until the restart
-   * - ``rx_rst_n`` asserted or slots stopped
+   * - ``rx_rst_n`` asserted
      - paced by the tx side as before
      - stream continues, missing packets as the invalid-packet pattern
    * - re-time
