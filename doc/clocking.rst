@@ -446,10 +446,10 @@ behind a clone of its gate) lies within 0.022 ns of release 1.3's.
 ============================================================
 
 Every reset synchronizer ends in its scan bypass multiplexer, whose
-output drives the asynchronous reset and set pins of its domain. There
-are ten: ``core``, ``cfg``, ``rx`` and ``tx``, and the write and read
-sides of the three FIFOs. The core reset reaches 3,348 pins across the
-whole die. Left to repair, it became a chain of 24 buffers, each
+output drives the asynchronous reset and set pins of its domain, and
+the first flop of each FIFO side's catch of that reset in another
+domain. There are four, ``core``, ``cfg``, ``rx`` and ``tx``. The core
+reset reaches 3,446 pins across the whole die. Left to repair, it became a chain of 24 buffers, each
 driving six to seventeen loads and the next, 7.95 ns deep at ss.
 
 Each multiplexer output now gets a tree at placement, after scan
@@ -480,8 +480,8 @@ below.
 The nets are kept from repair as well. With only the buffers kept, the
 tree stage saw the long branches as too slow and the leaves as open to
 their neighbours' switching, and put 46 buffers on the core tree, up to
-18 stages deep. The core tree holds 271 buffers in five levels of
-grouping, eleven stages from the multiplexer to the farthest pin.
+18 stages deep. The core tree holds 301 buffers in five levels of
+grouping, thirteen stages from the multiplexer to the farthest pin.
 
 The measured figures of the core reset, before and after, are listed
 below. Delay runs from the multiplexer output to the reset pins, and
@@ -516,17 +516,23 @@ session, by ``make reset-report``.
      - 2.65-3.96 / 1.47-2.17 / 0.97-1.41
      - +7.350 / +9.494 / +10.388
      - +2.209 / +1.205 / +0.769
+   * - reset trees, release 1.5 (run ``release_8``)
+     - ss / tt / ff
+     - 14
+     - 2.91-4.89 / 1.60-2.69 / 1.05-1.75
+     - +6.108 / +8.815 / +9.920
+     - +2.542 / +1.408 / +0.915
 
 The run record of the reset trees gives every domain and the runs that
 led to these rules.
 
-Each reset pin's port buffer drives the synchronizers of its domain and
-the FIFO sides that it resets. Up to release 1.2 repair buffered these
-nets, 28 buffers from ``core_rst_n`` alone. From release 1.3 each gets
-a tree by the same rules, with a ``buf_12`` repeater every 600 um on
-its branches. The pin nets are bounded by the 12.5 ns maximum delay of
-the reset pins, and their figures at ss in run ``release_6`` are
-listed below, with the port buffer counted.
+Each reset pin's port buffer drives the synchronizer of its domain and
+its bypass multiplexer. Up to release 1.2 repair buffered these nets,
+28 buffers from ``core_rst_n`` alone. From release 1.3 each gets a tree
+by the same rules, with a ``buf_12`` repeater every 600 um on its
+branches. The pin nets are bounded by the 12.5 ns maximum delay of the
+reset pins, and their figures at ss in run ``release_8`` are listed
+below, with the port buffer counted.
 
 .. list-table:: Reset pin nets at ss
    :header-rows: 1
@@ -537,22 +543,22 @@ listed below, with the port buffer counted.
      - Deepest
      - Slack
    * - ``core_rst_n``
-     - 7
-     - 12
-     - 8
-     - +5.538 ns
+     - 3
+     - 4
+     - 4
+     - +6.938 ns
    * - ``cfg_rst_n``
      - 3
      - 4
      - 4
-     - +7.429 ns
+     - +7.640 ns
    * - ``rx_rst_n``
-     - 5
-     - 13
-     - 13
-     - +6.275 ns
+     - 3
+     - 7
+     - 7
+     - +7.083 ns
    * - ``tx_rst_n``
+     - 3
      - 6
      - 6
-     - 6
-     - +6.004 ns
+     - +7.670 ns

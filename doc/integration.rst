@@ -283,17 +283,17 @@ behaviour.
      - During
      - After release
    * - ``core_rst_n``
-     - ``tx_valid`` and ``rx_clean_valid`` fall at the next ``tx_clk`` and ``rx_clk`` edge; core register accesses and coefficient reads return SLVERR
+     - ``tx_valid`` and ``rx_clean_valid`` fall at the third or fourth ``tx_clk`` and ``rx_clk`` edge; core register accesses and coefficient reads return SLVERR
      - east pins restart at the first field lock; control registers at their reset values
    * - ``rx_rst_n``
      - ``rx_clean_valid`` = 0; the east pins keep sending, with packets that are not refreshed sent as the invalid-packet pattern
      - regenerated timing unchanged; invalid-packet pattern for up to one field
    * - ``tx_rst_n``
      - ``tx_valid`` = 0
-     - the east pins restart at a segment start with the delay and the echo position unchanged
+     - the east pins restart at a segment start, once the receive side holds field lock, with the delay and the echo position unchanged
    * - ``cfg_rst_n``
      - every AXI ready and valid output low
-     - registers read the core's copies, which kept their values
+     - registers read the core's copies, which kept their values; a coefficient read cut short by the reset is completed before the next one
 
 No port accepts a transfer while the logic behind it is in reset, and a
 transfer offered in the first cycle after a reset ends is handled
@@ -301,11 +301,14 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,434 pins 2.48 to 4.20 ns after
-the synchronizer's scan bypass multiplexer, through 12 stages, with
-+6.886 ns of recovery and +2.006 ns of removal slack. Each reset pin
-drives its synchronizers and bypass multiplexers through a buffer tree
-of its own as well (clocking document, section 9).
+At ss the core reset arrives at its 3,446 pins 2.91 to 4.89 ns after
+the synchronizer's scan bypass multiplexer, through 14 stages, with
++6.108 ns of recovery and +2.542 ns of removal slack. Each reset pin
+drives only its own synchronizer and bypass multiplexer, through a
+buffer tree of its own as well (clocking document, section 9). The
+crossing FIFOs see another domain's reset through synchronizers of
+their own, so a reset of one domain reaches another domain's registers
+only at that domain's clock edges.
 
 6 Scan
 ============================================================

@@ -310,17 +310,17 @@ does and what is seen at the ports during and right after it.
      - During
      - After release
    * - ``core_rst_n``
-     - all decoding, regeneration and cancelling stop and clear; the crossing FIFOs show empty on both sides; ``tx_valid`` and ``rx_clean_valid`` fall at the first ``tx_clk`` and ``rx_clk`` edge after the assertion, because the pins are driven from registers in those domains; register reads of core registers and coefficient reads return SLVERR, writes to core registers return SLVERR and are dropped
+     - all decoding, regeneration and cancelling stop and clear; the crossing FIFOs show empty on both sides; ``tx_valid`` and ``rx_clean_valid`` fall at the third ``tx_clk`` and ``rx_clk`` edge after the assertion, or the fourth when it comes within a setup time of an edge, because those domains see the core reset through the FIFOs' synchronizers; register reads of core registers and coefficient reads return SLVERR, writes to core registers return SLVERR and are dropped
      - lock is acquired again; the first field lock loads the regenerator's timing; control values are at their reset values
    * - ``rx_rst_n``
      - no symbols reach the core, so no slots run; the cleaned outputs show ``rx_clean_valid`` = 0; the regenerator keeps sending, paced by tx, and packets that are not refreshed are sent as the invalid-packet pattern
      - slots restart and lock is dropped at once and acquired again; the input timing is compared with the regenerator's and, being unchanged, leaves the regenerated timing as it was; decoded bytes stay not good until the next field start, so packets up to one field after the reset are sent as the invalid-packet pattern; the canceller's reference keeps its alignment within one symbol
    * - ``tx_rst_n``
      - the east pins show ``tx_valid`` = 0; the regenerator steps once per received slot so its counters keep following the input timing; reference words are invalid
-     - the regenerator aligns its counters to the input timing plus 54 segments before the first symbol is sent; the tx side starts at a segment start with the fixed fill, so the delay and the echo's tap position are unchanged
+     - the regenerator aligns its counters to the input timing plus 54 segments before the first symbol is sent, at the first slot with field lock; the tx side starts at a segment start with the fixed fill, so the delay and the echo's tap position are unchanged
    * - ``cfg_rst_n``
      - the AXI port accepts nothing (every ready and valid output low)
-     - registers read back the core's copies, which kept their values; the canceller ran on
+     - registers read back the core's copies, which kept their values; the canceller ran on; a coefficient read that the reset cut short is completed in the core, and a coefficient read accepted before that waits for it
 
 A reset ends when its synchronizer releases the domain: two edges of the
 domain's clock after the pin rises. The register block sees the core out
@@ -335,7 +335,8 @@ normally.
 
 Before the first field lock after a core reset the regenerator sends
 nothing (``tx_valid`` = 0). Once running it never stops while
-``tx_clk`` runs. A packet that was not decoded while locked, or that is
+``tx_clk`` runs. After a tx reset or a tx FIFO underflow it is loaded
+again, and so restarts, at the first slot with field lock. A packet that was not decoded while locked, or that is
 not in the codeword buffer when it is due, is sent as the invalid-packet
 pattern: codeword bytes 0 to 10 equal to 0xFF and bytes 11 to 206 equal
 to 0x00, trellis encoded like data. A receiver's RS decoder finds it

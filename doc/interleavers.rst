@@ -277,9 +277,12 @@ equal to 0x00. After byte 206 of a valid packet ``cwr_release`` is
 pulsed with ``cwr_release_slot`` = s, in the same cycle as
 ``rib_valid``, so each packet is sent once.
 
-A branch that has not wrapped since reset returns 0x00 in place of the
-unwritten RAM contents, which keeps the transmit stream free of unknown
-values in four-state simulation.
+A branch that has not wrapped since reset holds no written byte. Its
+byte belongs to a packet from before the first load, so the
+invalid-packet pattern byte of its codeword position is sent in place of
+the RAM contents. A byte that leaves branch j at the request of codeword
+byte b entered 208 j bytes earlier, so it is byte (b - j) mod 207 of its
+packet, and it is 0xFF when 0 <= b - j <= 10 and 0x00 otherwise.
 
 6.4 Reload
 ------------------------------------------------------------

@@ -101,9 +101,11 @@ domain. What each reset does alone is given in the interface section. No
 port accepts a transfer while the logic behind it is in reset.
 
 The rx to core, core to rx and core to tx crossings use flop-based FIFOs
-with Gray pointers. Each side of a FIFO is reset by both domains' reset
-pins, so the FIFO is empty, drops writes and shows empty while either
-side is in reset, and is flushed when both are released. ``core_clk``
+with Gray pointers. Each side of a FIFO takes its own domain's reset at
+once and the other domain's reset through a synchronizer in its own
+clock, so the FIFO drops writes and shows empty while either side is in
+reset, and is flushed when both are released. A reset of one domain
+changes what another domain samples only at that domain's clock edges. ``core_clk``
 and ``cfg_clk`` share no synchronizer, because their paths are timed as
 one synchronous pair. The flops on either side of that pair that the
 other side reads are reset synchronously, so a reset of one side alone

@@ -292,7 +292,9 @@ whose received symbol has position P is given position
 which carries across segments and, at segment 0, into the previous
 field with the other parity. A load is requested by each of the
 following events. The first is carried out at its own strobe, the
-others at the next ``pos_strobe``:
+others at the next ``pos_strobe`` with ``pos_seg_lock`` and
+``pos_field_lock`` both 1, because the position bus gives the input
+timing only while the receive side is locked:
 
 * the first ``pos_field_sync`` with ``pos_field_lock`` after reset,
 * ``txf_wr_ready`` rising (the tx side out of reset) after the first load,
@@ -312,10 +314,13 @@ restarts at the second row that begins after S1, or at the first row
 of the field when S1 is a field sync segment. Writing into the
 tx FIFO starts at the next segment start after S1 (S2) at which the
 tx FIFO write side is ready and the tx side is stopped
-(``tx_running`` = 0). After a restart that is not the first after a
-core reset, bytes that leave the re-interleaver's delayed branches
-within 10,608 bytes of it come from the earlier stream. The first entry
-written carries the start marker. A field sync segment may be the first
+(``tx_running`` = 0). At the first start after a core reset, bytes
+that leave the re-interleaver's delayed branches before each branch has
+wrapped are sent as the invalid-packet pattern bytes of their codeword
+positions (interleavers section 6.3). After a restart that is not the
+first after a core reset, bytes that leave the re-interleaver's delayed
+branches within 10,608 bytes of it come from the earlier stream. The
+first entry written carries the start marker. A field sync segment may be the first
 segment written, because its precode symbols come from the history.
 
 5.3 Allowance
@@ -403,10 +408,10 @@ The following table gives what is produced and sent in each case.
      - load, slot-paced steps, nothing written
      - ``tx_valid`` = 0
    * - ``tx_rst_n`` released
-     - load, write start at S2
+     - load at the first slot with field lock, write start at S2
      - ``tx_valid`` = 0 until the start, then the stream at the delay D
    * - tx FIFO underflow
-     - load, write start at S2
+     - load at the first slot with field lock, write start at S2
      - ``tx_valid`` = 0 until the restart
    * - ``rx_rst_n`` asserted
      - paced by the tx side as before

@@ -126,13 +126,10 @@ reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
      - write and read clocks
    * - ``wr_domain_rst_n``, ``rd_domain_rst_n``
      - in
-     - the two domains' reset pins, unsynchronized
+     - the two domains' synchronized resets
    * - ``scan_en``
      - in
      - test enable of the word gates
-   * - ``scan_mode``
-     - in
-     - reset synchronizer bypass
    * - ``wr_en``, ``wr_data``
      - in
      - write strobe and word
@@ -144,7 +141,7 @@ reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
      - entries held, as seen through the synchronized read pointer
    * - ``wr_ready``
      - out
-     - the write side is out of reset
+     - the write side runs (both domains out of reset, as seen on ``wr_clk``)
    * - ``rd_en``
      - in
      - read strobe (ignored when empty)
@@ -157,11 +154,27 @@ reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
    * - ``rd_level``
      - out
      - entries held, as seen through the synchronized write pointer
+   * - ``rd_ready``
+     - out
+     - the read side runs (both domains out of reset, as seen on ``rd_clk``)
 
-Each side of the FIFO is reset by both reset pins and released through a
-reset synchronizer in its own clock. So the FIFO is empty, drops writes
-and shows empty while either domain is in reset, and starts flushed when
-both are out.
+Each side takes its own domain's reset at once. It sees the other
+domain's reset through three flops on its own clock, the first of which
+is cleared by that reset, so a reset of any width is seen, asserted and
+released at the side's own edges two to three cycles later. A side
+runs only while neither reset is seen. The pointers are never reset
+under a running side: a write side in reset keeps its pointer, and a
+read side that is in reset or sees the write side in reset takes the
+synchronized write pointer as its own. The FIFO therefore drops writes
+and shows empty while either domain is in reset and starts flushed
+when both are out. The pointers are cleared only while both domains
+are in reset, which gives them their power-up value, and the pointer
+synchronizers have no reset, so that a side in reset keeps following
+the other side's pointer.
+
+A read side that flushes may move its pointer by more than one entry
+at once, so the write side can see a wrong fill for one cycle before it
+sees the read domain's reset.
 
 With ``GATE_STORAGE`` = 1 each word is a register of its own behind an
 ``ecr_clock_gate`` on ``wr_clk``, opened only by a write to that word.

@@ -199,7 +199,7 @@ drives and checks, its clocks and its simulated length.
    * - ``reset_core``
      - 87.5 ns
      - core reset mid-traffic, then a stream with new timing
-     - east and west valid outputs low from the first edge of their clocks in reset, SLVERR for core registers and coefficients, reset values in the first cycle after the register block sees the core out of reset, new lock and delay, no stale packets
+     - east and west valid outputs low from the fourth edge of their clocks after the core reset and from the first in their own reset, SLVERR for core registers and coefficients, reset values in the first cycle after the register block sees the core out of reset, new lock and delay, no stale packets
      - 2.1 ms
    * - ``fade``
      - 92.92 ns

@@ -65,11 +65,10 @@ foreach {held unit} $synchronizers {
 # Reset pins
 # ============================================================
 
-# Each reset pin reaches its synchronizers, the FIFOs' own reset
-# synchronizers and the scan bypass multiplexers across the die, a few
-# loads up to 3 mm apart. Left to repair, core_rst_n passed 14 buffers
-# on its way to the rx FIFO. Each pin's port buffer gets a tree of the
-# same kind, with a buf_12 repeater every 600 um on its branches.
+# Each reset pin reaches its own domain's synchronizer and scan bypass
+# multiplexer, which may lie far from the pin. Each pin's port buffer
+# gets a tree of the same kind, with a buf_12 repeater every 600 um on
+# its branches, so that repair does not chain buffers on it.
 set pin_reach    600.0
 set pin_repeater sky130_fd_sc_hd__buf_12
 

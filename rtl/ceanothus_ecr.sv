@@ -136,21 +136,20 @@ module ceanothus_ecr #(
         .DEPTH_LOG2 (3)
     ) u_rx_fifo (
         .wr_clk          (rx_clk),
-        .wr_domain_rst_n (rx_rst_n),
+        .wr_domain_rst_n (rx_rst_sync_n),
         .wr_en           (rxf_wr_en),
         .wr_data         (rxf_wr_data),
         .wr_full         (),
         .wr_level        (),
         .wr_ready        (rxf_wr_ready),
         .rd_clk          (core_clk),
-        .rd_domain_rst_n (core_rst_n),
+        .rd_domain_rst_n (core_rst_sync_n),
         .rd_en           (rxf_rd_en),
         .rd_data         (rxf_rd_data),
         .rd_empty        (rxf_rd_empty),
         .rd_level        (),
         .rd_ready        (rxf_rd_ready),
-        .scan_en         (scan_en),
-        .scan_mode       (scan_mode)
+        .scan_en         (scan_en)
     );
 
     ecr_async_fifo #(
@@ -159,21 +158,20 @@ module ceanothus_ecr #(
         .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
         .wr_clk          (core_clk),
-        .wr_domain_rst_n (core_rst_n),
+        .wr_domain_rst_n (core_rst_sync_n),
         .wr_en           (clf_wr_en),
         .wr_data         (clf_wr_data),
         .wr_full         (),
         .wr_level        (),
         .wr_ready        (),
         .rd_clk          (rx_clk),
-        .rd_domain_rst_n (rx_rst_n),
+        .rd_domain_rst_n (rx_rst_sync_n),
         .rd_en           (clf_rd_en),
         .rd_data         (clf_rd_data),
         .rd_empty        (clf_rd_empty),
         .rd_level        (clf_rd_level),
         .rd_ready        (),
-        .scan_en         (scan_en),
-        .scan_mode       (scan_mode)
+        .scan_en         (scan_en)
     );
 
     // ============================================================
@@ -424,21 +422,20 @@ module ceanothus_ecr #(
         .GATE_STORAGE (1'b1)
     ) u_tx_fifo (
         .wr_clk          (core_clk),
-        .wr_domain_rst_n (core_rst_n),
+        .wr_domain_rst_n (core_rst_sync_n),
         .wr_en           (txf_wr_en),
         .wr_data         (txf_wr_data),
         .wr_full         (),
         .wr_level        (txf_wr_level),
         .wr_ready        (txf_wr_ready),
         .rd_clk          (tx_clk),
-        .rd_domain_rst_n (tx_rst_n),
+        .rd_domain_rst_n (tx_rst_sync_n),
         .rd_en           (txf_rd_en),
         .rd_data         (txf_rd_data),
         .rd_empty        (txf_rd_empty),
         .rd_level        (txf_rd_level),
         .rd_ready        (),
-        .scan_en         (scan_en),
-        .scan_mode       (scan_mode)
+        .scan_en         (scan_en)
     );
 
     ecr_tx_if u_tx_if (

@@ -132,18 +132,19 @@ module ecr_deinterleave (
     ecr_interleave_commutator #(
         .DESCENDING (1'b1)
     ) u_commutator (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .step        (tdb_valid),
-        .load        (tdb_index == 16'd0),
-        .load_branch (6'd0),
-        .ready       (address_ready),
-        .ram_select  (ram_select),
-        .word_addr   (word_addr),
-        .lane        (lane),
-        .pass        (pass),
-        .wrapped     ()
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .step           (tdb_valid),
+        .load           (tdb_index == 16'd0),
+        .load_branch    (6'd0),
+        .ready          (address_ready),
+        .ram_select     (ram_select),
+        .word_addr      (word_addr),
+        .lane           (lane),
+        .pass           (pass),
+        .wrapped        (),
+        .leaving_branch ()
     );
 
     // ------------------------------------------------------------

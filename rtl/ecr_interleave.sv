@@ -276,22 +276,24 @@ module ecr_interleave (
     logic [1:0] lane;
     logic       pass;
     logic       wrapped;
+    logic [5:0] branch;
 
     ecr_interleave_commutator #(
         .DESCENDING (1'b0)
     ) u_commutator (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .step        (state == PLAN),
-        .load        (branch_load),
-        .load_branch (branch_value),
-        .ready       (address_ready),
-        .ram_select  (ram_select),
-        .word_addr   (word_addr),
-        .lane        (lane),
-        .pass        (pass),
-        .wrapped     (wrapped)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .step           (state == PLAN),
+        .load           (branch_load),
+        .load_branch    (branch_value),
+        .ready          (address_ready),
+        .ram_select     (ram_select),
+        .word_addr      (word_addr),
+        .lane           (lane),
+        .pass           (pass),
+        .wrapped        (wrapped),
+        .leaving_branch (branch)
     );
 
     // Read data returns two cycles after the read
@@ -374,14 +376,22 @@ module ecr_interleave (
     end
 
     // A branch that has not wrapped since reset holds unwritten words,
-    // which are sent as zero to keep unknown values out of the stream.
+    // whose bytes belong to packets from before the first load. Each is
+    // sent as the invalid-packet pattern byte of its codeword position,
+    // (b - j) mod 207 for branch j at request byte b.
+    logic       unwritten_marked;
+    logic [7:0] unwritten_byte;
+
+    assign unwritten_marked = (byte_index >= {2'b00, branch}) && (byte_index - {2'b00, branch} <= LAST_MARKED);
+    assign unwritten_byte   = unwritten_marked ? 8'hFF : 8'h00;
+
     always_comb begin
         if (pass) begin
             leaving_byte = new_byte;
         end else if (wrapped) begin
             leaving_byte = branch_word[lane*8 +: 8];
         end else begin
-            leaving_byte = 8'd0;
+            leaving_byte = unwritten_byte;
         end
     end
 

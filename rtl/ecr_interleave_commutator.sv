@@ -16,7 +16,8 @@ module ecr_interleave_commutator #(
     output logic [8:0] word_addr,
     output logic [1:0] lane,
     output logic       pass,
-    output logic       wrapped
+    output logic       wrapped,
+    output logic [5:0] leaving_branch
 );
 
     localparam int BRANCHES = 52;
@@ -174,17 +175,19 @@ module ecr_interleave_commutator #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_select <= '0;
-            word_addr  <= '0;
-            lane       <= '0;
-            pass       <= 1'b0;
-            wrapped    <= 1'b0;
+            ram_select     <= '0;
+            word_addr      <= '0;
+            lane           <= '0;
+            pass           <= 1'b0;
+            wrapped        <= 1'b0;
+            leaving_branch <= '0;
         end else if (stage2_valid) begin
-            ram_select <= stage2_select;
-            word_addr  <= stage2_base + {3'b000, stage2_pointer[7:2]};
-            lane       <= stage2_pointer[1:0];
-            pass       <= stage2_pass;
-            wrapped    <= stage2_wrapped;
+            ram_select     <= stage2_select;
+            word_addr      <= stage2_base + {3'b000, stage2_pointer[7:2]};
+            lane           <= stage2_pointer[1:0];
+            pass           <= stage2_pass;
+            wrapped        <= stage2_wrapped;
+            leaving_branch <= stage2_branch;
         end
     end
 

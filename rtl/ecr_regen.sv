@@ -90,8 +90,11 @@ module ecr_regen (
     logic        init_field;
     logic        init_skip;
 
+    // The position bus gives the input timing only while the receive
+    // side is locked, so a requested load waits for field lock.
     assign first_lock    = pos_field_sync && pos_field_lock && !loaded;
-    assign load_start    = pos_strobe && !load_busy && (first_lock || (loaded && load_req));
+    assign load_start    = pos_strobe && !load_busy
+                        && (first_lock || (loaded && load_req && pos_seg_lock && pos_field_lock));
     assign regen_running = loaded && !load_busy;
 
     ecr_regen_load #(

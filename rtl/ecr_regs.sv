@@ -99,7 +99,8 @@ module ecr_regs #(
 
     // Each side's reset as the other side may read it: clocked only, so it
     // changes at edges. A toggle pair whose two sides are both in reset is
-    // cleared, and a side reset alone copies the other side's toggle.
+    // cleared. A cfg reset alone keeps its requests, so one that the core
+    // has taken is answered in pairs, and a core reset alone ends them.
     logic cfg_in_reset;
     logic core_in_reset;
 
@@ -216,14 +217,14 @@ module ecr_regs #(
         end
     end
 
-    // Request to the core, reset synchronously
+    // Request to the core, reset synchronously with the core
     always_ff @(posedge cfg_clk) begin
-        if (cfg_reset) begin
-            write_req_toggle <= core_in_reset ? 1'b0 : write_ack_toggle;
+        if (cfg_reset && core_in_reset) begin
+            write_req_toggle <= 1'b0;
             write_address    <= ADDR_ID;
             write_data       <= '0;
             write_strobe     <= '0;
-        end else if (aw_held && w_held && is_core_register(aw_address)) begin
+        end else if (!cfg_reset && aw_held && w_held && is_core_register(aw_address)) begin
             write_req_toggle <= ~write_req_toggle;
             write_address    <= aw_address;
             write_data       <= w_data;
@@ -240,10 +241,23 @@ module ecr_regs #(
     logic        coef_req_toggle;
     logic [7:0]  coef_index;
     logic        coef_quadrature;
+    logic        coef_idle;
+    logic        coef_accept;
+    logic        coef_deferred;
+    logic [7:0]  deferred_index;
+    logic        deferred_quadrature;
+    logic        coef_issue;
     logic [31:0] read_value;
     logic [1:0]  read_response;
 
     assign arready = !cfg_reset && !rvalid && !read_waiting;
+
+    // A coefficient read accepted while an earlier readback is still in
+    // the core, one cut short by a cfg reset, waits for its answer and
+    // is then issued.
+    assign coef_idle   = coef_ack_toggle == coef_req_toggle;
+    assign coef_accept = arvalid && arready && is_coefficient(araddr) && core_ready;
+    assign coef_issue  = (coef_accept && coef_idle) || (coef_deferred && coef_idle);
 
     always_comb begin
         read_value    = '0;
@@ -288,16 +302,26 @@ module ecr_regs #(
 
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            rvalid       <= 1'b0;
-            rdata        <= '0;
-            rresp        <= RESP_OKAY;
-            read_waiting <= 1'b0;
-            read_timer   <= '0;
+            rvalid              <= 1'b0;
+            rdata               <= '0;
+            rresp               <= RESP_OKAY;
+            read_waiting        <= 1'b0;
+            read_timer          <= '0;
+            coef_deferred       <= 1'b0;
+            deferred_index      <= '0;
+            deferred_quadrature <= 1'b0;
         end else begin
+            if (coef_deferred && coef_idle) begin
+                coef_deferred <= 1'b0;
+            end
+
             if (arvalid && arready) begin
-                if (is_coefficient(araddr) && core_ready && coef_ack_toggle == coef_req_toggle) begin
-                    read_waiting <= 1'b1;
-                    read_timer   <= '0;
+                if (coef_accept) begin
+                    read_waiting        <= 1'b1;
+                    read_timer          <= '0;
+                    coef_deferred       <= !coef_idle;
+                    deferred_index      <= araddr[9:2];
+                    deferred_quadrature <= araddr[11];
                 end else if (is_coefficient(araddr)) begin
                     rvalid <= 1'b1;
                     rdata  <= '0;
@@ -313,14 +337,15 @@ module ecr_regs #(
             // the core does not answer in time.
             if (read_waiting) begin
                 read_timer <= read_timer + 1'b1;
-                if (coef_ack_toggle == coef_req_toggle) begin
+                if (!coef_deferred && coef_idle) begin
                     read_waiting <= 1'b0;
                     rvalid       <= 1'b1;
                     rdata        <= {{12{coef_value[19]}}, coef_value};
                     rresp        <= coef_ok ? RESP_OKAY : RESP_SLVERR;
                 end else if (read_timer == READ_TIMEOUT - 1) begin
-                    read_waiting <= 1'b0;
-                    rvalid       <= 1'b1;
+                    read_waiting  <= 1'b0;
+                    coef_deferred <= 1'b0;
+                    rvalid        <= 1'b1;
                     rdata        <= '0;
                     rresp        <= RESP_SLVERR;
                 end
@@ -332,15 +357,16 @@ module ecr_regs #(
         end
     end
 
+    // The index holds while the core has a request, across a cfg reset too
     always_ff @(posedge cfg_clk) begin
-        if (cfg_reset) begin
-            coef_req_toggle <= core_in_reset ? 1'b0 : coef_ack_toggle;
+        if (cfg_reset && core_in_reset) begin
+            coef_req_toggle <= 1'b0;
             coef_index      <= '0;
             coef_quadrature <= 1'b0;
-        end else if (arvalid && arready && is_coefficient(araddr) && core_ready && coef_ack_toggle == coef_req_toggle) begin
+        end else if (!cfg_reset && coef_issue) begin
             coef_req_toggle <= ~coef_req_toggle;
-            coef_index      <= araddr[9:2];
-            coef_quadrature <= araddr[11];
+            coef_index      <= coef_deferred ? deferred_index : araddr[9:2];
+            coef_quadrature <= coef_deferred ? deferred_quadrature : araddr[11];
         end
     end
 

@@ -92,8 +92,17 @@ reason = "FIFO words, read only at entries that the synchronized write pointer s
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n", "rx_rst_n", "tx_rst_n"]
+to     = ["u_core_reset.*", "u_cfg_reset.*", "u_rx_reset.*", "u_tx_reset.*"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through two-stage reset synchronizers in each domain"
+reason = "asynchronous reset pins, each reaching only the two-stage reset synchronizer of its own domain, so its assertion reaches that domain's flops at once and its release at a clock edge; other domains see it only through synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.held", "u_rx_reset.held", "u_tx_reset.held"]
+to     = ["u_rx_fifo.rd_caught", "u_rx_fifo.wr_caught", "u_clean_fifo.rd_caught", "u_clean_fifo.wr_caught",
+          "u_tx_fifo.rd_caught", "u_tx_fifo.wr_caught"]
+modes  = ["func"]
+reason = "a domain's synchronized reset clears only the first flop of a three-flop catch on each FIFO side in another domain, which sees the reset asserted and released at its own clock edges"
 
 [[crossing]]
 scheme = "other"

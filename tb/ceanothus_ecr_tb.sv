@@ -609,13 +609,19 @@ module ceanothus_ecr_tb;
     // Monitors
     // ============================================================
 
+    // A core reset reaches the rx and tx sides through the FIFOs' reset
+    // synchronizers, so their outputs fall by the fourth edge after it.
+    localparam int CORE_RESET_EDGES = 4;
+
     task automatic rx_side();
         bit in_reset;
+        int core_reset_edges = 0;
         forever begin
             @(posedge rx_clk);
             rx_edge++;
             rx_edge_time = $realtime;
-            in_reset = !rx_rst_n || !core_rst_n;
+            core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+            in_reset = !rx_rst_n || core_reset_edges >= CORE_RESET_EDGES;
             #(42.0);
             drive_symbol(rx_edge + 1, rx_edge_time + rx_period_ns);
             #(rx_period_ns - 44.0);
@@ -630,11 +636,13 @@ module ceanothus_ecr_tb;
 
     task automatic tx_side();
         bit in_reset;
+        int core_reset_edges = 0;
         forever begin
             @(posedge tx_clk);
             tx_edge++;
             tx_edge_time = $realtime;
-            in_reset = !core_rst_n || !tx_rst_n;
+            core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+            in_reset = !tx_rst_n || core_reset_edges >= CORE_RESET_EDGES;
             #(rx_period_ns - 2.0);
             tx_latest = tx_edge;
             tx_log_stamp[tx_edge % TX_RING] = tx_edge;

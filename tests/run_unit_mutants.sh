@@ -63,7 +63,7 @@ for entry in "${cases[@]}"; do
     if RTL_DIR="$copy/rtl" BUILD_DIR="$copy/test" bash "$src/tests/unit/run_$test.sh" > "$copy/test.log" 2>&1; then
         echo "FAIL  $mutant: run_$test.sh passed ($((SECONDS - start)) s)"
         missed=$((missed + 1))
-    elif line=$(grep -m1 -E '^(- error at|ERROR |0 passed, [0-9]+ failed)' "$copy/test.log"); then
+    elif line=$(grep -m1 -E '^(- error at|ERROR |FAIL: |0 passed, [0-9]+ failed)' "$copy/test.log"); then
         echo "PASS  $mutant caught by run_$test.sh ($((SECONDS - start)) s), changed:$changed"
         echo "      $line"
         caught=$((caught + 1))

@@ -80,8 +80,7 @@ module ecr_clean_fifo_tb;
         .rd_empty        (rd_empty),
         .rd_level        (rd_level),
         .rd_ready        (rd_ready),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0)
+        .scan_en         (1'b0)
     );
 
     // ============================================================

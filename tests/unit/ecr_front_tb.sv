@@ -185,8 +185,7 @@ module ecr_front_tb;
         .rd_data         (rxf_rd_data),
         .rd_empty        (rxf_empty),
         .rd_level        (rxf_rd_level),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0)
+        .scan_en         (1'b0)
     );
 
     ecr_slot_timer u_slot_timer (
@@ -247,8 +246,7 @@ module ecr_front_tb;
         .rd_data         (clf_rd_data),
         .rd_empty        (clf_empty),
         .rd_level        (clf_level),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0)
+        .scan_en         (1'b0)
     );
 
     // ============================================================

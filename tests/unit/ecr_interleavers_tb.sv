@@ -41,26 +41,35 @@ module ecr_interleavers_tb;
         return mixed[20:13];
     endfunction
 
-    // Reference interleaver: branch j is a FIFO of 4j bytes, kept as a ring
+    // Reference interleaver: branch j is a FIFO of 4j bytes, kept as a ring.
+    // A place not yet written gives 0, or, when the request's codeword
+    // position b is given, the invalid-packet pattern byte of position
+    // (b - j) mod 207, the byte that would have entered 208 j bytes earlier.
     class interleaver_model;
         logic [7:0] ring [BRANCHES][4*BRANCHES];
+        bit         written [BRANCHES][4*BRANCHES];
         int         head [BRANCHES];
 
         function new();
             for (int branch = 0; branch < BRANCHES; branch++) begin
                 head[branch] = 0;
                 for (int place = 0; place < 4 * BRANCHES; place++) begin
-                    ring[branch][place] = 8'd0;
+                    ring[branch][place]    = 8'd0;
+                    written[branch][place] = 1'b0;
                 end
             end
         endfunction
 
-        function logic [7:0] shift(int branch, logic [7:0] entering);
+        function logic [7:0] shift(int branch, logic [7:0] entering, int position = -1);
             logic [7:0] leaving;
             if (branch == 0) begin
                 return entering;
             end
             leaving = ring[branch][head[branch]];
+            if (!written[branch][head[branch]] && position >= 0) begin
+                leaving = (((position - branch + PACKET_BYTES) % PACKET_BYTES) <= 10) ? 8'hFF : 8'h00;
+            end
+            written[branch][head[branch]] = 1'b1;
             ring[branch][head[branch]] = entering;
             head[branch] = (head[branch] + 1) % (4 * branch);
             return leaving;
@@ -356,7 +365,7 @@ module ecr_interleavers_tb;
                 packet_valid = cw_ready[slot] && cw_packet[9 * slot +: 9] == 9'(packet) && cw_field[slot] == field[0];
             end
             entering = packet_valid ? codeword_byte(field, packet, position) : ((position <= 10) ? 8'hFF : 8'h00);
-            leaving = tx_reference.shift(branch, entering);
+            leaving = tx_reference.shift(branch, entering, position);
             release_expected = packet_valid && position == PACKET_BYTES - 1;
 
             @(posedge clk);

@@ -157,8 +157,7 @@ module ecr_transmit_tb;
         .rd_data         (rxf_rd_data),
         .rd_empty        (rxf_rd_empty),
         .rd_level        (),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0)
+        .scan_en         (1'b0)
     );
 
     logic       slot_start;
@@ -357,8 +356,7 @@ module ecr_transmit_tb;
         .rd_data         (txf_rd_data),
         .rd_empty        (txf_rd_empty),
         .rd_level        (txf_rd_level),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0)
+        .scan_en         (1'b0)
     );
 
     ecr_tx_if u_tx_if (
