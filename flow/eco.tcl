@@ -250,17 +250,20 @@ puts "eco: [llength $resized] clock leaves resized"
 # long nets into SRAM address pins come out slower once extracted
 # (0.546 ns against the 0.5 ns limit at ss). The driver of each pin over
 # slew_limit in any scene is replaced by the same cell of at least twice
-# the drive. The bound sits 10% under the limit, because sign-off's own
-# extraction reads about 2% higher, and it replaces the SDC's limit for
-# the rest of this stage, which writes no constraints.
+# the drive, or by the strongest larger one where no such cell may be
+# used: a buf_8 repeater of the core reset tree reached 0.550 ns with
+# buf_16 kept out. The bound sits 10% under the limit, because
+# sign-off's own extraction reads about 2% higher, and it replaces the
+# SDC's limit for the rest of this stage, which writes no constraints.
 set slew_limit 0.45
 
 proc stronger_master {name} {
     if {![regexp {^(.*_)([0-9]+)$} $name -> family size]} {
         return ""
     }
+    set larger ""
     foreach candidate {2 3 4 6 8 12 16} {
-        if {$candidate < 2 * $size} continue
+        if {$candidate <= $size} continue
         set master ${family}$candidate
         if {[[ord::get_db] findMaster $master] eq "NULL"} continue
         set excluded 0
@@ -269,11 +272,13 @@ proc stronger_master {name} {
                 set excluded 1
             }
         }
-        if {!$excluded} {
+        if {$excluded} continue
+        if {$candidate >= 2 * $size} {
             return $master
         }
+        set larger $master
     }
-    return ""
+    return $larger
 }
 
 foreach mode {func shift} {
