@@ -29,7 +29,7 @@ export FLOW_BUILD_DIR  = $(FLOW_DIR)
 
 .PHONY: all synth floorplan place cts route eco final gds reports flow-check early equiv fpcheck fpcheck-bad \
         picture clock-stages clock-split clock-check hold-check util-check backend-bad scan-check scan-shift signoff signoff-checks bench-figures clean FORCE \
-        handoff handoff-read handoff-bad equiv-final reset-report spare-check power-report erasure-mutants ci ci-lock-design-bench ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
+        handoff handoff-read handoff-bad equiv-final reset-report spare-check power-report erasure-mutants ci ci-lock-design-bench ci-port-faults ci-unit ci-erasure-mutants ci-mutant-proofs ci-flow ci-equivalence ci-early ci-floorplan
 
 all: place
 
@@ -411,6 +411,13 @@ CI_FUNCTION_JOBS ?= 11
 
 ci-lock-design-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
+
+# The bench runs of the faults mended in release 1.5, too long for the
+# sign-off command's gate-level and mutant runs
+PORT_FAULT_RUNS := reset_tx_relock reset_cfg_read first_start
+
+ci-port-faults:
+	BENCH_BUILD=$(CURDIR)/build/ci/port_faults bash tests/run_bench.sh $(PORT_FAULT_RUNS)
 
 # Two unit tests at a time, each with its own build folder. Every test
 # runs, and the target fails if any of them failed.

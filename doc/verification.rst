@@ -113,7 +113,7 @@ the packet has one of three rules.
      - the bounded-distance decoding of the packet as received
    * - invalid
      - packets of fields before the first field lock
-     - the invalid-packet pattern, or 0x00 from an unwritten branch
+     - the invalid-packet pattern; at the first start after a core reset every byte, and the first byte of each trellis encoder on the bits its sent symbols carry
    * - either
      - packets whose bytes or whose 10,608-byte run fall within three segments before to sixteen segments after a disturbance, between an rx reset and the first data segment of the field after it, or within the field sync segment and first data segment of a field lock that retimes the position bus
      - decoded or invalid, the same for the whole packet
@@ -166,7 +166,7 @@ as well.
 2 Runs
 ============================================================
 
-Twelve runs make up the bench, listed in the order in which they are
+Fifteen runs make up the bench, listed in the order in which they are
 run. Release 1.1's bench lacks ``erasure``. Release 1.2 carried its
 bench and model as a patch on release 1.1's, and from release 1.3 on
 they stand in ``tb/`` and ``model/``. The short runs come first, so that they report a fault early, and
@@ -191,6 +191,11 @@ drives and checks, its clocks and its simulated length.
      - cfg reset mid-traffic with a write offered through it
      - no AXI handshake and outputs low during it, write taken after it, control values kept, canceller model unbroken
      - 1.1 ms
+   * - ``reset_cfg_read``
+     - 87.5 ns
+     - coefficients adapted and held; a coefficient read cut by a cfg reset 0 to 2 cfg cycles after its acceptance and 1 to 3 cycles long, then a read of another tap 0 to 6 cycles after the reset ends, with slots running and with the rx clock stopped
+     - OKAY and the value of the tap read, in every combination
+     - 1.2 ms
    * - ``reset_tx``
      - 87.5 ns
      - tx reset of 30 periods mid-traffic with adaptation frozen
@@ -201,6 +206,11 @@ drives and checks, its clocks and its simulated length.
      - core reset mid-traffic, then a stream with new timing
      - east and west valid outputs low from the fourth edge of their clocks after the core reset and from the first in their own reset, SLVERR for core registers and coefficients, reset values in the first cycle after the register block sees the core out of reset, new lock and delay, no stale packets
      - 2.1 ms
+   * - ``first_start``
+     - 87.5 ns
+     - power-up with every reset released on a clean stream, first start at the first field lock
+     - every byte sent until each packet of the field before the lock has left, exactly: the invalid-packet pattern for those packets, the byte from a branch that has not wrapped included
+     - 9.1 ms
    * - ``fade``
      - 92.92 ns
      - segment syncs erased in exactly seven consecutive segments, then in eight, then in seven from the first segment after STATUS shows segment lock again
@@ -231,6 +241,11 @@ drives and checks, its clocks and its simulated length.
      - CONTROL bit 2 from reset, written and read back, and written with byte 0's strobe low; canceller on with echo; erasure bursts of 1, 7, 64 and 832 symbols at step 2 while converging and after it, then at steps 1 and 0, with ERASURE_ADAPT 0; a window in which only slots with an erased error sample could adapt, under each rule; release 1.1's rule with adaptation running; back to the new rule mid-traffic
      - canceller model bit for bit with the valid flags, coefficients read back after each group against the model, no coefficient moved in the window with the bit at 0 and some moved with it at 1, prints ``FIGURE erasure``
      - 16.0 ms
+   * - ``reset_tx_relock``
+     - 92.92 ns
+     - an rx reset of 3 to 30 periods, then about 300 ns after it, while segment sync is searched for, a tx reset of 2 to 40 periods
+     - one restart of the east stream, its first segment sync within (-48.3 ns, +57.1 ns] of 44,928 T after the input, field lock at the next field sync, RETIME_COUNT unchanged, STATUS 0x1F
+     - 30.0 ms
    * - ``workload``
      - 92.92 ns
      - canceller on with echo, 12 packets with 1 to 12 byte errors, freeze, bulk delay 24 to 20, 12 segments of erased segment syncs, relock at the next field sync
@@ -572,7 +587,10 @@ nine runs other than ``relock_phases`` and ``margin`` take 88 s against
 the 40 s that the sign-off bench allows. More than half of it is the
 workload, whose length is set by the DR-15 codewords (section 2). The
 sign-off bench does not run ``margin``, because a netlist has no probe,
-nor ``relock_phases``, which would double its length.
+nor ``relock_phases``, which would double its length, nor the three
+runs of release 1.5's port faults (section 6.8). The three new rows
+were measured on release 1.5's RTL (run ``bench_1_5``), the others
+before it.
 
 .. list-table:: Wall time per run
    :header-rows: 1
@@ -583,10 +601,14 @@ nor ``relock_phases``, which would double its length.
      - 0.3 s
    * - ``reset_cfg``
      - 2.3 s
+   * - ``reset_cfg_read``
+     - 2.8 s
    * - ``reset_tx``
      - 2.6 s
    * - ``reset_core``
      - 3.2 s
+   * - ``first_start``
+     - 17.9 s
    * - ``fade``
      - 6.0 s
    * - ``throughput``
@@ -595,6 +617,8 @@ nor ``relock_phases``, which would double its length.
      - 8.5 s
    * - ``relock``
      - 9.8 s
+   * - ``reset_tx_relock``
+     - 64.6 s
    * - ``relock_phases``
      - 91.4 s
    * - ``workload``
@@ -993,6 +1017,28 @@ Every entry of the coefficient store is a register of its own generate
 block. Written as one array under seven gated clocks, as in the first
 store of release 1.3, the store became a memory cell in the check's
 proofs (section 6.6).
+
+6.8 Mutation check of release 1.5
+------------------------------------------------------------
+
+Release 1.5 changes the crossing FIFOs, the register block's
+coefficient and write requests, the regenerator's load and the
+re-interleaver's unwritten bytes. On its RTL (run ``record_1_5``) the
+check caught 27 of 30 over all modules, with two others proved
+equivalent and one set aside, and 17 of 20 in control logic, with one
+other proved equivalent. The survivors are
+six mutants already listed: the readback increment of section 6.7 and
+five of section 6. The mutant of the FIFO's write pointer synchronizer
+(section 6) was moved to the new synchronizer, which has no reset, and
+``run_clean_fifo.sh`` fails on it with a timeout after no read.
+``tests/run_unit_mutants.sh`` catches all six of its mutants on the
+release 1.5 RTL.
+
+The three runs added for release 1.5 (``reset_cfg_read``,
+``first_start`` and ``reset_tx_relock``) are not in the sign-off
+bench, whose runs the sign-off command repeats at gate level and for
+every mutant. ``make ci-port-faults`` runs them in CI. Each fails on
+release 1.4's RTL, as the review table (section 6) gives.
 
 7 Netlist equivalence
 ============================================================

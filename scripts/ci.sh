@@ -34,26 +34,28 @@ run_step() {
 }
 
 # The function checks of the sign-off command take most of the time and
-# most of the cores, so they run beside the other steps, which need a
-# few cores each.
-steps=${CI_STEPS:-lock-design-bench unit erasure-mutants mutant-proofs reset-x flow equivalence early floorplan}
+# most of the cores, and the port fault runs need a bench build of their
+# own, so both run beside the other steps, which need a few cores each.
+steps=${CI_STEPS:-lock-design-bench port-faults unit erasure-mutants mutant-proofs reset-x flow equivalence early floorplan}
 
 background=""
-if [[ " $steps " == *" lock-design-bench "* ]]; then
-    background_start=$SECONDS
-    make ci-lock-design-bench >build/ci/lock-design-bench.log 2>&1 &
-    background=$!
-    steps=${steps/lock-design-bench/}
-fi
+for step in lock-design-bench port-faults; do
+    if [[ " $steps " == *" $step "* ]]; then
+        make "ci-$step" >"build/ci/$step.log" 2>&1 &
+        background="$background $step:$!:$SECONDS"
+        steps=${steps/$step/}
+    fi
+done
 
 for step in $steps; do
     run_step "$step" make "ci-$step"
 done
 
-if [ -n "$background" ]; then
-    wait "$background"
-    report lock-design-bench $? $((SECONDS - background_start))
-fi
+for entry in $background; do
+    IFS=: read -r step pid start <<< "$entry"
+    wait "$pid"
+    report "$step" $? $((SECONDS - start))
+done
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

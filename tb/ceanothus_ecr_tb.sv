@@ -816,6 +816,60 @@ module ceanothus_ecr_tb;
         cfg_rready = 1'b0;
     endtask
 
+    // A read whose readback is cut by a cfg reset. cfg_rst_n falls 3 ns
+    // after the cfg edge fall_cycles after the accepting edge, and rises
+    // hold_cycles edges later. The master drops its valid and ready
+    // signals for the reset and abandons the read. Returns right after
+    // the release, with cut 0 when the response came before the reset.
+    task automatic axi_read_reset(input logic [11:0] address, input int fall_cycles, input int hold_cycles,
+                                  output bit cut);
+        bit accepted;
+        int cycles;
+        cut = 1'b0;
+        cycles = 0;
+        cfg_edge();
+        cfg_araddr = address;
+        cfg_arvalid = 1'b1;
+        accepted = 1'b0;
+        while (!accepted) begin
+            cfg_sample();
+            accepted = (cfg_arready === 1'b1);
+            cfg_edge();
+            cycles++;
+            if (cycles > AXI_TIMEOUT) begin
+                fail($sformatf("AXI read of 0x%03x not accepted", address));
+                cfg_arvalid = 1'b0;
+                return;
+            end
+        end
+        cfg_arvalid = 1'b0;
+        cfg_rready = 1'b1;
+        cut = 1'b1;
+
+        for (int cycle = 0; cycle < fall_cycles; cycle++) begin
+            cfg_sample();
+            if (cfg_rready && cfg_rvalid === 1'b1) begin
+                cut = 1'b0;
+            end
+            cfg_edge();
+            if (!cut) begin
+                cfg_rready = 1'b0;
+            end
+        end
+
+        // reset, with every valid from the master low
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        cfg_awvalid = 1'b0;
+        cfg_wvalid = 1'b0;
+        cfg_arvalid = 1'b0;
+        cfg_rready = 1'b0;
+        cfg_bready = 1'b0;
+        repeat (hold_cycles) @(posedge cfg_clk);
+        #(3.0);
+        cfg_rst_n = 1'b1;
+    endtask
+
     task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] want);
         logic [1:0] response;
         axi_write(address, data, 4'hF, response);
@@ -1678,6 +1732,68 @@ module ceanothus_ecr_tb;
     endfunction
 
     // ============================================================
+    // Restart timing
+    // ============================================================
+
+    localparam int TX_ALLOWANCE = 8;
+
+    int tx_starts = 0;
+
+    // Launch of a regenerated segment sync against 44,928 periods after
+    // the nearest received segment start
+    function automatic real sync_offset_ns(real launch_ns);
+        longint stream;
+        real    rx_ns;
+        stream = record.stream_at_edge(longint'($floor((launch_ns - rx_start_ns) / rx_period_ns + 0.5))
+                                       - REGEN_DELAY_SYMBOLS);
+        stream -= grid_offset(stream, SYMBOLS_PER_SEGMENT);
+        void'(record.stream_time(stream, rx_ns));
+        return launch_ns - rx_ns - real'(REGEN_DELAY_SYMBOLS) * rx_period_ns;
+    endfunction
+
+    // Every start of the east stream is counted, and its first segment
+    // sync is held to the delay window of transmit section 5.3. Sampled
+    // 1 ns ahead of the transmit monitor, so a start outside the window
+    // is reported before the monitor fails to anchor.
+    task automatic time_starts();
+        bit    running;
+        bit    waiting;
+        real   launch_ns;
+        real   offset_ns;
+        real   low_ns;
+        real   high_ns;
+        string where;
+        low_ns = real'(6 - TX_ALLOWANCE) * rx_period_ns + 11.0 * CORE_PERIOD_NS;
+        high_ns = low_ns + rx_period_ns + CORE_PERIOD_NS;
+        running = 1'b0;
+        waiting = 1'b0;
+        forever begin
+            @(posedge tx_clk);
+            launch_ns = $realtime;
+            #(rx_period_ns - 3.0);
+            if (tx_valid !== 1'b1) begin
+                running = 1'b0;
+                continue;
+            end
+            if (!running) begin
+                tx_starts++;
+                waiting = 1'b1;
+            end
+            running = 1'b1;
+            if (waiting && tx_seg_sync === 1'b1) begin
+                waiting = 1'b0;
+                offset_ns = sync_offset_ns(launch_ns);
+                where = $sformatf("start %0d of the east stream: first segment sync at 44928 T %s %0.1f ns", tx_starts,
+                                  offset_ns < 0.0 ? "-" : "+", offset_ns < 0.0 ? -offset_ns : offset_ns);
+                note(where);
+                if (offset_ns <= low_ns || offset_ns > high_ns) begin
+                    fail($sformatf("%s, outside (%0.1f ns, +%0.1f ns]", where, low_ns, high_ns));
+                end
+            end
+        end
+    endtask
+
+    // ============================================================
     // Erasure bursts
     // ============================================================
 
@@ -2204,6 +2320,39 @@ module ceanothus_ecr_tb;
         wait_stream(LOCK_FIELD + 1, 8);
     endtask
 
+    // The first start after power-up, judged byte for byte until every
+    // packet of the field before the lock has left the east pins. The
+    // last of them leaves in data segment 51 of the next tx field, 54
+    // segments after its symbols are received.
+    task automatic run_first_start();
+        longint example;
+        start_clocks_and_resets();
+        check_identity();
+        tx_checker.exact_first_start = 1'b1;
+        wait_tx_running(4.0);
+        if (tx_first_valid_edge < 0) begin
+            return;
+        end
+        tx_checker.first_field_lock = field_at_tx_start();
+        tx_checker.field_lock_retime(tx_checker.first_field_lock);
+        if (tx_checker.first_field_lock != LOCK_FIELD) begin
+            fail($sformatf("first field lock in field %0d, expected the first field sync (field %0d)",
+                           tx_checker.first_field_lock, LOCK_FIELD));
+        end
+        wait_stream(LOCK_FIELD, 108);
+
+        // every byte of the first pass through the branches judged
+        if (tx_checker.start_masks.size() != INTERLEAVE_DELAY) begin
+            fail($sformatf("%0d of the first %0d bytes after the start were judged", tx_checker.start_masks.size(),
+                           INTERLEAVE_DELAY));
+        end
+        example = longint'(LOCK_FIELD - 1) * BYTES_PER_FIELD + interleaved_index(259 * CODEWORD_BYTES);
+        if (!tx_checker.start_masks.exists(example)) begin
+            fail($sformatf("byte 0 of packet 259 of field %0d (air byte %0d) was not judged", LOCK_FIELD - 1,
+                           example % BYTES_PER_FIELD));
+        end
+    endtask
+
     task automatic run_reset_tx();
         int offset_before;
         common_start();
@@ -2244,6 +2393,77 @@ module ceanothus_ecr_tb;
         measure_reference_delay();
     endtask
 
+    // A tx reset about 300 ns after an rx reset ends, while segment sync
+    // is still searched for, then relock at the next field sync
+    task automatic run_reset_tx_relock();
+        int          symbols;
+        int          periods;
+        int          starts_before;
+        int          retimes_before;
+        real         release_ns;
+        logic [31:0] value;
+        symbols = 3 + random.below(28);
+        periods = 2 + random.below(39);
+        fork
+            time_starts();
+        join_none
+        common_start();
+        lock_and_align();
+        canceller_checking = 1'b0;
+        echo_on = 1'b0;
+        pool.delete();
+        wait_stream(LOCK_FIELD, 20);
+        wait_rx_edges(random.below(SYMBOLS_PER_SEGMENT));
+        check_status(32'h1F, "before the rx reset");
+        read_register(REG_RETIME, value);
+        retimes_before = value;
+        starts_before = tx_starts;
+
+        // rx reset, then the tx reset
+        tx_checker.gap_allowed = 1'b1;
+        rx_reset_pulse(symbols);
+        release_ns = $realtime;
+        #(250.0);
+        @(posedge tx_clk);
+        #(7.0);
+        tx_rst_n = 1'b0;
+        note($sformatf("tx reset %0.1f ns after the rx reset of %0d periods ended", $realtime - release_ns, symbols));
+        repeat (periods) @(posedge tx_clk);
+        #(7.0);
+        tx_rst_n = 1'b1;
+        note($sformatf("tx reset of %0d periods ended", periods));
+        read_register(REG_STATUS, value);
+        if (value[0] !== 1'b0) begin
+            fail("segment lock was back before the tx reset ended");
+        end
+
+        // restart and relock
+        while (tx_starts == starts_before && stream_now() < stream_index(LOCK_FIELD + 1, 10, 0)) begin
+            @(posedge tx_clk);
+        end
+        if (tx_starts == starts_before) begin
+            fail("the east stream did not restart after the tx reset");
+            return;
+        end
+        wait_rx_edges(SYMBOLS_PER_SEGMENT);
+        tx_checker.gap_allowed = 1'b0;
+        wait_segment_lock(20);
+        wait_stream(LOCK_FIELD + 1, 4);
+        read_register(REG_STATUS, value);
+        if (value[1:0] != 2'b11) begin
+            fail($sformatf("no field lock at the field sync after the resets (STATUS 0x%02x)", value & 32'h1F));
+        end
+
+        // past the regenerator's next field boundary
+        wait_stream(LOCK_FIELD + 1, 66);
+        check_counter(REG_RETIME, retimes_before, "RETIME_COUNT");
+        check_status(32'h1F, "after the relock");
+        if (tx_starts != starts_before + 1) begin
+            fail($sformatf("the east stream started %0d times after the tx reset, expected once",
+                           tx_starts - starts_before));
+        end
+    endtask
+
     task automatic run_reset_cfg();
         logic [1:0] response;
         common_start();
@@ -2268,6 +2488,138 @@ module ceanothus_ecr_tb;
         read_expect(REG_CONTROL, 32'hFF, 32'h0000_0023, OKAY);
         read_expect(REG_BULK_DELAY, 32'h3FF, 32'd24, OKAY);
         wait_stream(LOCK_FIELD, 6);
+    endtask
+
+    // Coefficient register r is COEF_I[r] below taps, then COEF_Q[r - taps]
+    function automatic logic [11:0] coef_address(int r);
+        return (r < taps) ? REG_COEF_I + 12'(4 * r) : REG_COEF_Q + 12'(4 * (r - taps));
+    endfunction
+
+    function automatic string coef_name(int r);
+        return (r < taps) ? $sformatf("COEF_I[%0d]", r) : $sformatf("COEF_Q[%0d]", r - taps);
+    endfunction
+
+    // A read of the other tap must return a value that neither the cut
+    // read nor an index reset to 0 could give.
+    function automatic bit telling_pair(int values [], int cut_register, int other);
+        return other % taps != cut_register % taps && values[other] != values[cut_register]
+               && values[other] != values[0] && values[other] != values[taps];
+    endfunction
+
+    // Each timing of a cfg reset around an accepted coefficient read,
+    // followed by a read of another tap that must return its held value.
+    // With target -1 the other tap is drawn for each case.
+    task automatic cut_read_sweep(string what, int values [], int target);
+        int cases;
+        int cuts;
+        int wrong;
+        int refused;
+        int cut_value;
+        int first_value;
+        cases = 0;
+        cuts = 0;
+        wrong = 0;
+        refused = 0;
+        cut_value = 0;
+        first_value = 0;
+        for (int quadrature = 0; quadrature < 2; quadrature++) begin
+            for (int fall = 0; fall <= 2; fall++) begin
+                for (int hold = 1; hold <= 3; hold++) begin
+                    for (int gap = 0; gap <= 6; gap++) begin
+                        int          cut_register;
+                        int          other;
+                        int          tries;
+                        bit          cut;
+                        logic [31:0] data;
+                        logic [1:0]  response;
+
+                        // tap pair
+                        tries = 0;
+                        do begin
+                            cut_register = quadrature * taps + random.below(taps);
+                            other = (target >= 0) ? target : random.below(2 * taps);
+                            tries++;
+                        end while ((!telling_pair(values, cut_register, other) || (target < 0 && values[other] == 0))
+                                   && tries < 1000);
+                        if (!telling_pair(values, cut_register, other)) begin
+                            fail($sformatf("%s: no tap found whose value tells it from a cut %s read", what,
+                                           quadrature ? "COEF_Q" : "COEF_I"));
+                            return;
+                        end
+
+                        // cut read, then the read of the other tap, offered gap
+                        // cycles after the synchronizer releases the cfg domain
+                        axi_read_reset(coef_address(cut_register), fall, hold, cut);
+                        for (int cycle = 0; cycle < gap + 1; cycle++) begin
+                            @(posedge cfg_clk);
+                            if (cfg_rvalid === 1'b1) begin
+                                fail($sformatf("%s: read response after the cfg reset with no read outstanding", what));
+                            end
+                        end
+                        axi_read(coef_address(other), data, response);
+                        cases++;
+                        cuts += cut;
+                        if (response !== OKAY || data !== 32'(values[other])) begin
+                            wrong++;
+                            if (response === SLVERR) begin
+                                refused++;
+                            end else if (data === 32'(values[cut_register])) begin
+                                cut_value++;
+                            end else if (data === 32'(values[0])) begin
+                                first_value++;
+                            end
+                            fail($sformatf("%s: %s read 0x%08x response %0d, expected 0x%08x OKAY (cfg reset %0d cycles after the accepted read of %s, low %0d cycles, read offered %0d cycles after the reset ended)",
+                                           what, coef_name(other), data, response, values[other], fall,
+                                           coef_name(cut_register), hold, gap));
+                        end
+
+                        // the next case starts with no readback in flight
+                        repeat (20) @(posedge cfg_clk);
+                    end
+                end
+            end
+        end
+        note($sformatf("%s: %0d cases, %0d readbacks cut by the cfg reset, %0d wrong answers (%0d SLVERR, %0d the cut read's value, %0d COEF_I[0]'s value)",
+                       what, cases, cuts, wrong, refused, cut_value, first_value));
+        if (cuts == 0) begin
+            fail($sformatf("%s: no readback was cut by the cfg reset", what));
+        end
+    endtask
+
+    // Coefficient reads after a cfg reset that cut a readback short
+    task automatic run_reset_cfg_read();
+        int values [];
+        int nonzero;
+        bit seen [int];
+        common_start();
+        lock_and_align();
+        wait_stream(LOCK_FIELD, 3);
+
+        // taps held at adapted values
+        set_control(1'b1, 1'b0, 2, 1'b1);
+        wait_alignment(0.2);
+        read_snapshot("held coefficients", values);
+        nonzero = 0;
+        foreach (values[r]) begin
+            nonzero += (values[r] != 0);
+            seen[values[r]] = 1'b1;
+        end
+        note($sformatf("held coefficients: %0d of %0d non-zero, %0d distinct values, COEF_I[0] 0x%08x, COEF_Q[10] 0x%08x",
+                       nonzero, 2 * taps, seen.num(), values[0], values[taps + 10]));
+        if (nonzero < 3 * taps / 2 || seen.num() < taps / 2) begin
+            fail($sformatf("coefficients not spread by adaptation: %0d of %0d non-zero, %0d distinct values", nonzero,
+                           2 * taps, seen.num()));
+            return;
+        end
+        cut_read_sweep("slots running", values, -1);
+
+        // no slots: rx held in reset to the end, so no cleaned sample is judged
+        canceller_checking = 1'b0;
+        clean_gap_allowed_until = rx_edge + 1000000;
+        record.add_zone(stream_now() - 2 * SYMBOLS_PER_SEGMENT, stream_now() + 80 * SYMBOLS_PER_SEGMENT);
+        rx_rst_n = 1'b0;
+        wait_rx_edges(4);
+        cut_read_sweep("no slots", values, taps + 10);
     endtask
 
     task automatic run_axi();
@@ -2450,8 +2802,10 @@ module ceanothus_ecr_tb;
         foreach (tx_log_stamp[i]) begin
             tx_log_stamp[i] = -1;
         end
+        // The delay window of the transmit document is stated at the nominal
+        // period, so reset_tx_relock keeps it.
         if (test_name == "throughput" || test_name == "margin" || test_name == "relock_phases"
-            || test_name.substr(0, 5) == "reset_") begin
+            || (test_name.substr(0, 5) == "reset_" && test_name != "reset_tx_relock")) begin
             rx_period_ns = FAST_PERIOD_NS;
         end
         void'($value$plusargs("rx_period_ns=%f", rx_period_ns));
@@ -2476,19 +2830,23 @@ module ceanothus_ecr_tb;
         record.start_ns = rx_start_ns;
         record.period_ns = rx_period_ns;
         tx_checker = new(transmitter, record, rx_period_ns);
+        tx_checker.exact_first_start = 1'b1;
         note($sformatf("run %s, seed %0d, rx period %0.2f ns, tx phase %0.2f ns", test_name, seed, rx_period_ns,
                        tx_phase_ns));
 
         case (test_name)
-            "workload":      limit_ms = 36.0;
-            "relock":        limit_ms = 14.0;
-            "throughput":    limit_ms = 8.0;
-            "erasure":       limit_ms = 20.0;
-            "axi":           limit_ms = 2.0;
-            "reset_rx":      limit_ms = 8.0;
-            "margin":        limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
-            "relock_phases": limit_ms = real'(relock_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
-            default:         limit_ms = 5.0;
+            "workload":        limit_ms = 36.0;
+            "relock":          limit_ms = 14.0;
+            "throughput":      limit_ms = 8.0;
+            "erasure":         limit_ms = 20.0;
+            "axi":             limit_ms = 2.0;
+            "reset_rx":        limit_ms = 8.0;
+            "reset_cfg_read":  limit_ms = 3.0;
+            "first_start":     limit_ms = 12.0;
+            "reset_tx_relock": limit_ms = 34.0;
+            "margin":          limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
+            "relock_phases":   limit_ms = real'(relock_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
+            default:           limit_ms = 5.0;
         endcase
         fork
             begin
@@ -2499,19 +2857,22 @@ module ceanothus_ecr_tb;
         join_none
 
         case (test_name)
-            "workload":      run_workload();
-            "throughput":    run_throughput();
-            "erasure":       run_erasure();
-            "relock":        run_relock();
-            "relock_phases": run_relock_phases();
-            "reset_rx":      run_reset_rx();
-            "reset_core":    run_reset_core();
-            "reset_tx":      run_reset_tx();
-            "reset_cfg":     run_reset_cfg();
-            "fade":          run_fade();
-            "axi":           run_axi();
-            "margin":        run_margin();
-            default:         fail($sformatf("unknown test %s", test_name));
+            "workload":        run_workload();
+            "throughput":      run_throughput();
+            "erasure":         run_erasure();
+            "relock":          run_relock();
+            "relock_phases":   run_relock_phases();
+            "reset_rx":        run_reset_rx();
+            "reset_core":      run_reset_core();
+            "reset_tx":        run_reset_tx();
+            "first_start":     run_first_start();
+            "reset_tx_relock": run_reset_tx_relock();
+            "reset_cfg":       run_reset_cfg();
+            "reset_cfg_read":  run_reset_cfg_read();
+            "fade":            run_fade();
+            "axi":             run_axi();
+            "margin":          run_margin();
+            default:           fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end

@@ -259,6 +259,11 @@ package ecr_tb_pkg;
         bit     retime_allowed;
         bit     gap_allowed;
         bit     fresh_start;
+
+        // The first start after a core reset is judged without the 0x00
+        // of unwritten branches when exact_first_start is set
+        bit     exact_first_start;
+        bit     exact;
         int     field;
         int     segment;
         int     position;
@@ -273,6 +278,7 @@ package ecr_tb_pkg;
         bit     s2 [TRELLIS_ENCODERS];
         int     pending_z0 [TRELLIS_ENCODERS];
         int     byte_bits [TRELLIS_ENCODERS];
+        int     byte_mask [TRELLIS_ENCODERS];
         bit     byte_known [TRELLIS_ENCODERS];
         int     tail [TRELLIS_ENCODERS];
         bit     tail_known;
@@ -280,6 +286,11 @@ package ecr_tb_pkg;
         // Bytes of tx air positions below this are not judged (after a restart)
         longint unjudged_until;
         longint air_position;
+
+        // Judged bits of each air byte of the first run through the
+        // re-interleaver after an exact start
+        longint start_air;
+        int     start_masks [longint];
 
         // Figures
         real    delay_min;
@@ -305,6 +316,8 @@ package ecr_tb_pkg;
             retime_allowed = 0;
             gap_allowed = 0;
             fresh_start = 1;
+            exact_first_start = 0;
+            exact = 0;
             first_field_lock = -1000;
             delay_min = 1.0e12;
             delay_max = -1.0e12;
@@ -327,6 +340,7 @@ package ecr_tb_pkg;
                 state_seen[e] = 0;
                 byte_known[e] = 1;
                 byte_bits[e] = 0;
+                byte_mask[e] = 0;
             end
             tail_known = 0;
         endfunction
@@ -455,6 +469,11 @@ package ecr_tb_pkg;
                 waiting_for_segment = 0;
                 forget_encoders();
                 unjudged_until = fresh_start ? 0 : air_index_now() + INTERLEAVE_DELAY + 2 * CODEWORD_BYTES;
+                exact = exact_first_start && fresh_start;
+                if (exact) begin
+                    start_air = air_index_now();
+                    start_masks.delete();
+                end
                 fresh_start = 0;
             end
 
@@ -562,21 +581,27 @@ package ecr_tb_pkg;
             // Bits of the byte
             if (slot.dibit == 0) begin
                 byte_bits[e] = 0;
+                byte_mask[e] = 0;
                 byte_known[e] = 1;
             end
             byte_bits[e] = (byte_bits[e] << 2) | ((z2_known[e] ? (z2 ^ last_z2[e]) : 0) << 1) | z1;
+            byte_mask[e] = (byte_mask[e] << 2) | (z2_known[e] ? 3 : 1);
             if (!z2_known[e]) begin
                 byte_known[e] = 0;
             end
             z2_known[e] = 1;
             last_z2[e] = z2;
 
-            if (slot.dibit == 3 && byte_known[e]) begin
-                judge_byte(slot.byte_index, byte_bits[e]);
+            // After an exact start the first byte of each encoder is
+            // judged on the bits that its sent symbols carry, because
+            // the precoder state and the dibits before the start are
+            // not seen.
+            if (slot.dibit == 3 && (byte_known[e] || exact)) begin
+                judge_byte(slot.byte_index, byte_bits[e], byte_known[e] ? 8'hFF : byte_mask[e]);
             end
         endfunction
 
-        function void judge_byte(int k, int value);
+        function void judge_byte(int k, int value, int mask);
             int           n;
             int           packet_field;
             int           packet;
@@ -587,6 +612,7 @@ package ecr_tb_pkg;
             byte unsigned invalid_byte;
             longint       key;
             longint       air;
+            string        bits;
 
             air = longint'(field) * BYTES_PER_FIELD + k;
             if (air < unjudged_until) begin
@@ -604,14 +630,19 @@ package ecr_tb_pkg;
                 return;
             end
             slot = transmitter.slot_of(packet_field);
-            decoded_byte = transmitter.decoded[slot][n];
-            invalid_byte = invalid_pattern_byte(b);
+            decoded_byte = transmitter.decoded[slot][n] & mask;
+            invalid_byte = invalid_pattern_byte(b) & mask;
             packet_rule = rule(packet_field, packet);
             if (packet_rule == PACKET_UNJUDGED) begin
                 return;
             end
             key = longint'(packet_field) * PACKETS_PER_FIELD + packet;
             bytes_checked++;
+            if (exact && air >= start_air && air < start_air + INTERLEAVE_DELAY) begin
+                start_masks[air] = mask;
+            end
+            value &= mask;
+            bits = (mask == 8'hFF) ? "" : $sformatf(", bits 0x%02x", mask);
 
             if (value == decoded_byte && value != invalid_byte) begin
                 bytes_valid++;
@@ -628,21 +659,22 @@ package ecr_tb_pkg;
             case (packet_rule)
                 PACKET_VALID: begin
                     if (value != decoded_byte) begin
-                        fail($sformatf("regenerated byte %0d of packet %0d of field %0d (tx field %0d air byte %0d): 0x%02x, expected 0x%02x%s",
-                                       b, packet, packet_field, field, k, value, decoded_byte,
+                        fail($sformatf("regenerated byte %0d of packet %0d of field %0d (tx field %0d air byte %0d%s): 0x%02x, expected 0x%02x%s",
+                                       b, packet, packet_field, field, k, bits, value, transmitter.decoded[slot][n],
                                        value == invalid_byte ? " (invalid-packet pattern)" : ""));
                     end
                 end
                 PACKET_INVALID: begin
-                    if (value != invalid_byte && value != 0) begin
-                        fail($sformatf("byte %0d of packet %0d of field %0d before the first field lock: 0x%02x, expected the invalid-packet pattern 0x%02x",
-                                       b, packet, packet_field, value, invalid_byte));
+                    if (value != invalid_byte && (exact || value != 0)) begin
+                        fail($sformatf("byte %0d of packet %0d of field %0d before the first field lock (tx field %0d air byte %0d, branch %0d%s): 0x%02x, expected the invalid-packet pattern 0x%02x",
+                                       b, packet, packet_field, field, k, k % BRANCHES, bits, value,
+                                       invalid_pattern_byte(b)));
                     end
                 end
                 default: begin
                     if (value != decoded_byte && value != invalid_byte) begin
-                        fail($sformatf("byte %0d of packet %0d of field %0d: 0x%02x is neither the decoded 0x%02x nor the invalid pattern",
-                                       b, packet, packet_field, value, decoded_byte));
+                        fail($sformatf("byte %0d of packet %0d of field %0d%s: 0x%02x is neither the decoded 0x%02x nor the invalid pattern",
+                                       b, packet, packet_field, bits, value, transmitter.decoded[slot][n]));
                     end
                 end
             endcase

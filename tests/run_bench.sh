@@ -14,7 +14,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 watchdog=${BENCH_WATCHDOG:-600}
 # short runs first, so a fault is reported early
-all_tests="axi reset_cfg reset_tx reset_core fade throughput reset_rx relock erasure workload relock_phases margin"
+all_tests="axi reset_cfg reset_cfg_read reset_tx reset_core first_start fade throughput reset_rx relock erasure reset_tx_relock workload relock_phases margin"
 
 cd "$root"
 mkdir -p "$build"
