@@ -74,3 +74,6 @@ store_14,6_final,12,3024x2157,func+shift,0.254,0.000,0.085,none,0,3013686,46.20,
 store_15,6_final,12,3024x2157,func+shift,0.278,0.000,0.085,none,0,3013654,46.20,store_13 with a 0.10 ns setup margin on global routes; 746 resized; insertion 3.898 ns; layout of release 1.4
 record_1_4,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20,make signoff SIGNOFF_RELEASE=--record on a clean clone of c19e908 (store_15): SIGNOFF PASS with 29 checks; figures recorded; power_mw 125.51; P_logic 55.72 mW; own checks and proof passed; the margin run hit its 600 s watchdog under load and the bench script stopped without a line
 release_7,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20,make signoff of release 1.4 (6b8d152) from a clean checkout; SIGNOFF PASS under --release (30 checks); own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to record_1_4; P_logic 55.72 mW (power_mw 125.51)
+ports_1,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,release 1.4's flow on the RTL of the four port mends; every own check passes; a buf_8 reset tree repeater left 0.550 ns of slew at ss (sign-off electrical)
+record_1_5,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,make signoff SIGNOFF_RELEASE=--record on a clean clone of 173857a (ports_1): 28 checks pass; electrical fails on that slew; figures recorded; power_mw 127.06; P_logic 57.27 mW; own checks and proof pass; margin 44.29
+ports_2,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,ports_1 with the slew step taking buf_12 where buf_16 is kept out; sign-off electrical and slack pass
