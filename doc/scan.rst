@@ -76,14 +76,21 @@ Q load that the chain will add.
 2.1 Excluded flops
 ------------------------------------------------------------
 
-The first stage of every synchronizer (the flop ``meta`` in each
-``ecr_sync`` and ``ecr_reset_sync`` instance) keeps its plain flop. Its
-D input comes from another domain or from a reset pin, so it is not
-controllable, and a scan path into it would add a second path into a
-node that may be metastable. No chain may run through or end on such a
-flop, because the sign-off crossing check then fails the synchronizer.
-The current netlist has 35 of them, which leaves them untested for
-stuck-at faults on their D and Q pins. Every second stage is scanned.
+The first stage of every synchronizer keeps its plain flop: the flop
+``meta`` in each ``ecr_sync`` and ``ecr_reset_sync`` instance, the
+first stages of the crossing FIFOs' pointer synchronizers
+(``wr_gray_meta`` and ``rd_gray_meta``) and the first two flops of each
+FIFO side's catch of the other domain's reset (``rd_caught`` or
+``wr_caught`` and stage 0 after it), the first of which that reset
+clears. Its D input comes from another domain, a reset pin or a flop
+cleared by another domain, so it is not controllable, and a scan path
+into it would add a second path into a node that may be metastable. No
+chain may run through or end on such a flop. The sign-off crossing
+check leaves scan paths out (release 1.5's first layout passed it with
+30 such flops on chains), so the scan check of section 7 holds this
+rule. The netlist of release 1.5
+has 42 of them, which leaves them untested for stuck-at faults on their
+D and Q pins. Every last stage is scanned.
 
 3 Chains
 ============================================================

@@ -48,6 +48,9 @@ proc scan_clock_domain {clock_pin} {
 
 # A synchronizer's first stage keeps its plain flop: its D input is
 # asynchronous and scan would only add a path into the metastable node.
+# The stages are ecr_sync's and ecr_reset_sync's meta, the FIFO pointer
+# synchronizers' first stages (*_gray_meta), and the first two flops of
+# each FIFO reset catch, whose first flop is cleared by another domain.
 set swapped   {}
 set excluded  {}
 
@@ -63,7 +66,7 @@ foreach inst [$block getInsts] {
         }
     }
 
-    if {[regexp {\.meta(\$|\\?\[|$)} $name]} {
+    if {[regexp {(\.meta|_meta|\.[a-z]+_caught|_caught_stages\\?\[0\\?\])(\$|\\?\[|$)} $name]} {
         dict incr excluded $domain
         continue
     }

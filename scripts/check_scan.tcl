@@ -132,7 +132,7 @@ proc scan_loads {net} {
     return $found
 }
 
-set first_stage_pattern {\.meta(\$|\\?\[|$)}
+set first_stage_pattern {(\.meta|_meta|\.[a-z]+_caught|_caught_stages\\?\[0\\?\])(\$|\\?\[|$)}
 set ring_pattern {^(u_canceller\.g_lane\\?\[[0-9]+\\?\]\.u_lane\.(?:coef_i|coef_q|window))\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\]}
 
 # ============================================================
