@@ -186,7 +186,12 @@ if {$check eq "timing"} {
                 lappend slack "   untimed"
                 continue
             }
+            # One path comes back for each path group that the ports
+            # reach, so the worst of them is taken.
             set value [get_property [lindex $paths 0] slack]
+            foreach path $paths {
+                set value [expr {min($value, [get_property $path slack])}]
+            }
             lappend slack [format %10.3f $value]
             result [expr {$value >= 0.0}] "$group $delay slack in $mode at $corner"
         }
