@@ -389,7 +389,8 @@ register by stage. In release 1.2 the latest register was an ungated
 canceller control register fed through region 3 (3.686 ns), so its
 column below is that of the latest register under the canceller hub
 (3.677 ns). The table compares releases 1.2 (run ``release_5``), 1.3
-(run ``release_6``) and 1.4 (run ``release_7``).
+(run ``release_6``), 1.4 (run ``release_7``) and 1.5 (run ``release_8``,
+a ring window register of lane 7 behind its gate).
 
 .. list-table:: Latest core register's insertion delay at ss by stage (ns)
    :header-rows: 1
@@ -398,38 +399,47 @@ column below is that of the latest register under the canceller hub
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - pin and trunk
      - 0.396
      - 0.397
      - 0.397
+     - 0.406
    * - distribution (spine, hub, branch levels)
      - 2.355
      - 2.655
      - 2.660
+     - 2.678
    * - gate or clone
      - 0.569
      - 0.451
      - 0.465
+     - 0.486
    * - leaf
      - 0.355
      - 0.372
      - 0.372
+     - 0.398
    * - register wire
      - 0.001
      - 0.002
      - 0.003
+     - 0.002
    * - latest register
      - 3.677
      - 3.876
      - 3.898
+     - 3.970
    * - branch levels below the hub
      - 2
+     - 3
      - 3
      - 3
    * - gates, clones and drivers under the hub
      - 200
      - 324
      - 269
+     - not counted
 
 The rise of release 1.3 lies in the distribution (+0.300 ns). Its
 two-bit ring leaves and their gate clones raised the canceller's gates

@@ -352,7 +352,9 @@ release 1.3's records before any change was made.
 Four faults of release 1.4 at its ports broke rules of the interface
 and specification documents. Each was mended at its cause in release
 1.5, and each has a test that fails on release 1.4's RTL and passes on
-release 1.5's.
+release 1.5's. Run ``bench_1_5`` is ``tests/run_bench.sh`` on release
+1.5's RTL with the three new runs and the ten runs of the sign-off
+bench, all of which pass.
 
 .. list-table:: Faults of release 1.4
    :header-rows: 1
@@ -368,26 +370,26 @@ release 1.5's.
      - A tx reset during the relock that follows an rx reset loads the regenerator from the position bus while the receive side is unlocked. The flywheel stood still through the rx reset, so the east stream restarts up to S symbols late and is re-timed at the next field.
      - serious
      - A requested load waits for a slot with segment and field lock (transmit section 5.1).
-     - bench ``reset_tx_relock``
-     - open
+     - bench ``reset_tx_relock``, failing on release 1.4's RTL (restart at +2,331 ns, RETIME_COUNT 1) and passing in run ``bench_1_5``
+     - closed
    * - P15-2
      - A cfg reset that cuts a coefficient readback short sets the request toggle to the answer toggle and the index to 0 while the core still holds the request, so the next coefficient read returns tap 0's value, the cut read's value or SLVERR.
      - serious
      - A cfg reset alone keeps the request toggle and index, which change only while no request is in the core, and a read accepted while a cut readback is in the core waits for its answer and is then issued.
-     - bench ``reset_cfg_read``
-     - open
+     - bench ``reset_cfg_read``, failing on release 1.4's RTL (227 errors) and passing in run ``bench_1_5``
+     - closed
    * - P15-3
      - At the first start after a core reset, a byte from a re-interleaver branch that has not wrapped is sent as 0x00, so undecoded packets before the first lock, and a packet whose bytes 0 to 10 came from such branches, do not carry the invalid-packet pattern.
      - serious
      - Such a byte is the pattern byte of codeword position (b - j) mod 207 (interleavers section 6.3).
-     - bench ``first_start``; interleavers unit test
-     - open
+     - bench ``first_start`` and the interleavers unit test, failing on release 1.4's RTL (506 and 352 errors) and passing in run ``bench_1_5`` and CI
+     - closed
    * - P15-4
      - Each FIFO side is cleared through a synchronizer with asynchronous assertion by the other domain's reset, under reading logic that reset does not reach, so the slot timer, the tx pins and the cleaned outputs can sample a changing FIFO output.
      - serious
      - A FIFO side takes its own domain's reset at once and the other domain's through a three-flop catch in its own clock, and its pointers are never reset under a running side (units section 1.2). The reset waiver names only each pin's own synchronizer.
-     - sign-off crossings, which fail on release 1.4's netlist with that waiver
-     - open
+     - sign-off crossings, which fail on release 1.4's netlist with that waiver (24 unlisted crossings) and pass in ``release_8``
+     - closed
 
 7 Runs
 ============================================================

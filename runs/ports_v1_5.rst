@@ -73,7 +73,16 @@ reset entry of the configuration now names.
      - +0.082 ns
      - 46.33%
      - the slew step takes buf_12 where twice the drive is kept out;
-       electrical and slack pass
+       electrical and slack pass; 30 first stages of the new FIFO
+       synchronizers lie on scan chains, which the scan check did not
+       see
+   * - ``ports_3``
+     - +0.103 ns
+     - +0.084 ns
+     - 46.33%
+     - the scan swap and the scan check take the new first stages (42
+       plain flops, 6 before); the check fails on ``ports_1`` with each
+       of them listed and passes here; hold buffers 0.32%
 
 The figures of ``record_1_5`` come from ``ports_1``, a clean clone of
 commit 173857a built by ``make signoff SIGNOFF_RELEASE=--record``.
@@ -83,14 +92,27 @@ cell that ``ports_2`` changes moves none of the recorded figures
 (``--only electrical,slack`` on ``ports_2``: setup +0.19645 ns, hold
 +0.082245 ns, as recorded).
 
+Run ``record_1_5b`` renewed the layout's figures on ``ports_3`` with
+``--only size,placement,routing,power,slack,constrained,exceptions
+--record``. Every figure lies within the record check's 2% of
+``record_1_5``: setup +0.103 ns against +0.196 ns (0.7% of the period),
+hold +0.084 ns, wire length 2.979 m against 2.956 m (+0.8%),
+``power_mw`` 127.14 against 127.06, excepted endpoints 232 against 230.
+The first release run, ``release_8`` on commit 23a873e, compared
+against ``record_1_5``'s figures and failed the record check alone:
+excepted endpoints 232 against 230, a count, which the check holds to
+the recorded value. Every other check, own check and bench figure
+passed. The figures of ``record_1_5b`` were then committed, and run
+``release_9`` is the release run.
+
 The synthesized netlist has 47,074 cells against 43,901 in release
 1.4, and the placed standard cells 659,982 um2 against 651,479 um2
 (+1.3%). Utilization rose from 46.20% to 46.33%, inside the 46.5% of
 the floorplan check and 0.01 points over the 46.32% that release 1.4's
 job kept for repair's spread. Logic power on the workload rose from
-55.72 mW to 57.27 mW (``power_mw`` 127.06 mW against 125.51 mW), with
-the clock network at 22.44 mW, sequential 17.44 mW and combinational
-17.39 mW.
+55.72 mW to 57.27 mW in ``record_1_5`` (``power_mw`` 127.06 mW against
+125.51 mW), with the clock network at 22.44 mW, sequential 17.44 mW and
+combinational 17.39 mW.
 
 3 Reset distribution
 ============================================================

@@ -77,3 +77,6 @@ release_7,6_final,12,3024x2157,func+shift,0.278,0.000,0.071,none,0,3013654,46.20
 ports_1,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,release 1.4's flow on the RTL of the four port mends; every own check passes; a buf_8 reset tree repeater left 0.550 ns of slew at ss (sign-off electrical)
 record_1_5,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,make signoff SIGNOFF_RELEASE=--record on a clean clone of 173857a (ports_1): 28 checks pass; electrical fails on that slew; figures recorded; power_mw 127.06; P_logic 57.27 mW; own checks and proof pass; margin 44.29
 ports_2,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,ports_1 with the slew step taking buf_12 where buf_16 is kept out; sign-off electrical and slack pass
+ports_3,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,ports_2 with the new FIFO synchronizers' first stages kept off the scan chains (42 plain flops); hold buffers 0.32%
+record_1_5b,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,--only size placement routing power slack constrained exceptions --record on ports_3: figures within 2% of record_1_5; power_mw 127.14; wire length 2.979 m
+release_8,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,make signoff of 23a873e (ports_3) from a clean checkout; SIGNOFF FAIL on the record check alone (excepted endpoints 232 against 230 recorded from ports_1); 29 checks pass
