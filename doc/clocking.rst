@@ -389,7 +389,7 @@ register by stage. In release 1.2 the latest register was an ungated
 canceller control register fed through region 3 (3.686 ns), so its
 column below is that of the latest register under the canceller hub
 (3.677 ns). The table compares releases 1.2 (run ``release_5``), 1.3
-(run ``release_6``), 1.4 (run ``release_7``) and 1.5 (run ``release_8``,
+(run ``release_6``), 1.4 (run ``release_7``) and 1.5 (run ``release_9``,
 a ring window register of lane 7 behind its gate).
 
 .. list-table:: Latest core register's insertion delay at ss by stage (ns)
@@ -490,8 +490,8 @@ below.
 The nets are kept from repair as well. With only the buffers kept, the
 tree stage saw the long branches as too slow and the leaves as open to
 their neighbours' switching, and put 46 buffers on the core tree, up to
-18 stages deep. The core tree holds 301 buffers in five levels of
-grouping, thirteen stages from the multiplexer to the farthest pin.
+18 stages deep. The core tree holds 313 buffers in five levels of
+grouping, fifteen stages from the multiplexer to the deepest pins.
 
 The measured figures of the core reset, before and after, are listed
 below. Delay runs from the multiplexer output to the reset pins, and
@@ -526,12 +526,12 @@ session, by ``make reset-report``.
      - 2.65-3.96 / 1.47-2.17 / 0.97-1.41
      - +7.350 / +9.494 / +10.388
      - +2.209 / +1.205 / +0.769
-   * - reset trees, release 1.5 (run ``release_8``)
+   * - reset trees, release 1.5 (run ``release_9``)
      - ss / tt / ff
-     - 14
-     - 2.91-4.89 / 1.60-2.69 / 1.05-1.75
-     - +6.108 / +8.815 / +9.920
-     - +2.542 / +1.408 / +0.915
+     - 15
+     - 3.22-5.17 / 1.77-2.83 / 1.16-1.85
+     - +5.931 / +8.754 / +9.909
+     - +2.834 / +1.519 / +0.978
 
 The run record of the reset trees gives every domain and the runs that
 led to these rules.
@@ -541,7 +541,7 @@ its bypass multiplexer. Up to release 1.2 repair buffered these nets,
 28 buffers from ``core_rst_n`` alone. From release 1.3 each gets a tree
 by the same rules, with a ``buf_12`` repeater every 600 um on its
 branches. The pin nets are bounded by the 12.5 ns maximum delay of the
-reset pins, and their figures at ss in run ``release_8`` are listed
+reset pins, and their figures at ss in run ``release_9`` are listed
 below, with the port buffer counted.
 
 .. list-table:: Reset pin nets at ss
@@ -554,21 +554,21 @@ below, with the port buffer counted.
      - Slack
    * - ``core_rst_n``
      - 3
-     - 4
-     - 4
-     - +6.938 ns
+     - 5
+     - 5
+     - +6.881 ns
    * - ``cfg_rst_n``
      - 3
      - 4
      - 4
-     - +7.640 ns
+     - +7.342 ns
    * - ``rx_rst_n``
      - 3
      - 7
      - 7
-     - +7.083 ns
+     - +7.151 ns
    * - ``tx_rst_n``
      - 3
      - 6
      - 6
-     - +7.670 ns
+     - +7.637 ns

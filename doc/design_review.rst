@@ -388,7 +388,7 @@ bench, all of which pass.
      - Each FIFO side is cleared through a synchronizer with asynchronous assertion by the other domain's reset, under reading logic that reset does not reach, so the slot timer, the tx pins and the cleaned outputs can sample a changing FIFO output.
      - serious
      - A FIFO side takes its own domain's reset at once and the other domain's through a three-flop catch in its own clock, and its pointers are never reset under a running side (units section 1.2). The reset waiver names only each pin's own synchronizer.
-     - sign-off crossings, which fail on release 1.4's netlist with that waiver (24 unlisted crossings) and pass in ``release_8``
+     - sign-off crossings, which fail on release 1.4's netlist with that waiver (24 unlisted crossings) and pass in ``release_9``
      - closed
 
 7 Runs

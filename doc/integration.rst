@@ -11,8 +11,8 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``release_7`` (``make signoff`` from a clean checkout of
-commit 6b8d152, release 1.4, which builds the hand-off views as
+come from run ``release_9`` (``make signoff`` from a clean checkout of
+commit 8332cb5, release 1.5, which builds the hand-off views as
 well). The runs are listed in the run table.
 
 2 Pins
@@ -118,57 +118,57 @@ data.
      - Limit (insertion / skew)
    * - ``core_clk``, ``cfg_clk``
      - ss_100C_1v60
-     - 3.898
-     - 3.461
-     - 0.437
+     - 3.970
+     - 3.583
+     - 0.386
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - tt_025C_1v80
-     - 2.169
-     - 1.970
-     - 0.199
+     - 2.221
+     - 2.004
+     - 0.218
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - ff_n40C_1v95
-     - 1.456
-     - 1.304
-     - 0.152
+     - 1.488
+     - 1.313
+     - 0.175
      - 4.0 / 0.6
    * - ``rx_clk``
      - ss_100C_1v60
-     - 2.846
-     - 2.718
-     - 0.128
+     - 2.677
+     - 2.636
+     - 0.041
      - 3.0 / 0.5
    * - ``rx_clk``
      - tt_025C_1v80
-     - 1.609
-     - 1.524
-     - 0.085
+     - 1.519
+     - 1.499
+     - 0.020
      - 3.0 / 0.5
    * - ``rx_clk``
      - ff_n40C_1v95
-     - 1.084
-     - 1.026
-     - 0.058
-     - 3.0 / 0.5
-   * - ``tx_clk``
-     - ss_100C_1v60
-     - 2.654
-     - 2.639
+     - 1.035
+     - 1.020
      - 0.015
      - 3.0 / 0.5
    * - ``tx_clk``
-     - tt_025C_1v80
-     - 1.514
-     - 1.507
+     - ss_100C_1v60
+     - 2.691
+     - 2.683
      - 0.008
      - 3.0 / 0.5
    * - ``tx_clk``
-     - ff_n40C_1v95
-     - 1.041
-     - 1.036
+     - tt_025C_1v80
+     - 1.530
+     - 1.525
      - 0.005
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - ff_n40C_1v95
+     - 1.048
+     - 1.045
+     - 0.003
      - 3.0 / 0.5
 
 The clocking document derives the core/cfg figure stage by stage.
@@ -226,45 +226,50 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.474 / 1.829
-     - 47.626 / 1.645
-     - 48.104 / 1.574
+     - 46.883 / 1.887
+     - 47.844 / 1.690
+     - 48.239 / 1.594
    * - ``rx_clean_*`` outputs
-     - 44.901 / 3.621
-     - 47.788 / 1.360
-     - 48.841 / 0.542
+     - 44.566 / 3.649
+     - 47.669 / 1.390
+     - 48.743 / 0.540
    * - ``tx_*`` outputs
-     - 39.198 / 3.848
-     - 41.980 / 1.472
-     - 42.974 / 0.587
+     - 38.689 / 3.687
+     - 41.784 / 1.402
+     - 42.820 / 0.544
    * - ``cfg_*`` inputs
-     - 3.582 / 0.404
-     - 8.128 / 0.177
-     - 9.737 / 0.085
+     - 5.019 / 0.476
+     - 8.632 / 0.189
+     - 10.092 / 0.085
    * - ``cfg_*`` outputs
-     - 10.752 / 1.027
-     - 11.978 / 0.489
-     - 12.438 / 0.296
+     - 10.555 / 0.924
+     - 11.852 / 0.443
+     - 12.351 / 0.263
    * - ``scan_in``, ``scan_en``
-     - 2.815 / 0.819
-     - 4.796 / 0.366
-     - 5.627 / 0.172
+     - 2.604 / 0.778
+     - 4.696 / 0.338
+     - 5.574 / 0.149
    * - ``scan_out``
-     - 4.527 / 1.477
-     - 5.938 / 0.733
-     - 6.487 / 0.493
+     - 2.614 / 1.343
+     - 4.679 / 0.716
+     - 5.525 / 0.490
 
-In shift the worst port setup slack is on the ``cfg_*`` inputs, with
-14.332 ns at ss, 18.878 ns at tt and 20.487 ns at ff. The worst port
-hold slack in shift is on the ``rx_*`` inputs, with 0.329 ns at ss,
-0.145 ns at tt and 0.074 ns at ff.
+In shift the worst port setup slack is on the ``cfg_*`` inputs at ss
+and tt, with 15.769 ns and 19.382 ns, and on the ``rx_clean_*``
+outputs at ff, with 20.823 ns. The worst port hold slack in shift is on
+the ``rx_*`` inputs at ss, with 0.387 ns, and on the ``cfg_*`` inputs
+at tt and ff, with 0.189 ns and 0.085 ns.
 
-The setup slack of the ``cfg_*`` inputs in func is 3.582 ns at ss,
-against 3.510 ns in release 1.3 and 5.427 ns in release 1.2. In the
-flow's final timing report its worst path runs from ``cfg_araddr[11]``
-through the address decode to ``u_regs.rdata[27]`` in about 7.9 ns of
-logic, of which an ``or4b_2`` takes 1.86 ns and an ``or4bb_1``
-1.61 ns.
+The setup slack of the ``cfg_*`` inputs in func is 5.019 ns at ss,
+against 3.582 ns in release 1.4, 3.510 ns in release 1.3 and 5.427 ns
+in release 1.2. In release 1.4 the worst of these paths ran from
+``cfg_araddr[11]`` through the address decode to ``u_regs.rdata[27]``
+in about 7.9 ns of logic, of which an ``or4b_2`` took 1.86 ns and an
+``or4bb_1`` 1.61 ns. In release 1.5 the four worst ``cfg_clk`` paths
+of the flow's final timing report at ss run from
+``u_regs.coef_ack_toggle`` to ``u_regs.rdata``, the worst with
+4.613 ns. The fifth is the worst path from a ``cfg_*`` input, from
+``cfg_araddr[10]`` to ``u_regs.rdata[15]``.
 
 5 Resets
 ============================================================
@@ -301,9 +306,9 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,446 pins 2.91 to 4.89 ns after
-the synchronizer's scan bypass multiplexer, through 14 stages, with
-+6.108 ns of recovery and +2.542 ns of removal slack. Each reset pin
+At ss the core reset arrives at its 3,446 pins 3.22 to 5.17 ns after
+the synchronizer's scan bypass multiplexer, through 15 stages, with
++5.931 ns of recovery and +2.834 ns of removal slack. Each reset pin
 drives only its own synchronizer and bypass multiplexer, through a
 buffer tree of its own as well (clocking document, section 9). The
 crossing FIFOs see another domain's reset through synchronizers of
@@ -313,14 +318,17 @@ only at that domain's clock edges.
 6 Scan
 ============================================================
 
-Every flop except the 36 first stages of the synchronizers and the
+Every flop except the 42 first stages of the synchronizers and the
 spare flops is a mux-D scan flop on one of eight chains, as the table
-shows. Shift runs at 25 MHz (40 ns) on all four clock pins together,
-aligned at the pins, with ``scan_en`` = 1 and ``scan_mode`` = 1 and
-every reset pin released. ``scan_en`` selects the scan input of every
-flop and opens every clock gate, and ``scan_mode`` lets the reset pins
-reach the flops directly, around the reset synchronizers. Chain *i*
-runs from ``scan_in[i]`` to ``scan_out[i]``.
+shows. The first stages are those of the reset and single-bit
+synchronizers and of the crossing FIFOs' pointer synchronizers, and the
+first two flops of each FIFO side's catch of another domain's reset
+(scan document, section 2.1). Shift runs at 25 MHz (40 ns) on all four
+clock pins together, aligned at the pins, with ``scan_en`` = 1 and
+``scan_mode`` = 1 and every reset pin released. ``scan_en`` selects the
+scan input of every flop and opens every clock gate, and ``scan_mode``
+lets the reset pins reach the flops directly, around the reset
+synchronizers. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -329,16 +337,16 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops each
      - Domains
      - Lock-up latches
-   * - 0, 2, 5
-     - 1,421
+   * - 0, 1, 3, 4, 6
+     - 1,424
      - ``core_clk``
      - none
-   * - 1, 3, 4, 6
-     - 1,422
+   * - 2, 5
+     - 1,425
      - ``core_clk``
      - none
    * - 7
-     - 1,422
+     - 1,425
      - ``core_clk``, then ``cfg_clk``, ``rx_clk``, ``tx_clk``
      - ``scan_lockup_7_0`` to ``scan_lockup_7_2``, one at each change of domain
 
@@ -350,8 +358,9 @@ passes every chain. No test patterns are delivered with the block.
 
 Release 1.2 held the two copies of CONTROL bit 2 and the error
 sample's valid flag in spare flops on no chain. Since release 1.3 they
-are flops of the RTL and lie on the chains. In release 1.4 the chains
-hold 11,373 flops in all, against 11,260 in release 1.3.
+are flops of the RTL and lie on the chains. In release 1.5 the chains
+hold 11,395 flops in all, against 11,373 in release 1.4 and 11,260 in
+release 1.3.
 
 7 Power
 ============================================================
@@ -366,20 +375,20 @@ The static IR drop of the block, from its met5 straps to the cells, is
 specification allows 3% of the supply per rail (54 mV) from the chip's
 supply pins to the cells, and the drops of the levels add, so the block
 uses 1.6% of that budget and leaves the rest to the chip's grid. The
-power in the workload run at tt is 125.5 mW, of which the SRAMs take
+power in the workload run at tt is 127.1 mW, of which the SRAMs take
 69.8 mW (34.0 mW from the 4 mW and 2 mW per macro counted for IR drop,
 35.8 mW from their typical view). Both figures are estimates
-(section 8). Release 1.3 drew 145.0 mW.
+(section 8). Release 1.4 drew 125.5 mW and release 1.3 145.0 mW.
 
 ``make power-report``, which ``make signoff`` runs after the sign-off
 command, splits the logic power (``power_mw`` less the SRAMs) of the
 workload run by unit, by class and by component, gives each clock gate
 with its registers and enable duty, and lists the registers clocked
-every cycle that hold most cycles. The logic power of release 1.4 is
-55.7 mW, against 75.2 mW in release 1.3, and is split by unit and class
-below (mW).
+every cycle that hold most cycles. The logic power of release 1.5 is
+57.4 mW, against 55.7 mW in release 1.4 and 75.2 mW in release 1.3, and
+is split by unit and class below (mW).
 
-.. list-table:: Logic power by unit and class, release 1.4
+.. list-table:: Logic power by unit and class, release 1.5
    :header-rows: 1
 
    * - Unit
@@ -388,79 +397,79 @@ below (mW).
      - Combinational
      - Total
    * - canceller lanes
-     - 1.59
-     - 8.95
-     - 12.75
-     - 23.29
+     - 1.66
+     - 9.02
+     - 13.55
+     - 24.23
    * - clock tree
-     - 19.18
+     - 19.92
      - 0
      - 0
-     - 19.18
+     - 19.92
    * - trellis decoder
-     - 0.30
+     - 0.34
      - 1.84
-     - 1.05
-     - 3.20
+     - 0.98
+     - 3.15
    * - canceller control
      - 0
      - 1.15
-     - 1.79
-     - 2.94
+     - 1.80
+     - 2.95
    * - re-interleaver and regenerator
      - 0.20
-     - 1.93
-     - 0.19
-     - 2.32
+     - 1.95
+     - 0.21
+     - 2.36
    * - input and sync detection
      - 0
      - 0.87
-     - 0.33
+     - 0.32
      - 1.20
    * - registers
      - 0
-     - 0.77
-     - 0.03
-     - 0.80
+     - 0.79
+     - 0.00
+     - 0.79
    * - deinterleaver
-     - 0.14
+     - 0.13
      - 0.53
      - 0.07
      - 0.73
-   * - RS decoder
-     - 0.09
-     - 0.58
-     - 0.04
-     - 0.71
    * - reference delay
      - 0
      - 0.32
-     - 0.38
-     - 0.71
-   * - FIFOs and synchronizers
+     - 0.40
+     - 0.73
+   * - RS decoder
      - 0.08
+     - 0.58
+     - 0.05
+     - 0.70
+   * - FIFOs and synchronizers
+     - 0.04
      - 0.39
      - 0.08
-     - 0.56
+     - 0.51
    * - port buffers, scan and spares, other
      - 0
-     - 0
-     - 0.09
+     - 0.00
+     - 0.08
      - 0.09
    * - all
-     - 21.58
-     - 17.33
-     - 16.80
-     - 55.72
+     - 22.37
+     - 17.44
+     - 17.53
+     - 57.35
 
-Internal power is 33.30 mW of it, switching 22.41 mW and leakage
-0.28 uW. The clock gates and their clones sit in the units that they
+Internal power is 33.92 mW of it, switching 23.43 mW and leakage
+0.29 uW. The clock gates and their clones sit in the units that they
 gate, so the lanes' clock network is their gates.
 
-Of the 10,946 flops on ``core_clk``, 8,936 (81.6%) are clocked through
-a gate, against 75.2% in release 1.3. Every other clock's flops are
-clocked every cycle. The gates are opened by their enables as listed
-below, in the workload run.
+Of the 10,958 flops on ``core_clk``, 8,936 (81.5%) are clocked through
+a gate, against 81.6% in release 1.4 and 75.2% in release 1.3. Every
+other clock's flops are clocked every cycle. The gates are opened by
+their enables as listed below, in the workload run.
 
 .. list-table:: Clock gates in the workload run
    :header-rows: 1
@@ -513,11 +522,12 @@ below, in the workload run.
 
 The lanes' window and sum gates close only in the core cycles that
 carry no ring pass, so they save little. The other gates save most of
-their flops' clock power. The 1,873 ungated ``core_clk`` flops whose
+their flops' clock power. The 1,885 ungated ``core_clk`` flops whose
 value changes in fewer than one cycle in eight draw 6.7 mW, the
-canceller's ``group_q`` and ``group_i`` registers (0.27 and 0.26 mW)
-the most. In release 1.3 the 2,612 such flops drew 9.2 mW (run record
-*Power analysis and recovery of release 1.3*).
+canceller's ``group_q`` and ``group_i`` registers (0.267 and 0.266 mW)
+the most. In release 1.4 the 1,873 such flops drew 6.7 mW, and in
+release 1.3 the 2,612 such flops drew 9.2 mW (run record *Power
+analysis and recovery of release 1.3*).
 
 8 SRAM models and estimates
 ============================================================
@@ -583,6 +593,22 @@ release 1.4 by its new views. The logic power falls from 75.2 to 55.7 mW (sectio
 The scan chains are restitched over the new registers, so a test
 program of release 1.3 does not apply.
 
+9.4 Release 1.5
+------------------------------------------------------------
+
+Release 1.5 is a third all-layer respin with the registers, timing
+budgets and pins of release 1.4, and mends four faults seen at the
+ports. Each side of a crossing FIFO now sees another domain's reset
+through a three-flop synchronizer of its own, so ``tx_valid`` and
+``rx_clean_valid`` fall at the third or fourth edge of their clocks
+after a core reset. A restart after a tx reset or a tx FIFO underflow
+waits for field lock, a coefficient read cut short by a cfg reset is
+completed before the next one, and the bytes of the first start after a
+core reset carry the invalid-packet pattern. The outline, the pin
+positions, the macro positions and the supply straps are release 1.4's,
+and a chip takes release 1.5 by its new views, with the scan chains
+restitched.
+
 10 Hand-off views
 ============================================================
 
@@ -643,7 +669,7 @@ arc, so the models are not made tighter by it at the pins.
 Each view is read back by ``make handoff``, and a view that fails to
 read fails the target. The abstract and netlist are read by the placer,
 which compares their 190 signal pins. Each Liberty model is linked by
-the timer into a one-instance top (190 pins, 328 timing arcs). The
+the timer into a one-instance top (190 pins, 324 timing arcs). The
 netlist with each SPEF and each SDC is timed by the timer at every
 corner, which gives the port table of section 4 and the hold table of
 section 11. The hand-off run record gives the lines of each read.
@@ -667,34 +693,34 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.404
-     - +0.409
-     - +0.278
+     - +0.466
+     - +0.466
+     - +0.103
    * - func
      - tt_025C_1v80
-     - +0.177
-     - +0.183
-     - +4.594
+     - +0.189
+     - +0.188
+     - +4.456
    * - func
      - ff_n40C_1v95
      - +0.085
-     - +0.086
-     - +4.890
+     - +0.084
+     - +4.794
    * - shift
      - ss_100C_1v60
-     - +0.329
-     - +0.329
-     - +13.352
+     - +0.387
+     - +0.387
+     - +12.494
    * - shift
      - tt_025C_1v80
-     - +0.145
-     - +0.143
-     - +16.017
+     - +0.189
+     - +0.188
+     - +15.511
    * - shift
      - ff_n40C_1v95
-     - +0.074
-     - +0.071
-     - +17.113
+     - +0.085
+     - +0.084
+     - +16.734
 
 The block's figures are reproduced from the hand-off views by linking
 ``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
@@ -708,17 +734,21 @@ hold slack at ff on the release 1.0 layout. Parasitics extracted again
 by another tool can differ. The router's own extractor read 8.8% more
 capacitance with the same rules and 0.26 ns less setup slack at ss,
 which is why the hand-off SPEF now comes from the sign-off extractor
-(run record *Hand-off timing against sign-off*). At tt the hand-off
-views read +4.594 ns of setup slack in func, the sign-off figure, and
-every setup figure of the hand-off views lies within 0.002 ns of the
-sign-off figure of its mode and corner. On the release 1.0 layout the
-gap was at most 0.03 ns and came from the SDC counting each port budget
-from one reference register at every corner. On the release 1.3 layout
-the hand-off views read 0.137 ns less setup slack at tt than the
-sign-off command, and the path behind that gap was not identified.
+(run record *Hand-off timing against sign-off*). In release 1.5 every
+setup figure of the hand-off views lies within 0.001 ns of the
+sign-off figure of its mode and corner. The worst func path at tt runs
+from the read data of the SRAM ``u_deinterleave.u_di_ram0`` to its
+register, so no port budget enters it. The hand-off SDC counts each
+port budget from the reference register chosen at ss at every corner,
+while the sign-off command chooses one at each corner. Where the worst
+path ended at a port, this gave a gap of at most 0.03 ns on the
+release 1.0 layout and of 0.148 ns at tt on the release 1.1 layout. In
+release 1.4 the hand-off views read the sign-off figure at tt, and on
+the release 1.3 layout 0.137 ns less, from a path that was not
+identified.
 
-Hold repair over all modes and corners together left 356 hold buffers
-of 2,313 um2, 0.36% of the 651,479 um2 of standard cells (limit 8%),
+Hold repair over all modes and corners together left 326 hold buffers
+of 2,142 um2, 0.32% of the 659,928 um2 of standard cells (limit 8%),
 as the project's hold-buffer script counts them on the final layout.
 
 12 Not run or not checked
@@ -730,8 +760,8 @@ stated.
 * The SRAMs have no slow or fast view, so no corner is timed with the
   SRAMs' own slow or fast delays (section 8).
 * No test patterns were generated and no fault coverage was measured.
-  The 36 first synchronizer stages and the spare flops are not on any
-  chain.
+  The 42 first stages of the synchronizers and the spare flops are not
+  on any chain.
 * The timing models hold func only. Shift is timed on the netlist with
   the shift SDC.
 * The block was not timed in the chip's context. Its drop adds to the

@@ -80,3 +80,4 @@ ports_2,6_final,12,3024x2157,func+shift,0.196,0.000,0.082,none,0,3022157,46.33,p
 ports_3,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,ports_2 with the new FIFO synchronizers' first stages kept off the scan chains (42 plain flops); hold buffers 0.32%
 record_1_5b,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,--only size placement routing power slack constrained exceptions --record on ports_3: figures within 2% of record_1_5; power_mw 127.14; wire length 2.979 m
 release_8,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,make signoff of 23a873e (ports_3) from a clean checkout; SIGNOFF FAIL on the record check alone (excepted endpoints 232 against 230 recorded from ports_1); 29 checks pass
+release_9,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33,make signoff of release 1.5 (8332cb5) from a clean checkout; SIGNOFF PASS under --release (30 checks); record 18 of 18; own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to ports_3; P_logic 57.35 mW (power_mw 127.14)
