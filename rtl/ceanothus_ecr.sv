@@ -98,19 +98,18 @@ module ceanothus_ecr #(
     // ============================================================
 
     logic        rxf_wr_en;
-    logic [28:0] rxf_wr_data;
+    logic [32:0] rxf_wr_data;
     logic        rxf_wr_ready;
     logic        rxf_rd_en;
-    logic [28:0] rxf_rd_data;
+    logic [32:0] rxf_rd_data;
     logic        rxf_rd_empty;
     logic        rxf_rd_ready;
 
     logic        clf_wr_en;
-    logic [22:0] clf_wr_data;
+    logic [26:0] clf_wr_data;
     logic        clf_rd_en;
-    logic [22:0] clf_rd_data;
+    logic [26:0] clf_rd_data;
     logic        clf_rd_empty;
-    logic [3:0]  clf_rd_level;
 
     ecr_rx_if u_rx_if (
         .rx_clk         (rx_clk),
@@ -124,7 +123,6 @@ module ceanothus_ecr #(
         .rxf_wr_ready   (rxf_wr_ready),
         .clf_rd_data    (clf_rd_data),
         .clf_empty      (clf_rd_empty),
-        .clf_level      (clf_rd_level),
         .clf_rd_en      (clf_rd_en),
         .rx_clean_valid (rx_clean_valid),
         .rx_clean_i     (rx_clean_i),
@@ -132,7 +130,7 @@ module ceanothus_ecr #(
     );
 
     ecr_async_fifo #(
-        .WIDTH      (29),
+        .WIDTH      (33),
         .DEPTH_LOG2 (3)
     ) u_rx_fifo (
         .wr_clk          (rx_clk),
@@ -153,7 +151,7 @@ module ceanothus_ecr #(
     );
 
     ecr_async_fifo #(
-        .WIDTH        (23),
+        .WIDTH        (27),
         .DEPTH_LOG2   (3),
         .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
@@ -169,7 +167,7 @@ module ceanothus_ecr #(
         .rd_en           (clf_rd_en),
         .rd_data         (clf_rd_data),
         .rd_empty        (clf_rd_empty),
-        .rd_level        (clf_rd_level),
+        .rd_level        (),
         .rd_ready        (),
         .scan_en         (scan_en)
     );
@@ -184,6 +182,7 @@ module ceanothus_ecr #(
     logic [9:0] slot_sample_q;
     logic [7:0] slot_soft;
     logic       slot_valid;
+    logic [3:0] slot_tag;
 
     ecr_slot_timer u_slot_timer (
         .clk           (core_clk),
@@ -196,7 +195,8 @@ module ceanothus_ecr #(
         .slot_sample_i (slot_sample_i),
         .slot_sample_q (slot_sample_q),
         .slot_soft     (slot_soft),
-        .slot_valid    (slot_valid)
+        .slot_valid    (slot_valid),
+        .slot_tag      (slot_tag)
     );
 
     logic       pos_strobe;
@@ -525,8 +525,10 @@ module ceanothus_ecr #(
         .cln_valid       (cln_valid)
     );
 
+    // The cleaned sample is written in phase 6, before the next slot
+    // loads the slot bus, so it takes the capture count of its own slot.
     assign clf_wr_en   = cln_strobe;
-    assign clf_wr_data = {cln_valid, cln_i, cln_q};
+    assign clf_wr_data = {slot_tag, cln_valid, cln_i, cln_q};
 
     // ============================================================
     // Registers

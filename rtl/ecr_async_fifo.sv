@@ -32,47 +32,21 @@ module ecr_async_fifo #(
     // Resets
     // ============================================================
 
-    // Each side takes its own domain's synchronized reset. The other
-    // domain's reset reaches it only through a three-stage catch in its
-    // own clock: the first stage takes a reset of any width, and the
-    // side sees it asserted and released at its own edges. Pointers are
-    // never reset under a running side. A writer in reset holds its
-    // pointer and a reader in reset flushes to the writer's, so the FIFO
-    // is empty on both sides when both run.
+    // Each side takes its own domain's synchronized reset. The read
+    // side's reset reaches the write side as rd_open, which falls with
+    // the reset and rises only after the write side has answered a
+    // token sent after the fall. The write side's reset reaches the read
+    // side through a catch in the read clock, whose first stage takes a
+    // reset of any width. Either way a side sees the other domain's
+    // reset asserted and released at its own edges. Pointers are never
+    // reset under a running side: a writer in reset holds its pointer,
+    // and a reader that is closed or sees the writer in reset flushes to
+    // the writer's.
     logic wr_rst_n;
     logic rd_rst_n;
 
     assign wr_rst_n = wr_domain_rst_n;
     assign rd_rst_n = rd_domain_rst_n;
-
-    logic       rd_caught;
-    logic [1:0] rd_caught_stages;
-    logic       wr_caught;
-    logic [1:0] wr_caught_stages;
-
-    always_ff @(posedge wr_clk or negedge rd_rst_n) begin
-        if (!rd_rst_n) begin
-            rd_caught <= 1'b0;
-        end else begin
-            rd_caught <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge wr_clk) begin
-        rd_caught_stages <= {rd_caught_stages[0], rd_caught};
-    end
-
-    always_ff @(posedge rd_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
-            wr_caught <= 1'b0;
-        end else begin
-            wr_caught <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge rd_clk) begin
-        wr_caught_stages <= {wr_caught_stages[0], wr_caught};
-    end
 
     // Each side's own reset as a flop, so that the synchronized resets
     // drive reset pins only
@@ -95,12 +69,103 @@ module ecr_async_fifo #(
         end
     end
 
-    // Each side runs while it and the other side, as seen here, are out
+    // The catch is cleared by the write domain's reset but set from
+    // wr_out, because a writer in reset clears its pointer up to the
+    // edge at which wr_out rises. The read side therefore sees the
+    // release one stage later than the assertion, after its pointer
+    // synchronizer has settled on the cleared pointer.
+    logic       wr_caught;
+    logic [2:0] wr_caught_stages;
+    logic       wr_seen_out;
+
+    always_ff @(posedge rd_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_caught <= 1'b0;
+        end else begin
+            wr_caught <= wr_out;
+        end
+    end
+
+    always_ff @(posedge rd_clk) begin
+        wr_caught_stages <= {wr_caught_stages[1:0], wr_caught};
+    end
+
+    assign wr_seen_out = wr_caught_stages[1] & wr_caught_stages[2];
+
+    // ============================================================
+    // Read side opening
+    // ============================================================
+
+    // A write accepted before the write side sees rd_open fall, or
+    // still in the pointer synchronizer when the reader leaves reset,
+    // would otherwise be read. So once rd_open has fallen the reader
+    // toggles rd_token and stays closed, flushing, until the token comes
+    // back. The write side returns it through three stages, one more
+    // than its view of rd_open, so the last write it can accept before
+    // seeing rd_open low is in its pointer when the token leaves. The
+    // reader takes the token back through three stages, one more than
+    // its pointer synchronizer, and opens at the next edge with that
+    // pointer settled. Token and arming flag keep their values through
+    // a read-domain reset and are cleared only while both domains are
+    // in reset.
+    logic       rd_open;
+    logic       rd_token;
+    logic       rd_armed;
+    logic       token_meta;
+    logic [1:0] token_stages;
+    logic       echo_meta;
+    logic [1:0] echo_stages;
+    logic       token_back;
+    logic       rd_opening;
+
+    assign token_back = (echo_stages[1] == rd_token);
+    assign rd_opening = rd_out & rd_armed & token_back;
+
+    always_ff @(posedge rd_clk) begin
+        if (!rd_out && !wr_seen_out) begin
+            rd_token <= 1'b0;
+            rd_armed <= 1'b0;
+        end else if (!rd_open && !rd_armed && token_back) begin
+            rd_token <= ~rd_token;
+            rd_armed <= 1'b1;
+        end else if (rd_opening) begin
+            rd_armed <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_open <= 1'b0;
+        end else if (rd_opening) begin
+            rd_open <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge wr_clk) begin
+        token_meta   <= rd_token;
+        token_stages <= {token_stages[0], token_meta};
+    end
+
+    always_ff @(posedge rd_clk) begin
+        echo_meta   <= token_stages[1];
+        echo_stages <= {echo_stages[0], echo_meta};
+    end
+
+    logic open_meta;
+    logic open_seen;
+
+    always_ff @(posedge wr_clk) begin
+        open_meta <= rd_open;
+        open_seen <= open_meta;
+    end
+
+    // Each side runs while it is out of reset and the other side, as
+    // seen here, runs too
     logic wr_active;
     logic rd_active;
 
-    assign wr_active = wr_out & rd_caught_stages[1];
-    assign rd_active = rd_out & wr_caught_stages[1];
+    assign wr_active = wr_out & open_seen;
+    assign rd_active = rd_open & wr_seen_out;
 
     // Storage
     logic [WIDTH-1:0] mem [DEPTH];
@@ -124,10 +189,10 @@ module ecr_async_fifo #(
     assign wr_accept   = wr_en & ~wr_full & wr_active;
     assign wr_bin_next = wr_bin + 1'b1;
 
-    // Cleared only while both sides are in reset as seen here, which
-    // gives the pointers their power-up value
+    // Cleared only while the writer is in reset and sees the reader
+    // closed, which gives the pointers their power-up value
     always_ff @(posedge wr_clk) begin
-        if (!wr_out && !rd_caught_stages[1]) begin
+        if (!wr_out && !open_seen) begin
             wr_bin  <= '0;
             wr_gray <= '0;
         end else if (wr_accept) begin

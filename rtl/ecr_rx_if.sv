@@ -2,9 +2,7 @@
 // ecr_rx_if.sv  Receive pin capture and cleaned-sample output
 // ============================================================
 
-module ecr_rx_if #(
-    parameter int DEPTH_LOG2 = 3
-) (
+module ecr_rx_if (
     input  logic                rx_clk,
     input  logic                rst_n,
 
@@ -15,11 +13,10 @@ module ecr_rx_if #(
 
     input  logic                rxf_wr_ready,
     output logic                rxf_wr_en,
-    output logic [28:0]         rxf_wr_data,
+    output logic [32:0]         rxf_wr_data,
 
-    input  logic [22:0]         clf_rd_data,
+    input  logic [26:0]         clf_rd_data,
     input  logic                clf_empty,
-    input  logic [DEPTH_LOG2:0] clf_level,
     output logic                clf_rd_en,
 
     output logic                rx_clean_valid,
@@ -31,19 +28,25 @@ module ecr_rx_if #(
     // Input capture
     // ============================================================
 
+    // Each symbol carries the count of its capture edge through the
+    // core, so that its cleaned sample leaves at a fixed edge whatever
+    // the crossings did to the timing of its arrival.
     logic       in_loaded;
     logic       in_valid;
+    logic [3:0] symbol_count;
     logic [9:0] in_sample_i;
     logic [9:0] in_sample_q;
     logic [7:0] in_soft;
 
     always_ff @(posedge rx_clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_loaded <= 1'b0;
-            in_valid  <= 1'b0;
+            in_loaded    <= 1'b0;
+            in_valid     <= 1'b0;
+            symbol_count <= '0;
         end else begin
-            in_loaded <= 1'b1;
-            in_valid  <= rx_valid;
+            in_loaded    <= 1'b1;
+            in_valid     <= rx_valid;
+            symbol_count <= symbol_count + 4'd1;
         end
     end
 
@@ -56,32 +59,28 @@ module ecr_rx_if #(
     // Every captured symbol is written, erasures included, so the core
     // side sees exactly one entry per rx_clk period.
     assign rxf_wr_en   = rxf_wr_ready & in_loaded;
-    assign rxf_wr_data = {in_valid, in_sample_i, in_sample_q, in_soft};
+    assign rxf_wr_data = {symbol_count, in_valid, in_sample_i, in_sample_q, in_soft};
 
     // ============================================================
     // Cleaned-sample release
     // ============================================================
 
-    // The FIFO is released once it holds two entries and then read every
-    // cycle. The decision is registered, so the first read follows one
-    // cycle after the fill of two is seen and the latency stays fixed.
-    logic releasing;
-    logic fill_reached;
-    logic take;
+    // The head entry is taken when its capture count is six behind the
+    // current one, so its output register loads at capture edge + 7.
+    // An entry that is later than that is dropped, one that is earlier
+    // waits.
+    localparam logic [3:0] RELEASE_AGE = 4'd6;
 
-    assign fill_reached = (clf_level >= 2);
-    assign take         = releasing & ~clf_empty;
-    assign clf_rd_en    = take;
+    logic [3:0] head_age;
+    logic       head_due;
+    logic       head_late;
+    logic       take;
 
-    always_ff @(posedge rx_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            releasing <= 1'b0;
-        end else if (releasing) begin
-            releasing <= ~clf_empty;
-        end else begin
-            releasing <= fill_reached;
-        end
-    end
+    assign head_age  = symbol_count - clf_rd_data[26:23];
+    assign head_due  = ~clf_empty & (head_age == RELEASE_AGE);
+    assign head_late = ~clf_empty & (head_age > RELEASE_AGE);
+    assign take      = head_due;
+    assign clf_rd_en = head_due | head_late;
 
     // Output registers
     always_ff @(posedge rx_clk or negedge rst_n) begin

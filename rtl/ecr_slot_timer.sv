@@ -6,7 +6,7 @@ module ecr_slot_timer (
     input  logic        clk,
     input  logic        rst_n,
 
-    input  logic [28:0] rxf_rd_data,
+    input  logic [32:0] rxf_rd_data,
     input  logic        rxf_empty,
     output logic        rxf_rd_en,
 
@@ -15,7 +15,8 @@ module ecr_slot_timer (
     output logic [9:0]  slot_sample_i,
     output logic [9:0]  slot_sample_q,
     output logic [7:0]  slot_soft,
-    output logic        slot_valid
+    output logic        slot_valid,
+    output logic [3:0]  slot_tag
 );
 
     localparam logic [2:0] PHASE_LAST = 3'd6;
@@ -54,6 +55,7 @@ module ecr_slot_timer (
             slot_sample_i <= rxf_rd_data[27:18];
             slot_sample_q <= rxf_rd_data[17:8];
             slot_soft     <= rxf_rd_data[7:0];
+            slot_tag      <= rxf_rd_data[32:29];
         end
     end
 

@@ -81,6 +81,18 @@ reason = "Gray-coded FIFO pointers, two-flop synchronizers in the reading domain
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_rx_fifo.rd_open", "u_rx_fifo.rd_token", "u_rx_fifo.token_stages", "u_clean_fifo.rd_open",
+          "u_clean_fifo.rd_token", "u_clean_fifo.token_stages", "u_tx_fifo.rd_open", "u_tx_fifo.rd_token",
+          "u_tx_fifo.token_stages"]
+reason = "FIFO opening handshake: the read side's open flag and token, each a level held until the other side answers, and the write side's returned token, through two- and three-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.wr_out", "u_clean_fifo.wr_out", "u_tx_fifo.wr_out"]
+reason = "the write side's own reset flop, sampled by the first flop of the read side's catch, which the write domain's reset clears, and two more stages"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_tx_if.tx_running"]
 reason = "level flag of the tx side, held for many tx cycles, two-flop synchronizer in core_clk"
 
@@ -98,11 +110,10 @@ reason = "asynchronous reset pins, each reaching only the two-stage reset synchr
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset.held", "u_rx_reset.held", "u_tx_reset.held"]
-to     = ["u_rx_fifo.rd_caught", "u_rx_fifo.wr_caught", "u_clean_fifo.rd_caught", "u_clean_fifo.wr_caught",
-          "u_tx_fifo.rd_caught", "u_tx_fifo.wr_caught"]
+from   = ["u_core_reset.held", "u_rx_reset.held"]
+to     = ["u_rx_fifo.wr_caught", "u_clean_fifo.wr_caught", "u_tx_fifo.wr_caught"]
 modes  = ["func"]
-reason = "a domain's synchronized reset clears only the first flop of a three-flop catch on each FIFO side in another domain, which sees the reset asserted and released at its own clock edges"
+reason = "a write domain's synchronized reset clears only the first flop of a catch on the FIFO's read side, which sees the reset asserted and released at its own clock edges"
 
 [[crossing]]
 scheme = "other"

@@ -108,19 +108,18 @@ module ecr_front_tb;
     logic [7:0]  rx_soft;
     logic        rxf_wr_ready;
     logic        rxf_wr_en;
-    logic [28:0] rxf_wr_data;
+    logic [32:0] rxf_wr_data;
     logic        rxf_full;
     logic [3:0]  rxf_wr_level;
-    logic [28:0] rxf_rd_data;
+    logic [32:0] rxf_rd_data;
     logic        rxf_empty;
     logic [3:0]  rxf_rd_level;
     logic        rxf_rd_en;
-    logic [22:0] clf_rd_data;
+    logic [26:0] clf_rd_data;
     logic        clf_empty;
-    logic [3:0]  clf_level;
     logic        clf_rd_en;
     logic        clf_wr_en;
-    logic [22:0] clf_wr_data;
+    logic [26:0] clf_wr_data;
     logic        clf_full;
     logic [3:0]  clf_wr_level;
     logic        clf_wr_ready;
@@ -134,6 +133,7 @@ module ecr_front_tb;
     logic [9:0]  slot_sample_q;
     logic [7:0]  slot_soft;
     logic        slot_valid;
+    logic [3:0]  slot_tag;
 
     logic        pos_strobe;
     logic [7:0]  pos_soft;
@@ -147,9 +147,7 @@ module ecr_front_tb;
     logic        pos_retimed;
     logic        seg_lock_lost;
 
-    ecr_rx_if #(
-        .DEPTH_LOG2 (3)
-    ) u_rx_if (
+    ecr_rx_if u_rx_if (
         .rx_clk         (rx_clk),
         .rst_n          (rx_rst_n),
         .rx_valid       (rx_valid),
@@ -161,7 +159,6 @@ module ecr_front_tb;
         .rxf_wr_data    (rxf_wr_data),
         .clf_rd_data    (clf_rd_data),
         .clf_empty      (clf_empty),
-        .clf_level      (clf_level),
         .clf_rd_en      (clf_rd_en),
         .rx_clean_valid (rx_clean_valid),
         .rx_clean_i     (rx_clean_i),
@@ -169,7 +166,7 @@ module ecr_front_tb;
     );
 
     ecr_async_fifo #(
-        .WIDTH      (29),
+        .WIDTH      (33),
         .DEPTH_LOG2 (3)
     ) u_rx_fifo (
         .wr_clk          (rx_clk),
@@ -199,7 +196,8 @@ module ecr_front_tb;
         .slot_sample_i (slot_sample_i),
         .slot_sample_q (slot_sample_q),
         .slot_soft     (slot_soft),
-        .slot_valid    (slot_valid)
+        .slot_valid    (slot_valid),
+        .slot_tag      (slot_tag)
     );
 
     ecr_sync_detect u_sync_detect (
@@ -226,10 +224,10 @@ module ecr_front_tb;
     // Stand-in for the canceller: the slot's sample goes back in phase 6
     // with the sample number kept in its low bits.
     assign clf_wr_en   = (slot_phase == 3'd6);
-    assign clf_wr_data = {1'b1, 1'b0, slot_sample_i, 1'b0, slot_sample_q};
+    assign clf_wr_data = {slot_tag, 1'b1, 1'b0, slot_sample_i, 1'b0, slot_sample_q};
 
     ecr_async_fifo #(
-        .WIDTH        (23),
+        .WIDTH        (27),
         .DEPTH_LOG2   (3),
         .GATE_STORAGE (1'b1)
     ) u_clean_fifo (
@@ -245,7 +243,7 @@ module ecr_front_tb;
         .rd_en           (clf_rd_en),
         .rd_data         (clf_rd_data),
         .rd_empty        (clf_empty),
-        .rd_level        (clf_level),
+        .rd_level        (),
         .scan_en         (1'b0)
     );
 
