@@ -30,6 +30,7 @@ else
         "interleave_finish interleavers"
         "regs_rs_failed regs_counters"
         "canceller_readback_increment canceller"
+        "rx_if_soft front"
     )
 fi
 

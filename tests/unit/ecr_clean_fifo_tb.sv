@@ -159,8 +159,8 @@ module ecr_clean_fifo_tb;
     // ============================================================
 
     // Release at a fill of two, then a read in every cycle until the
-    // FIFO is empty, as the receive interface does. The reader is held
-    // now and then so that the FIFO also fills up.
+    // FIFO is empty, so that it drains through a level of 1. The reader
+    // is held now and then so that the FIFO also fills up.
     logic releasing;
     logic hold;
     int   cycles;

@@ -5,6 +5,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/front/unit}
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
@@ -14,13 +15,13 @@ verilator --binary --timing -j 2 -Wno-fatal -O3 --x-assign fast --x-initial fast
     --top-module ecr_front_tb \
     -Mdir "$build/obj" -o ecr_front_tb \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
-    "$root/rtl/ecr_clock_gate.sv" \
-    "$root/rtl/ecr_sync.sv" \
-    "$root/rtl/ecr_reset_sync.sv" \
-    "$root/rtl/ecr_async_fifo.sv" \
-    "$root/rtl/ecr_rx_if.sv" \
-    "$root/rtl/ecr_slot_timer.sv" \
-    "$root/rtl/ecr_sync_detect.sv" \
+    "$rtl/ecr_clock_gate.sv" \
+    "$rtl/ecr_sync.sv" \
+    "$rtl/ecr_reset_sync.sv" \
+    "$rtl/ecr_async_fifo.sv" \
+    "$rtl/ecr_rx_if.sv" \
+    "$rtl/ecr_slot_timer.sv" \
+    "$rtl/ecr_sync_detect.sv" \
     "$root/tests/unit/ecr_front_tb.sv" > "$build/build.log" 2>&1 \
     || { cat "$build/build.log"; exit 1; }
 
