@@ -412,9 +412,10 @@ CI_FUNCTION_JOBS ?= 11
 ci-lock-design-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out build/signoff/ci-function
 
-# The bench runs of the faults mended in release 1.5, too long for the
-# sign-off command's gate-level and mutant runs
-PORT_FAULT_RUNS := reset_tx_relock reset_cfg_read first_start
+# The bench runs of the faults mended in releases 1.5 and 1.6, too long
+# for the sign-off command's gate-level and mutant runs, or reading RTL
+# names through a probe
+PORT_FAULT_RUNS := reset_tx_relock reset_cfg_read first_start reset_core_pulse
 
 ci-port-faults:
 	BENCH_BUILD=$(CURDIR)/build/ci/port_faults bash tests/run_bench.sh $(PORT_FAULT_RUNS)

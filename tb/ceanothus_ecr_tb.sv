@@ -115,6 +115,16 @@ module ceanothus_ecr_tb;
         .cw_packet     (cw_packet),
         .cw_field      (cw_field)
     );
+
+    bind ecr_slot_timer ecr_slot_probe u_slot_probe (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .slot_start    (slot_start),
+        .slot_sample_i (slot_sample_i),
+        .slot_sample_q (slot_sample_q),
+        .slot_soft     (slot_soft),
+        .slot_valid    (slot_valid)
+    );
 `endif
 
     // ============================================================
@@ -273,6 +283,7 @@ module ceanothus_ecr_tb;
         int          main_q;
         int          sample_i;
         int          sample_q;
+        int          soft_symbol;
         bit          erase;
         bit          blank;
         edge_entry_t entry;
@@ -316,8 +327,9 @@ module ceanothus_ecr_tb;
             sample_q = 0;
         end
 
+        soft_symbol = erase ? 0 : clamp(round_real(16.0 * level + soft_noise * random.gaussian()), 8);
         rx_valid <= !erase;
-        rx_soft <= erase ? 8'd0 : 8'(clamp(round_real(16.0 * level + soft_noise * random.gaussian()), 8));
+        rx_soft <= 8'(soft_symbol);
         rx_sample_i <= 10'(sample_i);
         rx_sample_q <= 10'(sample_q);
 
@@ -332,6 +344,7 @@ module ceanothus_ecr_tb;
         entry.valid = !erase;
         entry.sample_i = sample_i;
         entry.sample_q = sample_q;
+        entry.soft_symbol = soft_symbol;
         entry.main_i = main_i;
         entry.main_q = main_q;
         entry.level = level;
@@ -1930,6 +1943,305 @@ module ceanothus_ecr_tb;
     endtask
 
     // ============================================================
+    // Core reset pulses
+    // ============================================================
+
+    localparam int PULSE_SETTLE_EDGES = 20;
+    localparam int PULSE_SEARCH_EDGES = 16;
+    localparam int PULSE_COUNT        = 32;
+
+    typedef enum int {
+        PULSE_MOVED,
+        PULSE_LOST,
+        PULSE_LEAK
+    } pulse_fault_t;
+
+    typedef struct {
+        string name;
+        real   fall_ns;
+        real   rise_ns;
+        int    moved;
+        int    lost;
+        int    leaks;
+        int    latency_low;
+        int    latency_high;
+    } core_pulse_t;
+
+    // Entry 0 stands for the time before the first pulse
+    core_pulse_t core_pulses [$];
+    bit          pulse_checks_on = 1'b0;
+    longint      launches_judged = 0;
+    longint      slots_judged = 0;
+    longint      last_slot_capture = -1;
+
+    function automatic void add_pulse(string name, real fall_ns);
+        core_pulse_t entry;
+        entry.name = name;
+        entry.fall_ns = fall_ns;
+        entry.rise_ns = -1.0;
+        entry.moved = 0;
+        entry.lost = 0;
+        entry.leaks = 0;
+        entry.latency_low = 1000;
+        entry.latency_high = -1;
+        core_pulses.push_back(entry);
+    endfunction
+
+    // Last pulse that fell before a time
+    function automatic int pulse_at(real time_ns);
+        for (int i = core_pulses.size() - 1; i > 0; i--) begin
+            if (core_pulses[i].fall_ns < time_ns) begin
+                return i;
+            end
+        end
+        return 0;
+    endfunction
+
+    // The first fault of each kind is reported for every pulse, and the
+    // rest are counted in its summary.
+    function automatic void pulse_failure(int index, pulse_fault_t kind, string message);
+        int count;
+        case (kind)
+            PULSE_MOVED: begin
+                core_pulses[index].moved++;
+                count = core_pulses[index].moved;
+            end
+            PULSE_LOST: begin
+                core_pulses[index].lost++;
+                count = core_pulses[index].lost;
+            end
+            default: begin
+                core_pulses[index].leaks++;
+                count = core_pulses[index].leaks;
+            end
+        endcase
+        if (count == 1) begin
+            fail($sformatf("%s: %s", core_pulses[index].name, message));
+        end
+    endfunction
+
+    function automatic real edge_time(longint index);
+        return rx_start_ns + real'(index) * rx_period_ns;
+    endfunction
+
+    // Last rx edge before a time
+    function automatic longint edge_before(real time_ns);
+        return longint'($floor((time_ns - rx_start_ns) / rx_period_ns));
+    endfunction
+
+    // Time from the last rising core_clk edge
+    function automatic real core_lead(real time_ns);
+        return time_ns - CORE_PERIOD_NS * ($floor(time_ns / CORE_PERIOD_NS - 0.5) + 0.5);
+    endfunction
+
+    // The rx edge E among the next 700 whose edge E + later comes
+    // closest to lead_ns after a rising core_clk edge
+    function automatic longint edge_with_core_lead(int later, real lead_ns);
+        longint best;
+        real    best_error;
+        best = rx_edge + 2;
+        best_error = 1.0e9;
+        for (longint index = rx_edge + 2; index < rx_edge + 702; index++) begin
+            real error;
+            error = core_lead(edge_time(index + later)) - lead_ns;
+            error = (error < 0.0) ? -error : error;
+            if (error < best_error) begin
+                best = index;
+                best_error = error;
+            end
+        end
+        return best;
+    endfunction
+
+    function automatic bit same_sample(longint capture, bit valid, int sample_i, int sample_q);
+        edge_entry_t entry;
+        if (!record.has_edge(capture)) begin
+            return 1'b0;
+        end
+        entry = record.by_edge[capture % EDGE_RING];
+        return entry.valid == valid && entry.sample_i == sample_i && entry.sample_q == sample_q;
+    endfunction
+
+    // Pin check: the cleaned sample launched at edge e is the one
+    // captured at edge e - 7. A value from another capture edge fails
+    // at once, and a missing sample once the stream has settled. The rx
+    // side sees a core reset from the third rx_clk edge after it, so the
+    // outputs launched before then are charged to the pulse before.
+    function automatic void judge_launch(longint launch, bit valid, int clean_i, int clean_q);
+        longint capture;
+        longint found;
+        longint distance;
+        real    launch_ns;
+        int     index;
+        capture = launch - CLEAN_LATENCY;
+        launch_ns = edge_time(launch);
+        index = pulse_at(launch_ns - 2.0 * rx_period_ns);
+        if (!record.has_edge(capture)) begin
+            return;
+        end
+        launches_judged++;
+
+        if (valid) begin
+            if (same_sample(capture, 1'b1, clean_i, clean_q)) begin
+                return;
+            end
+            found = -1;
+            distance = 0;
+            for (longint other = launch - PULSE_SEARCH_EDGES; other <= launch; other++) begin
+                longint apart;
+                apart = (other > capture) ? other - capture : capture - other;
+                if (same_sample(other, 1'b1, clean_i, clean_q) && (found < 0 || apart < distance)) begin
+                    found = other;
+                    distance = apart;
+                end
+            end
+            if (found < 0) begin
+                pulse_failure(index, PULSE_MOVED, $sformatf("cleaned sample (%0d, %0d) at rx edge %0d matches no sample captured at edges %0d to %0d",
+                                                            clean_i, clean_q, launch, launch - PULSE_SEARCH_EDGES, launch));
+                return;
+            end
+            if (launch - found < core_pulses[index].latency_low) begin
+                core_pulses[index].latency_low = int'(launch - found);
+            end
+            if (launch - found > core_pulses[index].latency_high) begin
+                core_pulses[index].latency_high = int'(launch - found);
+            end
+            pulse_failure(index, PULSE_MOVED, $sformatf("cleaned sample at rx edge %0d is the sample captured at edge %0d (latency %0d), expected the one captured at edge %0d",
+                                                        launch, found, launch - found, capture));
+            return;
+        end
+
+        if (!record.by_edge[capture % EDGE_RING].valid) begin
+            return;
+        end
+        if (index > 0 && (core_pulses[index].rise_ns < 0.0
+                          || launch_ns <= core_pulses[index].rise_ns + real'(PULSE_SETTLE_EDGES) * rx_period_ns)) begin
+            return;
+        end
+        pulse_failure(index, PULSE_LOST, $sformatf("no cleaned sample at rx edge %0d for the sample captured at edge %0d",
+                                                   launch, capture));
+    endfunction
+
+    // Outputs are read 3 ns before the next edge, clear of their change.
+    task automatic watch_launches();
+        forever begin
+            @(posedge rx_clk);
+            #(rx_period_ns - 3.0);
+            if (pulse_checks_on) begin
+                judge_launch(rx_edge, rx_clean_valid === 1'b1, $signed(rx_clean_i), $signed(rx_clean_q));
+            end
+        end
+    endtask
+
+    // Core check: each slot's sample is found by its values among the
+    // samples whose rx FIFO write (one edge after the capture) came
+    // before the slot was loaded, taking the oldest one after the last
+    // slot's. Its write edge must find the core domain out of reset.
+    function automatic void judge_slot(slot_event_t slot);
+        longint newest;
+        longint capture;
+        longint repeated;
+        real    write_ns;
+        real    from_ns;
+        real    to_ns;
+        int     sample_i;
+        int     sample_q;
+        int     soft_symbol;
+        int     index;
+
+        index = pulse_at(slot.time_ns);
+        if ($isunknown({slot.valid, slot.sample_i, slot.sample_q, slot.soft_symbol})) begin
+            pulse_failure(index, PULSE_LEAK, $sformatf("slot at %0.1f ns carries unknown values", slot.time_ns));
+            return;
+        end
+        sample_i = $signed(slot.sample_i);
+        sample_q = $signed(slot.sample_q);
+        soft_symbol = $signed(slot.soft_symbol);
+        newest = edge_before(slot.time_ns - CORE_PERIOD_NS / 2.0) - 1;
+        capture = -1;
+        repeated = -1;
+        for (longint other = newest - PULSE_SEARCH_EDGES; other <= newest; other++) begin
+            if (!same_sample(other, slot.valid, sample_i, sample_q)
+                || record.by_edge[other % EDGE_RING].soft_symbol != soft_symbol) begin
+                continue;
+            end
+            if (other > last_slot_capture) begin
+                capture = other;
+                break;
+            end
+            repeated = other;
+        end
+        if (capture < 0 && repeated >= 0) begin
+            pulse_failure(index, PULSE_LEAK, $sformatf("slot at %0.1f ns carries the sample captured at rx edge %0d again, after the one of edge %0d",
+                                                       slot.time_ns, repeated, last_slot_capture));
+            return;
+        end
+        if (capture < 0) begin
+            pulse_failure(index, PULSE_LEAK, $sformatf("slot at %0.1f ns carries a sample (%0d, %0d) captured at none of rx edges %0d to %0d",
+                                                       slot.time_ns, sample_i, sample_q, newest - PULSE_SEARCH_EDGES, newest));
+            return;
+        end
+        slots_judged++;
+        last_slot_capture = capture;
+
+        write_ns = edge_time(capture + 1);
+        if (core_in_reset(write_ns, from_ns, to_ns)) begin
+            pulse_failure(index, PULSE_LEAK, $sformatf("slot at %0.1f ns carries the sample captured at rx edge %0d, written into the rx FIFO at edge %0d (%0.1f ns) while the core domain was in reset from %0.1f to %0.1f ns",
+                                                       slot.time_ns, capture, capture + 1, write_ns, from_ns, to_ns));
+        end
+    endfunction
+
+    function automatic void judge_slots();
+        while (slot_events.size() > 0) begin
+            slot_event_t slot;
+            slot = slot_events.pop_front();
+            if (pulse_checks_on) begin
+                judge_slot(slot);
+            end
+        end
+    endfunction
+
+    task automatic watch_slots();
+        forever begin
+            @(posedge rx_clk);
+            judge_slots();
+        end
+    endtask
+
+    // core_rst_n falls offset_ns after rx edge first_edge and rises
+    // width_ns later.
+    task automatic core_reset_pulse(longint first_edge, real offset_ns, real width_ns);
+        #(edge_time(first_edge) + offset_ns - $realtime);
+        add_pulse($sformatf("pulse %0d (%0.1f ns from %0.2f ns after rx edge %0d, %0.2f ns after a core_clk edge)",
+                            core_pulses.size(), width_ns, offset_ns, first_edge, core_lead($realtime)), $realtime);
+        core_rst_n = 1'b0;
+        #(width_ns);
+        core_rst_n = 1'b1;
+        core_pulses[$].rise_ns = $realtime;
+    endtask
+
+    function automatic void report_pulses();
+        int faulty;
+        faulty = 0;
+        foreach (core_pulses[i]) begin
+            core_pulse_t entry;
+            entry = core_pulses[i];
+            if (entry.moved + entry.lost + entry.leaks > 0) begin
+                faulty++;
+            end else if (i == 0) begin
+                continue;
+            end
+            note($sformatf("%s: %0d cleaned samples off n + 7%s, %0d lost after settling, %0d slots failing the core check",
+                           entry.name, entry.moved,
+                           entry.latency_high < 0 ? "" : $sformatf(" (latency %0d to %0d)", entry.latency_low,
+                                                                   entry.latency_high),
+                           entry.lost, entry.leaks));
+        end
+        note($sformatf("%0d core reset pulses, %0d with faults; %0d cleaned samples and %0d slots judged",
+                       core_pulses.size() - 1, faulty, launches_judged, slots_judged));
+    endfunction
+
+    // ============================================================
     // Runs
     // ============================================================
 
@@ -2318,6 +2630,67 @@ module ceanothus_ecr_tb;
         tx_checker.first_field_lock = field_at_tx_start();
         tx_checker.field_lock_retime(tx_checker.first_field_lock);
         wait_stream(LOCK_FIELD + 1, 8);
+    endtask
+
+    // Short core resets at random rx_clk phases, with CONTROL left at its
+    // reset value, so every cleaned sample equals its received sample.
+    // The east stream stops at the first pulse and stays off, because
+    // the pulses come faster than field lock returns.
+    task automatic run_reset_core_pulse();
+        real offset_ns;
+        real width_ns;
+
+        // wide noise, so that neighbouring samples differ in value
+        sample_noise = 40.0;
+        start_clocks_and_resets();
+        check_identity();
+        check_reset_values();
+        wait_tx_running(4.0);
+        if (tx_first_valid_edge < 0) begin
+            return;
+        end
+        tx_checker.first_field_lock = field_at_tx_start();
+        tx_checker.field_lock_retime(tx_checker.first_field_lock);
+        tx_checker.gap_allowed = 1'b1;
+        clean_gap_allowed_until = rx_edge + 100000;
+        fork
+            watch_launches();
+            watch_slots();
+        join_none
+        slot_events.delete();
+        add_pulse("before the pulses", -1.0);
+        pulse_checks_on = 1'b1;
+        wait_rx_edges(200);
+
+        // fixed cases: release before the next edge, release 0.2 ns
+        // before a write, and writes 6.4 ns and 9.5 ns after the pin rises
+        core_reset_pulse(rx_edge + 2, 14.4, 43.4);
+        wait_rx_edges(300);
+        core_reset_pulse(edge_with_core_lead(2, 0.2), rx_period_ns - 3.8, 79.5);
+        wait_rx_edges(300);
+        core_reset_pulse(rx_edge + 2, 2.0 * rx_period_ns - 179.0, 172.6);
+        wait_rx_edges(300);
+        core_reset_pulse(rx_edge + 2, rx_period_ns - 55.1, 45.6);
+        wait_rx_edges(300);
+
+        // random widths, every seventh under one core period
+        for (int k = 4; k < PULSE_COUNT; k++) begin
+            offset_ns = real'(random.below(int'(rx_period_ns * 10.0))) / 10.0;
+            if (k % 7 == 0) begin
+                width_ns = 10.0 + real'(random.below(25)) / 10.0;
+            end else begin
+                width_ns = 10.0 + real'(random.below(1901)) / 10.0;
+            end
+            core_reset_pulse(rx_edge + 2, offset_ns, width_ns);
+            wait_rx_edges(250 + random.below(100));
+        end
+        judge_slots();
+        pulse_checks_on = 1'b0;
+        report_pulses();
+        check_reset_values();
+        if (slots_judged == 0) begin
+            fail("core check not made: the slot probe saw no slots");
+        end
     endtask
 
     // The first start after power-up, judged byte for byte until every
@@ -2803,9 +3176,11 @@ module ceanothus_ecr_tb;
             tx_log_stamp[i] = -1;
         end
         // The delay window of the transmit document is stated at the nominal
-        // period, so reset_tx_relock keeps it.
+        // period, so reset_tx_relock keeps it. reset_core_pulse keeps it so
+        // that its pulses meet core_clk at every phase against rx_clk.
         if (test_name == "throughput" || test_name == "margin" || test_name == "relock_phases"
-            || (test_name.substr(0, 5) == "reset_" && test_name != "reset_tx_relock")) begin
+            || (test_name.substr(0, 5) == "reset_" && test_name != "reset_tx_relock"
+                && test_name != "reset_core_pulse")) begin
             rx_period_ns = FAST_PERIOD_NS;
         end
         void'($value$plusargs("rx_period_ns=%f", rx_period_ns));
@@ -2842,6 +3217,7 @@ module ceanothus_ecr_tb;
             "axi":             limit_ms = 2.0;
             "reset_rx":        limit_ms = 8.0;
             "reset_cfg_read":  limit_ms = 3.0;
+            "reset_core_pulse": limit_ms = 5.0;
             "first_start":     limit_ms = 12.0;
             "reset_tx_relock": limit_ms = 34.0;
             "margin":          limit_ms = real'(margin_phases + 1) * SYMBOLS_PER_FIELD * rx_period_ns * 1.0e-6 + 5.0;
@@ -2864,6 +3240,7 @@ module ceanothus_ecr_tb;
             "relock_phases":   run_relock_phases();
             "reset_rx":        run_reset_rx();
             "reset_core":      run_reset_core();
+            "reset_core_pulse": run_reset_core_pulse();
             "reset_tx":        run_reset_tx();
             "first_start":     run_first_start();
             "reset_tx_relock": run_reset_tx_relock();

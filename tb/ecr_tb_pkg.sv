@@ -93,6 +93,60 @@ package ecr_tb_pkg;
     endfunction
 
     // ============================================================
+    // Core slots and resets
+    // ============================================================
+
+    // Filled by the slot probe, and left empty in a netlist build
+    typedef struct {
+        real        time_ns;
+        logic       valid;
+        logic [9:0] sample_i;
+        logic [9:0] sample_q;
+        logic [7:0] soft_symbol;
+    } slot_event_t;
+
+    slot_event_t slot_events [$];
+
+    // Core domain reset intervals, end -1 while in reset
+    real core_reset_from [$];
+    real core_reset_to [$];
+
+    function automatic void slot_event(real time_ns, logic valid, logic [9:0] sample_i, logic [9:0] sample_q,
+                                       logic [7:0] soft_symbol);
+        slot_event_t entry;
+        entry.time_ns = time_ns;
+        entry.valid = valid;
+        entry.sample_i = sample_i;
+        entry.sample_q = sample_q;
+        entry.soft_symbol = soft_symbol;
+        slot_events.push_back(entry);
+    endfunction
+
+    function automatic void core_reset_change(bit asserted, real time_ns);
+        if (asserted) begin
+            core_reset_from.push_back(time_ns);
+            core_reset_to.push_back(-1.0);
+        end else if (core_reset_to.size() > 0 && core_reset_to[$] < 0.0) begin
+            core_reset_to[$] = time_ns;
+        end else begin
+            core_reset_from.push_back(0.0);
+            core_reset_to.push_back(time_ns);
+        end
+    endfunction
+
+    // True when the core domain was in reset at a time
+    function automatic bit core_in_reset(real time_ns, output real from_ns, output real to_ns);
+        for (int i = core_reset_from.size() - 1; i >= 0; i--) begin
+            if (core_reset_from[i] <= time_ns && (core_reset_to[i] < 0.0 || time_ns < core_reset_to[i])) begin
+                from_ns = core_reset_from[i];
+                to_ns = core_reset_to[i];
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    // ============================================================
     // Received stream record
     // ============================================================
 
@@ -113,6 +167,7 @@ package ecr_tb_pkg;
         bit     valid;
         int     sample_i;
         int     sample_q;
+        int     soft_symbol;
         int     main_i;
         int     main_q;
         int     level;

@@ -14,7 +14,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 watchdog=${BENCH_WATCHDOG:-600}
 # short runs first, so a fault is reported early
-all_tests="axi reset_cfg reset_cfg_read reset_tx reset_core first_start fade throughput reset_rx relock erasure reset_tx_relock workload relock_phases margin"
+all_tests="axi reset_cfg reset_cfg_read reset_tx reset_core reset_core_pulse first_start fade throughput reset_rx relock erasure reset_tx_relock workload relock_phases margin"
 
 cd "$root"
 mkdir -p "$build"
@@ -30,8 +30,8 @@ else
     rtl_files=(rtl/*.sv)
 fi
 
-# The probe reads RTL names, so it is built here and never with a netlist
-bench_files=(model/ecr_model_pkg.sv tb/ecr_tb_pkg.sv tb/ecr_margin_probe.sv tb/ceanothus_ecr_tb.sv)
+# The probes read RTL names, so they are built here and never with a netlist
+bench_files=(model/ecr_model_pkg.sv tb/ecr_tb_pkg.sv tb/ecr_margin_probe.sv tb/ecr_slot_probe.sv tb/ceanothus_ecr_tb.sv)
 cell_models=("$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v"
              "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
 
