@@ -457,7 +457,7 @@ behind a clone of its gate) lies within 0.022 ns of release 1.3's.
 
 Every reset synchronizer ends in its scan bypass multiplexer, whose
 output drives the asynchronous reset and set pins of its domain, and
-the first flop of each FIFO side's catch of that reset in another
+the first flop of each FIFO read side's catch of that reset in another
 domain. There are four, ``core``, ``cfg``, ``rx`` and ``tx``. The core
 reset reaches 3,446 pins across the whole die. Left to repair, it became a chain of 24 buffers, each
 driving six to seventeen loads and the next, 7.95 ns deep at ss.
@@ -532,6 +532,12 @@ session, by ``make reset-report``.
      - 3.22-5.17 / 1.77-2.83 / 1.16-1.85
      - +5.931 / +8.754 / +9.909
      - +2.834 / +1.519 / +0.978
+   * - reset trees, release 1.6 (run ``signoff_1_6``)
+     - ss / tt / ff
+     - 13
+     - 2.86-4.62 / 1.58-2.56 / 1.04-1.66
+     - +6.393 / +8.954 / +10.017
+     - +2.384 / +1.323 / +0.871
 
 The run record of the reset trees gives every domain and the runs that
 led to these rules.
@@ -541,7 +547,7 @@ its bypass multiplexer. Up to release 1.2 repair buffered these nets,
 28 buffers from ``core_rst_n`` alone. From release 1.3 each gets a tree
 by the same rules, with a ``buf_12`` repeater every 600 um on its
 branches. The pin nets are bounded by the 12.5 ns maximum delay of the
-reset pins, and their figures at ss in run ``release_9`` are listed
+reset pins, and their figures at ss in run ``signoff_1_6`` are listed
 below, with the port buffer counted.
 
 .. list-table:: Reset pin nets at ss
@@ -556,19 +562,19 @@ below, with the port buffer counted.
      - 3
      - 5
      - 5
-     - +6.881 ns
+     - +6.933 ns
    * - ``cfg_rst_n``
      - 3
      - 4
      - 4
-     - +7.342 ns
+     - +7.666 ns
    * - ``rx_rst_n``
      - 3
-     - 7
-     - 7
-     - +7.151 ns
+     - 6
+     - 6
+     - +7.426 ns
    * - ``tx_rst_n``
      - 3
-     - 6
-     - 6
-     - +7.637 ns
+     - 4
+     - 4
+     - +8.722 ns

@@ -391,7 +391,38 @@ bench, all of which pass.
      - sign-off crossings, which fail on release 1.4's netlist with that waiver (24 unlisted crossings) and pass in ``release_9``
      - closed
 
-7 Runs
+7 Short core resets in release 1.5
+============================================================
+
+A core reset shorter than two ``rx_clk`` periods broke the fixed
+latency of the cleaned samples, and a sample written into the rx FIFO
+while the core was in reset reached it. Release 1.6 mends both causes
+in the RTL and is laid out again. Each row has a test that fails on
+release 1.5's RTL and passes on release 1.6's.
+
+.. list-table:: Faults of release 1.5
+   :header-rows: 1
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Evidence
+     - Status
+   * - P16-1
+     - A FIFO write side sees the read domain's reset two to three of its edges late and keeps writing meanwhile, and the read side reads normally from the first cycle after its own release, so a write accepted in the read domain's reset, or still in the pointer synchronizer, is read. A write pointer cleared in the write side's last reset cycle can also reach a read side that already runs.
+     - serious
+     - The read side opens only after a token toggled in its reset has gone through the write side and back, and flushes to the write pointer until then; the catch of the write domain's reset is set from the writer's own reset flop and releases one stage later (units section 1.2).
+     - unit test ``run_fifo_reset.sh`` (200 reset pulses per run, eight seeds, two clock ratios), failing on release 1.5's FIFO at every seed and passing on release 1.6's; bench ``reset_core_pulse``
+     - closed
+   * - P16-2
+     - The cleaned-sample release waits for a fill of two and then reads every cycle, so after a core reset the launch edge follows the arrival of the entries: an isolated entry waits for the next (n + 9, n + 10), and entries that arrive a period early keep n + 6 until the next reset.
+     - serious
+     - Each symbol carries a 4-bit capture count through the core, and the cleaned sample is taken at age 6, dropped when older and held when younger (receive section 2).
+     - bench ``reset_core_pulse``, failing on release 1.5's RTL and passing on release 1.6's; front-end unit test, seven periods in every run
+     - closed
+
+8 Runs
 ============================================================
 
 A row is closed when its run exists and passed on the RTL of this

@@ -86,8 +86,9 @@ The resulting outline is given in the table below.
    * - Core to die margin
      - 25.30 west, 25.30 east, 24.48 south, 24.56 north
    * - Utilization of the routed layout
-     - 46.33% with the spare groups in release 1.5 (target 46% +/- 0.5,
-       run ``release_9``); 46.20% in release 1.4 (run ``release_7``);
+     - 46.23% with the spare groups in release 1.6 (target 46% +/- 0.5,
+       run ``signoff_1_6``); 46.33% in release 1.5 (run ``release_9``); 46.20% in
+       release 1.4 (run ``release_7``);
        45.94% in release 1.3 (run ``release_6``); 46.46% in releases
        1.1 and 1.2 (run ``release_3``); 46.37% in release 1.0 (run
        ``latency_tree_3``)
@@ -506,8 +507,8 @@ about 425 um of Manhattan route.
 ------------------------------------------------------------
 
 The figures of the spare set are given in the table below for release
-1.5's routed layout (run ``release_9``), with reach from the floorplan
-check on its final DEF. The two rows marked release 1.1 were measured
+1.6's routed layout (run ``signoff_1_6``), with reach from the floorplan check on
+its final DEF. The two rows marked release 1.1 were measured
 on run ``reset_spares_5``, whose DEF files the release run
 ``release_3`` rebuilt byte for byte, and were not measured again.
 
@@ -523,21 +524,21 @@ on run ``reset_spares_5``, whose DEF files the release run
    * - Spare area
      - 5,489 um2 (0.084% of the core, 0.83% of the standard-cell area)
    * - Utilization, routed layout
-     - 46.33% with the groups, 46.25% without them (target 46% +/- 0.5)
+     - 46.23% with the groups, 46.15% without them (target 46% +/- 0.5)
    * - Hold buffers, routed layout
      - 0.32%; spares are not hold buffers (the check counts only cells
        named ``hold<N>`` and ``hold_eco<N>``)
    * - Reach
-     - 265 um, at (1670, 899), over 39,840 band points (bound 300 um);
-       264 um in release 1.4, 268 um in release 1.3 and 265 um in
-       release 1.1
+     - 268 um, at (850, 899), over 39,840 band points (bound 300 um);
+       265 um in release 1.5, 264 um in release 1.4, 268 um in release
+       1.3 and 265 um in release 1.1
    * - Reach with the west channels, release 1.1
      - 659 um, at the north end of the ``u_bd_ram`` channel
    * - Group to nearest clock leaf, release 1.1
      - at most 42 um for the 6 unit groups; median 45 um, at most
        575 um (grid group ``c10r3``, east edge) for all 41
    * - Scan chains
-     - eight, 1,424 to 1,425 flops
+     - eight, 1,436 to 1,437 flops
 
 The groups are shown below, each cell marked 10 um larger than it is.
 

@@ -11,9 +11,9 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``release_9`` (``make signoff`` from a clean checkout of
-commit 8332cb5, release 1.5, which builds the hand-off views as
-well). The runs are listed in the run table.
+come from run ``signoff_1_6``, the sign-off command on the layout that
+the flow builds from release 1.6's sources, with the project's own
+checks and the hand-off views built and read back on the same layout. The runs are listed in the run table.
 
 2 Pins
 ============================================================
@@ -118,57 +118,57 @@ data.
      - Limit (insertion / skew)
    * - ``core_clk``, ``cfg_clk``
      - ss_100C_1v60
-     - 3.970
-     - 3.583
-     - 0.386
+     - 3.924
+     - 3.495
+     - 0.429
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - tt_025C_1v80
-     - 2.221
-     - 2.004
-     - 0.218
+     - 2.211
+     - 1.963
+     - 0.248
      - 4.0 / 0.6
    * - ``core_clk``, ``cfg_clk``
      - ff_n40C_1v95
-     - 1.488
-     - 1.313
-     - 0.175
+     - 1.467
+     - 1.291
+     - 0.176
      - 4.0 / 0.6
    * - ``rx_clk``
      - ss_100C_1v60
-     - 2.677
-     - 2.636
-     - 0.041
+     - 2.781
+     - 2.741
+     - 0.040
      - 3.0 / 0.5
    * - ``rx_clk``
      - tt_025C_1v80
-     - 1.519
-     - 1.499
-     - 0.020
+     - 1.582
+     - 1.552
+     - 0.030
      - 3.0 / 0.5
    * - ``rx_clk``
      - ff_n40C_1v95
-     - 1.035
-     - 1.020
-     - 0.015
+     - 1.075
+     - 1.053
+     - 0.022
      - 3.0 / 0.5
    * - ``tx_clk``
      - ss_100C_1v60
-     - 2.691
-     - 2.683
-     - 0.008
-     - 3.0 / 0.5
-   * - ``tx_clk``
-     - tt_025C_1v80
-     - 1.530
-     - 1.525
-     - 0.005
-     - 3.0 / 0.5
-   * - ``tx_clk``
-     - ff_n40C_1v95
-     - 1.048
-     - 1.045
+     - 2.699
+     - 2.696
      - 0.003
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - tt_025C_1v80
+     - 1.537
+     - 1.533
+     - 0.003
+     - 3.0 / 0.5
+   * - ``tx_clk``
+     - ff_n40C_1v95
+     - 1.054
+     - 1.050
+     - 0.004
      - 3.0 / 0.5
 
 The clocking document derives the core/cfg figure stage by stage.
@@ -226,43 +226,42 @@ is given below in ns (setup / hold).
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_*`` inputs
-     - 46.883 / 1.887
-     - 47.844 / 1.690
-     - 48.239 / 1.594
+     - 45.872 / 1.847
+     - 47.316 / 1.650
+     - 47.899 / 1.570
    * - ``rx_clean_*`` outputs
-     - 44.566 / 3.649
-     - 47.669 / 1.390
-     - 48.743 / 0.540
+     - 44.581 / 3.732
+     - 47.691 / 1.409
+     - 48.769 / 0.567
    * - ``tx_*`` outputs
-     - 38.689 / 3.687
-     - 41.784 / 1.402
-     - 42.820 / 0.544
+     - 38.835 / 3.863
+     - 41.893 / 1.488
+     - 42.901 / 0.595
    * - ``cfg_*`` inputs
-     - 5.019 / 0.476
-     - 8.632 / 0.189
-     - 10.092 / 0.085
+     - 3.573 / 0.462
+     - 8.077 / 0.186
+     - 9.672 / 0.082
    * - ``cfg_*`` outputs
-     - 10.555 / 0.924
-     - 11.852 / 0.443
-     - 12.351 / 0.263
+     - 10.800 / 0.932
+     - 11.995 / 0.449
+     - 12.444 / 0.271
    * - ``scan_in``, ``scan_en``
-     - 2.604 / 0.778
-     - 4.696 / 0.338
-     - 5.574 / 0.149
+     - 2.168 / 0.909
+     - 4.409 / 0.437
+     - 5.322 / 0.260
    * - ``scan_out``
-     - 2.614 / 1.343
-     - 4.679 / 0.716
-     - 5.525 / 0.490
+     - 1.916 / 1.310
+     - 4.377 / 0.605
+     - 5.394 / 0.350
 
-In shift the worst port setup slack is on the ``cfg_*`` inputs at ss
-and tt, with 15.769 ns and 19.382 ns, and on the ``rx_clean_*``
-outputs at ff, with 20.823 ns. The worst port hold slack in shift is on
-the ``rx_*`` inputs at ss, with 0.387 ns, and on the ``cfg_*`` inputs
-at tt and ff, with 0.189 ns and 0.085 ns.
+In shift the worst port setup slack is on the ``cfg_*`` inputs at
+every corner, with 14.323 ns, 18.827 ns and 20.422 ns at ss, tt and ff.
+The worst port hold slack in shift is on the ``rx_*`` inputs, with
+0.347 ns, 0.150 ns and 0.070 ns.
 
-The setup slack of the ``cfg_*`` inputs in func is 5.019 ns at ss,
-against 3.582 ns in release 1.4, 3.510 ns in release 1.3 and 5.427 ns
-in release 1.2. In release 1.4 the worst of these paths ran from
+The setup slack of the ``cfg_*`` inputs in func is 3.573 ns at ss,
+against 5.019 ns in release 1.5, 3.582 ns in release 1.4, 3.510 ns in
+release 1.3 and 5.427 ns in release 1.2. In release 1.4 the worst of these paths ran from
 ``cfg_araddr[11]`` through the address decode to ``u_regs.rdata[27]``
 in about 7.9 ns of logic, of which an ``or4b_2`` took 1.86 ns and an
 ``or4bb_1`` 1.61 ns. In release 1.5 the four worst ``cfg_clk`` paths
@@ -306,24 +305,28 @@ normally.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
-At ss the core reset arrives at its 3,446 pins 3.22 to 5.17 ns after
-the synchronizer's scan bypass multiplexer, through 15 stages, with
-+5.931 ns of recovery and +2.834 ns of removal slack. Each reset pin
+At ss the core reset arrives at its 3,446 pins 2.86 to 4.62 ns after
+the synchronizer's scan bypass multiplexer, through 13 stages, with
++6.393 ns of recovery and +2.384 ns of removal slack. Each reset pin
 drives only its own synchronizer and bypass multiplexer, through a
 buffer tree of its own as well (clocking document, section 9). The
 crossing FIFOs see another domain's reset through synchronizers of
 their own, so a reset of one domain reaches another domain's registers
-only at that domain's clock edges.
+only at that domain's clock edges. Nothing written into a crossing FIFO
+while either of its domains is in reset is delivered, and a cleaned
+sample that leaves the block leaves at ``rx_clk`` edge n + 7 of its
+capture, so symbols around a core or rx reset are dropped, never
+delayed.
 
 6 Scan
 ============================================================
 
-Every flop except the 42 first stages of the synchronizers and the
+Every flop except the 45 first stages of the synchronizers and the
 spare flops is a mux-D scan flop on one of eight chains, as the table
 shows. The first stages are those of the reset and single-bit
-synchronizers and of the crossing FIFOs' pointer synchronizers, and the
-first two flops of each FIFO side's catch of another domain's reset
-(scan document, section 2.1). Shift runs at 25 MHz (40 ns) on all four
+synchronizers, of the crossing FIFOs' pointer and opening synchronizers,
+and the first two flops of each FIFO read side's catch of the write
+domain's reset (scan document, section 2.1). Shift runs at 25 MHz (40 ns) on all four
 clock pins together, aligned at the pins, with ``scan_en`` = 1 and
 ``scan_mode`` = 1 and every reset pin released. ``scan_en`` selects the
 scan input of every flop and opens every clock gate, and ``scan_mode``
@@ -337,16 +340,16 @@ synchronizers. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops each
      - Domains
      - Lock-up latches
-   * - 0, 1, 3, 4, 6
-     - 1,424
+   * - 0, 1, 2, 4, 5, 6
+     - 1,436
      - ``core_clk``
      - none
-   * - 2, 5
-     - 1,425
+   * - 3
+     - 1,437
      - ``core_clk``
      - none
    * - 7
-     - 1,425
+     - 1,437
      - ``core_clk``, then ``cfg_clk``, ``rx_clk``, ``tx_clk``
      - ``scan_lockup_7_0`` to ``scan_lockup_7_2``, one at each change of domain
 
@@ -358,9 +361,9 @@ passes every chain. No test patterns are delivered with the block.
 
 Release 1.2 held the two copies of CONTROL bit 2 and the error
 sample's valid flag in spare flops on no chain. Since release 1.3 they
-are flops of the RTL and lie on the chains. In release 1.5 the chains
-hold 11,395 flops in all, against 11,373 in release 1.4 and 11,260 in
-release 1.3.
+are flops of the RTL and lie on the chains. In release 1.6 the chains
+hold 11,490 flops in all, against 11,395 in release 1.5, 11,373 in
+release 1.4 and 11,260 in release 1.3.
 
 7 Power
 ============================================================
@@ -375,20 +378,21 @@ The static IR drop of the block, from its met5 straps to the cells, is
 specification allows 3% of the supply per rail (54 mV) from the chip's
 supply pins to the cells, and the drops of the levels add, so the block
 uses 1.6% of that budget and leaves the rest to the chip's grid. The
-power in the workload run at tt is 127.1 mW, of which the SRAMs take
+power in the workload run at tt is 125.3 mW, of which the SRAMs take
 69.8 mW (34.0 mW from the 4 mW and 2 mW per macro counted for IR drop,
 35.8 mW from their typical view). Both figures are estimates
-(section 8). Release 1.4 drew 125.5 mW and release 1.3 145.0 mW.
+(section 8). Release 1.5 drew 127.1 mW, release 1.4 125.5 mW and
+release 1.3 145.0 mW.
 
 ``make power-report``, which ``make signoff`` runs after the sign-off
 command, splits the logic power (``power_mw`` less the SRAMs) of the
 workload run by unit, by class and by component, gives each clock gate
 with its registers and enable duty, and lists the registers clocked
-every cycle that hold most cycles. The logic power of release 1.5 is
-57.4 mW, against 55.7 mW in release 1.4 and 75.2 mW in release 1.3, and
-is split by unit and class below (mW).
+every cycle that hold most cycles. The logic power of release 1.6 is
+55.5 mW, against 57.4 mW in release 1.5, 55.7 mW in release 1.4 and
+75.2 mW in release 1.3, and is split by unit and class below (mW).
 
-.. list-table:: Logic power by unit and class, release 1.5
+.. list-table:: Logic power by unit and class, release 1.6
    :header-rows: 1
 
    * - Unit
@@ -397,77 +401,78 @@ is split by unit and class below (mW).
      - Combinational
      - Total
    * - canceller lanes
-     - 1.66
-     - 9.02
-     - 13.55
-     - 24.23
+     - 1.55
+     - 9.11
+     - 12.67
+     - 23.32
    * - clock tree
-     - 19.92
+     - 18.92
      - 0
      - 0
-     - 19.92
+     - 18.92
    * - trellis decoder
-     - 0.34
-     - 1.84
-     - 0.98
-     - 3.15
+     - 0.35
+     - 1.85
+     - 1.04
+     - 3.23
    * - canceller control
      - 0
      - 1.15
-     - 1.80
-     - 2.95
+     - 1.65
+     - 2.80
    * - re-interleaver and regenerator
-     - 0.20
-     - 1.95
      - 0.21
-     - 2.36
+     - 1.95
+     - 0.20
+     - 2.35
    * - input and sync detection
      - 0
-     - 0.87
-     - 0.32
+     - 0.88
+     - 0.31
      - 1.20
    * - registers
      - 0
      - 0.79
-     - 0.00
-     - 0.79
+     - 0.02
+     - 0.82
    * - deinterleaver
-     - 0.13
+     - 0.14
      - 0.53
      - 0.07
      - 0.73
    * - reference delay
      - 0
      - 0.32
-     - 0.40
-     - 0.73
+     - 0.38
+     - 0.70
    * - RS decoder
      - 0.08
      - 0.58
-     - 0.05
+     - 0.04
      - 0.70
    * - FIFOs and synchronizers
-     - 0.04
-     - 0.39
-     - 0.08
-     - 0.51
+     - 0.05
+     - 0.45
+     - 0.10
+     - 0.60
    * - port buffers, scan and spares, other
      - 0
      - 0.00
-     - 0.08
-     - 0.09
+     - 0.18
+     - 0.18
    * - all
-     - 22.37
-     - 17.44
-     - 17.53
-     - 57.35
+     - 21.29
+     - 17.61
+     - 16.65
+     - 55.55
 
-Internal power is 33.92 mW of it, switching 23.43 mW and leakage
-0.29 uW. The clock gates and their clones sit in the units that they
+Internal power is 33.29 mW of it, switching 22.26 mW and leakage
+0.28 uW. The clock gates and their clones sit in the units that they
 gate, so the lanes' clock network is their gates.
 
-Of the 10,958 flops on ``core_clk``, 8,936 (81.5%) are clocked through
-a gate, against 81.6% in release 1.4 and 75.2% in release 1.3. Every
+Of the 11,005 flops on ``core_clk``, 8,968 (81.5%) are clocked through
+a gate, against 81.5% in release 1.5, 81.6% in release 1.4 and 75.2% in
+release 1.3. Every
 other clock's flops are clocked every cycle. The gates are opened by
 their enables as listed below, in the workload run.
 
@@ -511,7 +516,7 @@ their enables as listed below, in the workload run.
      - 12 to 55
      - 0.6% to 3.2%
    * - clean FIFO and tx FIFO words (8 each)
-     - 23, 7
+     - 27, 7
      - 1.7%, 1.6%
    * - regenerator, held bytes (12) and byte queue (16)
      - 8
@@ -522,10 +527,10 @@ their enables as listed below, in the workload run.
 
 The lanes' window and sum gates close only in the core cycles that
 carry no ring pass, so they save little. The other gates save most of
-their flops' clock power. The 1,885 ungated ``core_clk`` flops whose
-value changes in fewer than one cycle in eight draw 6.7 mW, the
-canceller's ``group_q`` and ``group_i`` registers (0.267 and 0.266 mW)
-the most. In release 1.4 the 1,873 such flops drew 6.7 mW, and in
+their flops' clock power. The 1,899 ungated ``core_clk`` flops whose
+value changes in fewer than one cycle in eight draw 6.8 mW, the
+canceller's ``group_q`` and ``group_i`` registers (0.267 and 0.265 mW)
+the most. In release 1.5 the 1,885 such flops drew 6.7 mW, in release 1.4 the 1,873 such flops drew 6.7 mW, and in
 release 1.3 the 2,612 such flops drew 9.2 mW (run record *Power
 analysis and recovery of release 1.3*).
 
@@ -609,6 +614,21 @@ positions, the macro positions and the supply straps are release 1.4's,
 and a chip takes release 1.5 by its new views, with the scan chains
 restitched.
 
+9.5 Release 1.6
+------------------------------------------------------------
+
+Release 1.6 is a fourth all-layer respin with the registers, timing
+budgets and pins of release 1.5, and mends two faults of short core
+resets. A crossing FIFO's read side that leaves reset opens only after
+a token exchange with its write side, so nothing written while either
+domain is in reset is delivered, and each symbol carries a capture
+count through the core, so every cleaned sample that leaves the block
+leaves at edge n + 7 of its capture. Symbols captured around a core or
+rx reset are dropped, as before, and never delayed. The outline, the
+pin positions, the macro positions and the supply straps are release
+1.5's, and a chip takes release 1.6 by its new views, with the scan
+chains restitched.
+
 10 Hand-off views
 ============================================================
 
@@ -680,8 +700,10 @@ section 11. The hand-off run record gives the lines of each read.
 The worst slack of each mode and corner is listed below. The hold
 column comes from the hand-off netlist, SPEF and SDC read back by the
 timer, one corner a session. The sign-off command's own figures in the
-same run are given beside it. Paths through the SRAMs use their typical
-views at every corner and are estimates.
+same run are given beside it. Hold includes the removal checks of the
+asynchronous resets, which are the worst in shift (``tx_rst_n`` into
+its synchronizer). Paths through the SRAMs use their typical views at
+every corner and are estimates.
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1
@@ -693,34 +715,34 @@ views at every corner and are estimates.
      - Setup, sign-off
    * - func
      - ss_100C_1v60
-     - +0.466
-     - +0.466
-     - +0.103
+     - +0.462
+     - +0.463
+     - +0.324
    * - func
      - tt_025C_1v80
+     - +0.186
      - +0.189
-     - +0.188
-     - +4.456
+     - +4.443
    * - func
      - ff_n40C_1v95
-     - +0.085
+     - +0.082
      - +0.084
-     - +4.794
+     - +4.814
    * - shift
      - ss_100C_1v60
-     - +0.387
-     - +0.387
-     - +12.494
+     - +0.198
+     - +0.198
+     - +14.199
    * - shift
      - tt_025C_1v80
-     - +0.189
-     - +0.188
-     - +15.511
+     - +0.123
+     - +0.123
+     - +16.450
    * - shift
      - ff_n40C_1v95
-     - +0.085
-     - +0.084
-     - +16.734
+     - +0.070
+     - +0.070
+     - +17.350
 
 The block's figures are reproduced from the hand-off views by linking
 ``ceanothus_ecr.v`` against the kit's sky130_fd_sc_hd Liberty of the
@@ -734,11 +756,11 @@ hold slack at ff on the release 1.0 layout. Parasitics extracted again
 by another tool can differ. The router's own extractor read 8.8% more
 capacitance with the same rules and 0.26 ns less setup slack at ss,
 which is why the hand-off SPEF now comes from the sign-off extractor
-(run record *Hand-off timing against sign-off*). In release 1.5 every
-setup figure of the hand-off views lies within 0.001 ns of the
-sign-off figure of its mode and corner. The worst func path at tt runs
-from the read data of the SRAM ``u_deinterleave.u_di_ram0`` to its
-register, so no port budget enters it. The hand-off SDC counts each
+(run record *Hand-off timing against sign-off*). In release 1.6 the
+setup figures of the hand-off views lie within 0.001 ns of the sign-off
+figures of their mode and corner, but for func at tt, where they read
+4.377 ns against 4.443 ns. The sign-off command's worst func path at
+tt starts at ``scan_in[6]``, so a port budget enters it. The hand-off SDC counts each
 port budget from the reference register chosen at ss at every corner,
 while the sign-off command chooses one at each corner. Where the worst
 path ended at a port, this gave a gap of at most 0.03 ns on the
@@ -747,8 +769,8 @@ release 1.4 the hand-off views read the sign-off figure at tt, and on
 the release 1.3 layout 0.137 ns less, from a path that was not
 identified.
 
-Hold repair over all modes and corners together left 326 hold buffers
-of 2,142 um2, 0.32% of the 659,928 um2 of standard cells (limit 8%),
+Hold repair over all modes and corners together left 296 hold buffers
+of 2,102 um2, 0.32% of the 653,234 um2 of standard cells (limit 8%),
 as the project's hold-buffer script counts them on the final layout.
 
 12 Not run or not checked
@@ -760,7 +782,7 @@ stated.
 * The SRAMs have no slow or fast view, so no corner is timed with the
   SRAMs' own slow or fast delays (section 8).
 * No test patterns were generated and no fault coverage was measured.
-  The 42 first stages of the synchronizers and the spare flops are not
+  The 45 first stages of the synchronizers and the spare flops are not
   on any chain.
 * The timing models hold func only. Shift is timed on the netlist with
   the shift SDC.

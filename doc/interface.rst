@@ -330,6 +330,15 @@ SLVERR.
 A transfer offered in the first cycle after a reset ends is handled
 normally.
 
+Every other domain sees a reset of any width, asserted and released, at
+its own clock edges. Nothing written into a crossing FIFO while either
+of its domains is in reset is delivered. A FIFO whose read domain was
+reset opens again only after a token has gone through three flops of
+its write side and three of its read side, so that data flows again a
+few periods of the slower clock after the reset. Symbols captured around a core or rx reset
+are therefore dropped, with no cleaned sample, and every cleaned sample
+that leaves the block leaves at edge n + 7.
+
 5 Invalid packets and unlocked operation
 ============================================================
 

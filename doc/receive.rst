@@ -22,14 +22,21 @@ rx FIFO in every cycle in which the FIFO's write side is ready
 ``rx_valid`` low is written as well and becomes an erasure, so the core
 sees exactly one entry per ``rx_clk`` period while the clock runs.
 
-The rx FIFO entry has the layout in the table below.
+A 4-bit capture count, cleared by the rx reset, steps at every
+``rx_clk`` edge. Each entry carries the count of its capture edge as a
+tag, which the slot timer holds for the slot and which comes back with
+the cleaned sample. The rx FIFO entry has the layout in the table
+below.
 
-.. list-table:: rx FIFO entry (29 bits)
+.. list-table:: rx FIFO entry (33 bits)
    :header-rows: 1
 
    * - Bits
      - Field
      - Meaning
+   * - 32:29
+     - tag
+     - capture count
    * - 28
      - valid
      - ``rx_valid``
@@ -46,8 +53,7 @@ The rx FIFO entry has the layout in the table below.
 1.1 Ports
 ------------------------------------------------------------
 
-``ecr_rx_if`` has one parameter, ``DEPTH_LOG2``, which must match the
-cleaned-sample FIFO. Its ports are listed below.
+``ecr_rx_if`` has no parameters. Its ports are listed below.
 
 .. list-table:: ``ecr_rx_if`` ports
    :header-rows: 1
@@ -74,16 +80,16 @@ cleaned-sample FIFO. Its ports are listed below.
      - rx FIFO write side out of reset
    * - ``rxf_wr_en``, ``rxf_wr_data``
      - out
-     - 1, 29
+     - 1, 33
      - rx FIFO write
    * - ``clf_rd_data``
      - in
-     - 23
-     - cleaned-sample FIFO head, {valid, clean_i, clean_q}
-   * - ``clf_empty``, ``clf_level``
+     - 27
+     - cleaned-sample FIFO head, {tag, valid, clean_i, clean_q}
+   * - ``clf_empty``
      - in
-     - 1, DEPTH_LOG2 + 1
-     - cleaned-sample FIFO state, read side
+     - 1
+     - cleaned-sample FIFO empty, read side
    * - ``clf_rd_en``
      - out
      - 1
@@ -97,18 +103,21 @@ cleaned-sample FIFO. Its ports are listed below.
 ============================================================
 
 The cleaned-sample FIFO is written in the core domain and read by
-``ecr_rx_if``. After reset, and whenever the FIFO has run empty, the
-output waits until the read-side level (``clf_level``) reaches 2. A
-release register is then set at the next edge, and from the following
-cycle one entry is read in every ``rx_clk`` cycle and registered onto
-the pins. While waiting, and in any cycle in which the FIFO is empty,
-``rx_clean_valid`` and the data pins are 0. An empty cycle clears the
-release register, so the fill of two is rebuilt before the output
-resumes.
+``ecr_rx_if``. The age of the head entry is the capture count less the
+entry's tag, modulo 16. An entry of age 6 is read and registered onto
+the pins, so the cleaned sample of the symbol captured at edge n leaves
+at edge n + 7 whenever it arrived. An entry older than that is read and
+dropped, and a younger one waits. In any cycle without an entry of age
+6, ``rx_clean_valid`` and the data pins are 0. The launch edge is
+therefore set by the rx domain alone, and the crossings and the slot
+schedule can only drop a cleaned sample, never move it.
 
 The core side must write the cleaned sample of a slot into the FIFO in
-phase 6 of that slot (write enable asserted during phase 6). Both FIFOs
-use ``DEPTH_LOG2`` = 3. In operation the rx FIFO shows at most one
+phase 6 of that slot (write enable asserted during phase 6), with the
+slot's tag. In operation each entry reaches the read side at an age of
+4, two periods before it is due (every cycle of the eight runs of the
+front end's unit test, at 80/7 and 10.762 MHz). Both FIFOs use
+``DEPTH_LOG2`` = 3. In operation the rx FIFO shows at most one
 entry on its read side, and the cleaned-sample FIFO at most five on its
 write side, which counts through the synchronized read pointer.
 

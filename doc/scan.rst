@@ -79,18 +79,18 @@ Q load that the chain will add.
 The first stage of every synchronizer keeps its plain flop: the flop
 ``meta`` in each ``ecr_sync`` and ``ecr_reset_sync`` instance, the
 first stages of the crossing FIFOs' pointer synchronizers
-(``wr_gray_meta`` and ``rd_gray_meta``) and the first two flops of each
-FIFO side's catch of the other domain's reset (``rd_caught`` or
-``wr_caught`` and stage 0 after it), the first of which that reset
+(``wr_gray_meta`` and ``rd_gray_meta``) and opening synchronizers
+(``open_meta``, ``token_meta`` and ``echo_meta``), and the first two
+flops of each FIFO read side's catch of the write domain's reset
+(``wr_caught`` and stage 0 after it), the first of which that reset
 clears. Its D input comes from another domain, a reset pin or a flop
 cleared by another domain, so it is not controllable, and a scan path
 into it would add a second path into a node that may be metastable. No
 chain may run through or end on such a flop. The sign-off crossing
 check leaves scan paths out (release 1.5's first layout passed it with
 30 such flops on chains), so the scan check of section 7 holds this
-rule. The netlist of release 1.5
-has 42 of them, which leaves them untested for stuck-at faults on their
-D and Q pins. Every last stage is scanned.
+rule. The netlist of release 1.6 has 45 of them, which leaves them
+untested for stuck-at faults on their D and Q pins. Every last stage is scanned.
 
 3 Chains
 ============================================================

@@ -104,7 +104,9 @@ The rx to core, core to rx and core to tx crossings use flop-based FIFOs
 with Gray pointers. Each side of a FIFO takes its own domain's reset at
 once and the other domain's reset through a synchronizer in its own
 clock, so the FIFO drops writes and shows empty while either side is in
-reset, and is flushed when both are released. A reset of one domain
+reset, and is flushed when both are released. A read side that leaves
+reset opens only after a token has gone to the write side and back, so
+nothing written while either domain is in reset is read. A reset of one domain
 changes what another domain samples only at that domain's clock edges. ``core_clk``
 and ``cfg_clk`` share no synchronizer, because their paths are timed as
 one synchronous pair. The flops on either side of that pair that the
@@ -356,9 +358,10 @@ after a field sync (packet 269) keeps at least 45.6 symbol periods.
 
 Received sample to cleaned sample takes exactly seven symbol periods,
 ``rx_clk`` edge to ``rx_clk`` edge, because the front end's timing loop
-closes through the canceller (the limit is eight). The input register
-writes the rx FIFO, and the cleaned-sample FIFO is released at a fixed
-fill of two.
+closes through the canceller (the limit is eight). Each symbol carries a
+4-bit count of its capture edge through the core, and its cleaned
+sample is released when that count is six behind the current one, so
+the crossings can drop a cleaned sample but never move it.
 
 7 Floorplan and clocking
 ============================================================

@@ -158,23 +158,67 @@ reset to 0). ``ecr_reset_sync`` has ports ``clk``, ``rst_n_in``,
      - out
      - the read side runs (both domains out of reset, as seen on ``rd_clk``)
 
-Each side takes its own domain's reset at once. It sees the other
-domain's reset through three flops on its own clock, the first of which
-is cleared by that reset, so a reset of any width is seen, asserted and
-released at the side's own edges two to three cycles later. A side
-runs only while neither reset is seen. The pointers are never reset
-under a running side: a write side in reset keeps its pointer, and a
-read side that is in reset or sees the write side in reset takes the
-synchronized write pointer as its own. The FIFO therefore drops writes
-and shows empty while either domain is in reset and starts flushed
-when both are out. The pointers are cleared only while both domains
-are in reset, which gives them their power-up value, and the pointer
-synchronizers have no reset, so that a side in reset keeps following
-the other side's pointer.
+Each side takes its own domain's reset at once. The read side sees the
+write domain's reset through a catch of four flops on ``rd_clk``. The
+first is cleared by that reset, so a reset of any width is seen, and
+is set from the write side's own reset flop, which rises one write edge
+after the reset is released. The read side sees the reset asserted two
+to three of its cycles later and released three to four cycles later.
+The extra stage lets the read side's pointer synchronizer settle on a
+pointer that the write side cleared in its last reset cycle.
 
-A read side that flushes may move its pointer by more than one entry
-at once, so the write side can see a wrong fill for one cycle before it
-sees the read domain's reset.
+The write side sees the read domain's reset through the reader's open
+flag, which that reset clears and which rises only after a token
+exchange. Once the flag is low, the read side toggles a token, which
+the write side returns through three flops on ``wr_clk``. The read side
+takes it back through three flops on ``rd_clk`` and opens at the next
+edge. Until then it takes the synchronized write pointer as its own.
+The write side stops writing two edges after the flag falls and starts
+again two edges after it rises. Every write it accepts before it sees
+the flag low is therefore in its pointer when the token leaves, and in
+the pointer that the read side takes when it opens. Token and arming
+flag keep their values through a read-domain reset, so a token answered
+before a later reset is never taken as the answer to it. A reset of
+either domain thus lasts, as seen by the other side, until both sides
+agree, and nothing written while either domain is in reset is read.
+
+A side runs only while it is out of reset and the other side, as seen
+on its own clock, runs too. The pointers are never reset under a
+running side. A write side in reset keeps its pointer, and a read side
+that is closed or sees the write side in reset takes the synchronized
+write pointer as its own. The FIFO therefore drops writes and shows
+empty while either domain is in reset and starts flushed when both are
+out. The write pointer is cleared only while the write side is in reset
+and sees the reader closed, which gives the pointers their power-up
+value. The pointer synchronizers and the token flops have no reset, so
+that a side in reset keeps following the other side. The steps of an
+opening are listed below.
+
+.. list-table:: Opening after a reset of the read domain
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Delay
+   * - open flag falls, token toggles
+     - ``rd_clk``
+     - at once, next edge
+   * - write side stops
+     - ``wr_clk``
+     - 2 to 3 edges after the fall
+   * - token returned
+     - ``wr_clk``, then ``rd_clk``
+     - 3 edges, then 3 edges
+   * - read side opens
+     - ``rd_clk``
+     - next edge, and not before the second edge after its release
+   * - write side starts
+     - ``wr_clk``
+     - 2 to 3 edges after the opening
+
+A flushing read side may move its pointer by more than one entry at
+once, so the write side can see a wrong fill for one cycle, either just
+before it sees the read domain's reset or just after its own release.
 
 With ``GATE_STORAGE`` = 1 each word is a register of its own behind an
 ``ecr_clock_gate`` on ``wr_clk``, opened only by a write to that word.
@@ -210,6 +254,10 @@ ended, so slots are back to back at most.
    * - ``slot_valid``
      - 1
      - ``rx_valid`` of the entry, held for the whole slot
+   * - ``slot_tag``
+     - 4
+     - capture count of the entry, held for the whole slot and written
+       with the slot's cleaned sample
 
 3 Receive position
 ============================================================

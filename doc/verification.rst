@@ -166,7 +166,7 @@ as well.
 2 Runs
 ============================================================
 
-Fifteen runs make up the bench, listed in the order in which they are
+Sixteen runs make up the bench, listed in the order in which they are
 run. Release 1.1's bench lacks ``erasure``. Release 1.2 carried its
 bench and model as a patch on release 1.1's, and from release 1.3 on
 they stand in ``tb/`` and ``model/``. The short runs come first, so that they report a fault early, and
@@ -206,6 +206,11 @@ drives and checks, its clocks and its simulated length.
      - core reset mid-traffic, then a stream with new timing
      - east and west valid outputs low from the fourth edge of their clocks after the core reset and from the first in their own reset, SLVERR for core registers and coefficients, reset values in the first cycle after the register block sees the core out of reset, new lock and delay, no stale packets
      - 2.1 ms
+   * - ``reset_core_pulse``
+     - 92.92 ns
+     - 32 core resets of 10 to 200 ns mid-traffic at random ``rx_clk`` and ``core_clk`` phases, among them pulses of 43.4, 79.5, 172.6 and 45.6 ns at set phases, the canceller off after each
+     - every cleaned sample equal to the sample captured seven edges before its launch, none missing from 20 edges after a pulse; no slot carries a sample written into the rx FIFO while the core domain was in reset (slot bus probe, RTL only)
+     - 1.8 ms
    * - ``first_start``
      - 87.5 ns
      - power-up with every reset released on a clean stream, first start at the first field lock
@@ -463,6 +468,31 @@ RETIME_COUNT stays 0, and the figure reads 1:
    relock at tx phase 54.50 ns: field sync -1, segment syncs up to -1 symbol periods from the timing before (1 field and 66 segment syncs after the relock, 311 segment syncs before)
    FIGURE relock_sync_shift 1
 
+2.3 Resets at the crossings
+------------------------------------------------------------
+
+The crossing FIFO is judged alone by the unit test
+``tests/unit/run_fifo_reset.sh``. It runs two copies side by side, one
+written at 80 MHz and read at 10.762 MHz with gated words, as the
+cleaned-sample and tx FIFOs, and one written every cycle at 10.762 MHz
+and read at 80 MHz, as the rx FIFO. Each domain's reset comes from a
+pin through ``ecr_reset_sync``, and 200 pulses per copy fall on one pin
+or both, 1 to 300 ns wide with some of 1 to 5 us, some close together.
+Every word is unique and the test checks that words are read in order
+and at most once, that no word written while either synchronized reset
+was low since the previous write edge is ever read, that each side
+shows its own reset at once and the other's within three of its edges,
+that writes are taken again within twelve periods of the slower clock
+after both resets are out, and that the levels bound the words held.
+The script runs seeds 1 to 8. On release 1.5's FIFO every seed fails,
+the first with ``read word 69 written at 6420119.5 ps with
+rd_domain_rst_n low 6350179.2 to 6374261.0 ps``, and at seeds 1 and 4
+words are read again after the write pointer was cleared under a
+running reader. On release 1.6's every seed passes.
+
+The bench run ``reset_core_pulse`` judges the same at the pins of the
+whole block, as the run table gives.
+
 3 Review findings covered
 ============================================================
 
@@ -588,9 +618,11 @@ the 40 s that the sign-off bench allows. More than half of it is the
 workload, whose length is set by the DR-15 codewords (section 2). The
 sign-off bench does not run ``margin``, because a netlist has no probe,
 nor ``relock_phases``, which would double its length, nor the three
-runs of release 1.5's port faults (section 6.8). The three new rows
-were measured on release 1.5's RTL (run ``bench_1_5``), the others
-before it.
+runs of release 1.5's port faults (section 6.8) and the run of short
+core resets, whose slot bus probe reads RTL names. The three rows of
+release 1.5's runs were measured on release 1.5's RTL (run
+``bench_1_5``), the ``reset_core_pulse`` row on release 1.6's (run
+``bench_1_6``, beside other builds), the others before it.
 
 .. list-table:: Wall time per run
    :header-rows: 1
@@ -607,6 +639,8 @@ before it.
      - 2.6 s
    * - ``reset_core``
      - 3.2 s
+   * - ``reset_core_pulse``
+     - 3.8 s
    * - ``first_start``
      - 17.9 s
    * - ``fade``
@@ -693,6 +727,10 @@ Each survivor and what now covers it is given in the table below.
      - bit 1 of lane 1's increment inverted on its readback outputs
      - canceller unit test, ``run_canceller.sh``
      - survivor
+   * - ``ecr_rx_if``, captured soft symbol (release 1.6)
+     - bit 1 of ``in_soft`` inverted
+     - front-end unit test, ``run_front.sh``
+     - survivor
 
 6.1 Caught
 ------------------------------------------------------------
@@ -770,20 +808,20 @@ the first with the line below, in the idle phase before the first slot.
 With the first synchronizer stage of write pointer bit 0 inverted, the
 read side of the cleaned-sample FIFO sees the write pointer with bit 0
 flipped, so its level is one above or one below the true level. The
-release fill of two is reached at the same ``rx_clk`` edge either way,
-and at the pins the true level before each read is 3 (618,631 edges
-probed over the nine runs). The flipped bit changes a read only when
-the level falls to 1, which needs cleaned samples more than a whole
-period late. That does not happen while ``rx_clk`` is no faster than
-80/7 MHz, and all nine runs pass with the mutant.
+receive interface reads only the head, when its capture count is due,
+and at the pins each entry is visible from an age of 4, so the true
+level before each read is 3 (front-end unit test, every cycle of its
+eight runs). The flipped bit changes a read only when the level falls
+to 1, which needs cleaned samples more than a whole period late. That
+does not happen while ``rx_clk`` is no faster than 80/7 MHz.
 
 The cleaned-sample FIFO unit test instantiates ``ecr_async_fifo`` with
-the parameters of ``u_clean_fifo`` (23 bits, depth 8). It writes one
+the depth and word gates of ``u_clean_fifo`` (depth 8, 23-bit words). It writes one
 entry per symbol period, some of them up to 1.6 periods late, with no
 entry in six periods of every forty. The reader releases at a fill of
-two and then reads in every cycle until the FIFO is empty, as the
-receive interface does, and it is held for 12 cycles in every 1,000 so
-that the FIFO also fills up. Every read is compared with the entries
+two and then reads in every cycle until the FIFO is empty, so that the
+FIFO drains through a level of 1, and it is held for 12 cycles in every
+1,000 so that the FIFO also fills up. Every read is compared with the entries
 written. ``rd_level`` must never exceed the entries held and
 ``wr_level`` must never fall below them, and ``rd_empty`` must not be
 seen with an entry written more than three periods earlier. The 20,000
@@ -1040,6 +1078,25 @@ bench, whose runs the sign-off command repeats at gate level and for
 every mutant. ``make ci-port-faults`` runs them in CI. Each fails on
 release 1.4's RTL, as the review table (section 6) gives.
 
+6.9 Mutation check of release 1.6
+------------------------------------------------------------
+
+Release 1.6 changes the crossing FIFOs, the receive interface and the
+slot timer. On its RTL (run ``signoff_1_6``) the check caught 26 of 30
+over all modules, with two others proved equivalent and one set aside,
+and 18 of 20 in control logic, with one other proved equivalent. Five
+survivors are listed above. The sixth, bit 1 of the captured soft
+symbol inverted in ``ecr_rx_if``, is new, because the mutants were
+drawn again over the changed module. A soft symbol off by 2 LSB of 16
+per level leaves decoding and sync detection unchanged over the bench's
+noise, so no run sees it at the pins. The front-end unit test compares
+every soft symbol on the position bus with the one driven and fails on
+it (``symbol 7 soft -48``), and ``tests/run_unit_mutants.sh`` now runs
+it, with ``run_front.sh`` taking the mutated copy through ``RTL_DIR``.
+
+The run ``reset_core_pulse`` added for release 1.6 is not in the
+sign-off bench either, and ``make ci-port-faults`` runs it in CI.
+
 7 Netlist equivalence
 ============================================================
 
@@ -1097,3 +1154,8 @@ decoder's locator (bits 3 to 7 of its discrepancy, partial sum and one
 coefficient). The canceller's estimate sums, left to random cycles in
 every earlier release, are among the proved points. ``make
 equiv-final`` proved the final netlist against the RTL at every point.
+
+On release 1.6's layout (run ``signoff_1_6``) the sign-off command left
+12 of 35,177 compare points to random cycles, all in the RS decoder's
+locator, and ``make equiv-final`` proved the final netlist against the
+RTL at every point (EQUIVALENT).
