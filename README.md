@@ -10,35 +10,31 @@ samples with 84 complex sign-error LMS taps (12 lanes of seven).
 
 ![Routed layout](doc/layout.png)
 
-Release 1.5 is commit 8332cb5, a layout built again from the
-sources with four faults at the ports mended in the RTL and nothing
-else changed in function (review table, section 6, and run record
-*Release 1.5: four faults at the ports*):
+Release 1.6 is a layout built again from the
+sources with two faults of release 1.5 around short core resets mended
+in the RTL and nothing else changed in function (review table, section
+7, and run record *Release 1.6: short core resets*):
 
-- a load that a tx reset or an underflow requests waits for a slot with
-  segment and field lock, so a tx reset during a relock no longer
-  restarts the east stream from timing that lags the input (P15-1);
-- a cfg reset that cuts a coefficient readback short leaves the request
-  and its index to the core, and the next coefficient read waits for
-  the cut one, so it returns its own tap (P15-2);
-- at the first start after a core reset, a byte from a re-interleaver
-  branch that has not wrapped is the invalid-packet pattern byte of its
-  codeword position, not 0x00 (P15-3);
-- each crossing FIFO side sees the other domain's reset through a
-  synchronizer of its own, asserted and released at its own clock
-  edges, and its pointers are never reset under a running side, so a
-  reset of one domain changes what another samples only at that
-  domain's edges; `tx_valid` and `rx_clean_valid` fall at the third or
-  fourth edge after a core reset (P15-4).
+- a crossing FIFO's read side that leaves reset opens only after a
+  token has gone through the write side and back, so nothing written
+  while either domain is in reset is read, and the read side sees the
+  write domain's reset released only after a pointer that the write
+  side cleared has settled (P16-1);
+- each symbol carries a 4-bit capture count through the core, and its
+  cleaned sample is released when the count is due, so every cleaned
+  sample that leaves does so at edge n + 7 (P16-2).
 
-`make signoff` from a clean checkout of commit 8332cb5 (run
-`release_9`) ended SIGNOFF PASS under `--release` with 30 checks, and
-every own check, the proof of the final netlist against the RTL, the
-hand-off read-back and the bench figures passed with it. The table
-below gives its figures; `runs/table.csv` gives every layout run. The
-first release run of the same layout, `release_8` on commit 23a873e,
-failed the record check alone, because its excepted-endpoint count was
-recorded on an earlier layout (run record, section 2).
+The sign-off command passed the layout that the flow builds from these
+sources with 30 checks (run `signoff_1_6`), and every own check, the
+proof of the final netlist against the RTL, the hand-off read-back and
+the bench runs (`bench_1_6`) passed with it. The table below gives its
+figures; `runs/table.csv` gives every layout run.
+
+Release 1.5 (commit 8332cb5, run `release_9`) was a layout built again
+with four faults at the ports mended: loads wait for lock, cut
+coefficient readbacks stay paired, first-start pattern bytes, and FIFO
+sides that see other domains' resets through synchronizers (run record
+*Release 1.5: four faults at the ports*).
 
 Release 1.4 (commit 6b8d152, run `release_7`) was a second all-layer
 respin that cut the logic power from 75.21 to 55.72 mW by holding the
@@ -59,7 +55,9 @@ the old rule (review finding R3-1, specification section 10). At that
 commit the change is a patch that make applies to a copy of the
 sources, and a scripted ECO stage wires it onto 23 spare cells of 11
 groups and routes the 46 changed nets on met1 to met3 alone (floorplan
-section 8.5). Its verdict rests on run `release_5` (run record *make
+section 8.5). Those scripts, the patch and the ECO stage's configuration
+stay in `eco/release_1_2`, outside the build and CI, and run at commit
+4250beb. Its verdict rests on run `release_5` (run record *make
 signoff of release 1.2, a metal-only ECO*), which ended SIGNOFF PASS
 with 31 checks, `frozen` among them. The bench and model of release
 1.2 were locked after that run, so a sign-off of commit 4250beb now
@@ -88,38 +86,39 @@ The releases are listed below.
 | 1.3 | 192b145 | `release_6` | SIGNOFF PASS under `--release`, 30 checks | all-layer respin: release 1.2's change in the RTL, all 41 spare groups whole; logic power 75.21 mW against 80.14 mW in 1.2 (`power_mw` 145.01 mW against 149.93 mW, run `power_r12` of 1.2's layout, equal to `release_5`), by placement without the placer's buffers, repair of failing paths only, clock gates on the commutator pointers and trellis reorder entries and clkbuf_8 leaves; reset pin nets built as trees |
 | 1.4 | 6b8d152 | `release_7` | SIGNOFF PASS under `--release`, 30 checks | all-layer respin: coefficients held in place, quiet readback outputs, gates on registers that hold most cycles, untimed placement; logic power 55.72 mW against 75.21 mW in 1.3 (`release_6`) and 80.14 mW in 1.2 (`power_r12`); `power_mw` 125.51 against 145.01 and 149.93 mW |
 | 1.5 | 8332cb5 | `release_9` | SIGNOFF PASS under `--release`, 30 checks | layout built again with four port faults mended: loads wait for lock, cut coefficient readbacks stay paired, first-start pattern bytes, FIFO sides see other domains' resets through synchronizers; each reset pin reaches only its own synchronizer; logic power 57.35 mW (`power_mw` 127.14 mW); synchronizer first stages kept off the scan chains |
+| 1.6 | | `signoff_1_6` | SIGNOFF PASS, 30 checks, without `--release` | layout built again with two faults of short core resets mended: crossing FIFOs open by token exchange, cleaned samples released by capture count; a new synthesis (44,407 cells against 47,074); `power_mw` 125.34 mW, logic power 55.55 mW |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 7 core cycles per symbol | 7.00 | `release_9`, bench `throughput` |
-| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `release_9`, bench `workload` |
-| Sample to cleaned latency | at most 8 rx periods | 7 in every run | `release_9`, every bench run |
-| Regenerated sync timing across relock | unchanged | 0 symbol periods at 4 tx phases, RETIME_COUNT 0 | `release_9`, bench `relock_phases` |
-| Codeword ready to its first read | more than 0 | 44.29 symbol periods at least | `release_9`, bench `margin` |
-| Erased error samples (release 1.2) | no adaptation with ERASURE_ADAPT 0; release 1.1's rule with it at 1 | largest coefficient change over an 832-symbol burst at step 2: 0 raw units, against 11,060 under release 1.1's rule | `release_9`, bench `erasure` |
+| Throughput | 7 core cycles per symbol | 7.00 | `bench_1_6`, bench `throughput` |
+| Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `bench_1_6`, bench `workload` |
+| Sample to cleaned latency | at most 8 rx periods | 7 in every run; every cleaned sample at n + 7 after 32 core reset pulses of 10 to 200 ns at each of seeds 1 to 3 | `signoff_1_6`, every bench run; bench `reset_core_pulse` |
+| Regenerated sync timing across relock | unchanged | 0 symbol periods at 4 tx phases, RETIME_COUNT 0 | `bench_1_6`, bench `relock_phases` |
+| Codeword ready to its first read | more than 0 | 44.29 symbol periods at least | `bench_1_6`, bench `margin` |
+| Erased error samples (release 1.2) | no adaptation with ERASURE_ADAPT 0; release 1.1's rule with it at 1 | largest coefficient change over an 832-symbol burst at step 2: 0 raw units, against 11,060 under release 1.1's rule | `bench_1_6`, bench `erasure` |
 | Canceller lanes | 12 to 20, nearest 37,000 cells | 12 (41,665 cells at the first synthesis) | run record *Canceller lanes from the first synthesis* |
-| Setup at ss, func | met, 12.5 ns | +0.103 ns (paths through SRAMs are estimates) | `release_9` |
-| Setup at ss, shift | met, 40 ns | +12.49 ns | `release_9` |
-| Hold at ss, tt, ff, func | met | +0.466, +0.188, +0.084 ns (hand-off views: +0.466, +0.189, +0.085) | `release_9` |
-| Hold at ss, tt, ff, shift | met | +0.387, +0.188, +0.084 ns (hand-off views: +0.387, +0.189, +0.085) | `release_9` |
-| Insertion delay core/cfg at ss | 4.0 ns | 3.970 ns | `release_9` |
-| Insertion delay rx, tx at ss | 3.0 ns | 2.677, 2.691 ns | `release_9` |
-| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.386, 0.041, 0.008 ns | `release_9` |
-| Hold buffers | at most 8% of cell area, all modes and corners | 0.32% (326 cells, 2,142 um2) | `release_9` |
-| Utilization | 46%, 1.4:1 outline | 46.33% with the spares, 3,024 x 2,157 um core (1.402:1) | `release_9` |
-| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `release_9` |
-| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `release_9` |
-| Slew, capacitance, fanout | 0.5 ns, SDC limits | met; clock-pin slew 0.134 ns at tt | `release_9` |
-| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `release_9` |
-| Power, workload | no target in the specification | 127.1 mW, SRAMs 69.8 mW, clock network 22.4 mW, logic 57.35 mW (estimate) | `release_9` |
-| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `release_9` |
+| Setup at ss, func | met, 12.5 ns | +0.324 ns (paths through SRAMs are estimates) | `signoff_1_6` |
+| Setup at ss, shift | met, 40 ns | +14.199 ns | `signoff_1_6` |
+| Hold at ss, tt, ff, func | met | +0.463, +0.189, +0.084 ns (hand-off views: +0.462, +0.186, +0.082) | `signoff_1_6` |
+| Hold at ss, tt, ff, shift | met | +0.198, +0.123, +0.070 ns, removal of `tx_rst_n` into its synchronizer the worst (hand-off views: +0.198, +0.123, +0.070) | `signoff_1_6` |
+| Insertion delay core/cfg at ss | 4.0 ns | 3.924 ns | `signoff_1_6` |
+| Insertion delay rx, tx at ss | 3.0 ns | 2.781, 2.699 ns | `signoff_1_6` |
+| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.429, 0.040, 0.003 ns | `signoff_1_6` |
+| Hold buffers | at most 8% of cell area, all modes and corners | 0.32% (296 cells, 2,102 um2) | `signoff_1_6` |
+| Utilization | 46%, 1.4:1 outline | 46.23% with the spares, 3,024 x 2,157 um core (1.402:1) | `signoff_1_6` |
+| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `signoff_1_6` |
+| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `signoff_1_6` |
+| Slew, capacitance, fanout | 0.5 ns, SDC limits | met; clock-pin slew 0.139 ns at tt | `signoff_1_6` |
+| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `signoff_1_6` |
+| Power, workload | no target in the specification | 125.3 mW, SRAMs 69.8 mW, clock network 21.3 mW, logic 55.55 mW (estimate) | `signoff_1_6` |
+| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `signoff_1_6` |
 | Flat timing across a hierarchy | met | does not apply: the block is one flat level | |
-| Scan | 8 chains within 5% | 8 chains of 1,424 or 1,425 flops; shift simulation passes on the routed netlist | `release_9` |
-| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `release_9` |
-| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `release_9` |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.6% branches | `release_9` |
-| Mutants | both bars | 90% of all, 85% of control mutants caught; 6 survivors, all listed before; each survivor caught by a unit test or proved equivalent in its module; the mutants of release 1.2's logic each caught by a unit test (`make erasure-mutants`, in CI) | `release_9`, verification sections 6, 6.5 and 6.8 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the final layout, each read back; func setup at ss +0.103 ns, as sign-off's | `release_9`, run record *Hand-off timing against sign-off* |
+| Scan | 8 chains within 5% | 8 chains of 1,436 or 1,437 flops; shift simulation passes on the routed netlist | `signoff_1_6` |
+| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `signoff_1_6` |
+| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `signoff_1_6` |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.6% branches | `signoff_1_6` |
+| Mutants | both bars | 90% of all, 85% of control mutants caught; 6 survivors, all listed before; each survivor caught by a unit test or proved equivalent in its module; the mutants of release 1.2's logic each caught by a unit test (`make erasure-mutants`, in CI) | `signoff_1_6`, verification sections 6, 6.5 and 6.8 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the final layout, each read back; func setup at ss +0.323 ns against sign-off's +0.324 ns | `signoff_1_6`, run record *Hand-off timing against sign-off* |
 
 The hold figures in parentheses are the project's own read-back of the
 hand-off netlist, SPEF and SDC, one corner a session. The integration
@@ -130,19 +129,19 @@ The layout carries 41 spare cell groups (two reset flops, two NAND2,
 two NOR2, an AOI21, an OAI21, two 2:1 multiplexers, two inverters and a
 buffer each, inputs tied low), 5,489 um2 in all, 35 of them on a grid
 of 274.9 x 431.4 um over the logic band and 6 at the control units, so
-that every point of the logic band lies within 265 um of a group in
-release 1.5 (floorplan document, section 8). Release 1.2 used 23 of
+that every point of the logic band lies within 268 um of a group in
+release 1.6 (floorplan document, section 8). Release 1.2 used 23 of
 their cells from 11 groups on release 1.1's layout (floorplan section
-8.5), and releases 1.3 to 1.5 carry all 41 whole again. Each synchronized
+8.5), and releases 1.3 to 1.6 carry all 41 whole again. Each synchronized
 reset reaches its pins through a tree built from their locations: the
-core reset passes 15 stages and at most 5.17 ns at ss, against 24
+core reset passes 13 stages and at most 4.62 ns at ss, against 24
 stages and 7.95 ns in release 1.0, and each reset pin reaches its own
 synchronizer through a tree of its own (clocking document, section 9,
 and the run record of the reset trees).
 
 The sign-off command proves the final netlist equal to the synthesized
 one. Its comparison of the final netlist with the RTL proves every
-output, clock and reset but rests 15 of its 34,907 compare points, all
+output, clock and reset but rests 12 of its 35,177 compare points, all
 in the RS decoder's locator, on 64 random runs of 20,000 cycles, as its
 note says. The project's
 own equivalence check, `make equiv-final`, proves the final netlist
@@ -151,10 +150,10 @@ section 7).
 
 ## Closed and open
 
-Every target of the specification is met in `release_9`, and each of
-the four port faults has a test that fails on release 1.4's RTL and
-passes on release 1.5's. The following stay open, none of them a
-target of the specification:
+Every target of the specification is met in `signoff_1_6`, and each of
+the two faults of short core resets has a test that fails on release
+1.5's RTL and passes on release 1.6's. The following stay open, none of
+them a target of the specification:
 
 - After a tx reset or an underflow while the receive side is unlocked,
   the east stream stays silent until field lock returns, about 22.7 ms
@@ -165,30 +164,34 @@ target of the specification:
   or fourth edge of their clocks, where the interface document of
   release 1.4 gave the first. The bench holds them to the fourth; the
   third was not measured on its own.
-- A FIFO read side that flushes may move its pointer by more than one
-  entry at once, so the write side can see a wrong fill for one cycle
-  before it sees the read domain's reset (units section 1.2). Zero-delay
-  simulation cannot show a reset landing in another domain's setup
-  window, so the FIFO mend rests on the crossing check's structure and
-  that reasoning.
+- A flushing FIFO read side may move its pointer by more than one
+  entry at once, so the write side can see a wrong fill for one cycle,
+  just before it sees the read domain's reset or just after its own
+  release (units section 1.2). Zero-delay simulation cannot show a
+  reset landing in another domain's setup window, so the ordering of
+  the FIFO's opening handshake against its pointer synchronizers rests
+  on the crossing check's structure and the reasoning of units section
+  1.2; the unit test and the bench drive resets at random phases only.
+- After a reset of both domains of a FIFO, a token already sent can be
+  cancelled, and the write side then waits for a second round trip:
+  up to about ten periods of the slower clock in the FIFO unit test,
+  which allows twelve.
 - The bench run `reset_cfg` keeps `cfg_awvalid` high through its cfg
   reset, which the AXI4-Lite rule for a master in reset forbids; the
   new run `reset_cfg_read` drops every valid in its resets.
-- The hand-off read-back gives `scan_out` 0.116 to 0.186 ns less setup
+- The hand-off read-back gives `scan_out` 0.074 to 0.327 ns less setup
   slack than sign-off's output check on the same path (port table of
   the integration notes), which was not traced.
-- The three runs of the port faults take 21 to 72 s each and stand
-  outside the sign-off bench, which repeats its runs at gate level and
-  for every mutant; `make ci-port-faults` runs them in CI.
-- Utilization stands at 46.33%, 0.01 points over the 46.32% that
-  release 1.4's job kept for repair's spread and inside the 46.5% of the
-  floorplan check. The logic power rose from 55.72 mW to 57.35 mW with
-  the new synthesis (47,074 cells against 43,901) and layout.
-- The clock network draws 22.4 mW of the 57.4 mW. The canceller keeps
-  the third buf_16 level below its hub, and the insertion delay is
-  3.970 ns against the 4.0 ns limit (clocking section 8.1). The 645
-  trim buffers were not reduced (run record of release 1.4's power,
-  section 4).
+- The four runs of the port faults and short core resets take 3 to 81 s
+  each and stand outside the sign-off bench, which repeats its runs at
+  gate level and for every mutant, and the run of short core resets
+  reads the slot bus through a probe that is built for the RTL only;
+  `make ci-port-faults` runs them in CI.
+- The clock network draws 21.3 mW of the 55.5 mW of logic power. The
+  canceller keeps the third buf_16 level below its hub, and the
+  insertion delay is 3.924 ns against the 4.0 ns limit (clocking
+  section 8.1). The trim buffers were not reduced (run record of
+  release 1.4's power, section 4).
 - Release 1.2's spare reach, masks and trunk spacing (run record of
   release 1.2) describe its layout at commit 4250beb.
 - The sign-off mutation check counts six survivors, all listed before,
@@ -254,6 +257,7 @@ logic power by unit, class, clock gate and cause.
 | `constraints/` | SDC of the two modes, func and shift |
 | `flow/` | stage scripts: floorplan, placement, scan, clock tree, routing, ECO stage, finish |
 | `tools/` | tool-specific make include, synthesis script and notes |
+| `eco/` | release 1.2's metal-only ECO scripts and patch, which run at commit 4250beb |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, unit sections, floorplan, clocking, integration notes, review table |
 | `runs/` | run table and records of the runs that decided something |
