@@ -532,7 +532,7 @@ session, by ``make reset-report``.
      - 3.22-5.17 / 1.77-2.83 / 1.16-1.85
      - +5.931 / +8.754 / +9.909
      - +2.834 / +1.519 / +0.978
-   * - reset trees, release 1.6 (run ``signoff_1_6``)
+   * - reset trees, release 1.6 (run ``release_10``)
      - ss / tt / ff
      - 13
      - 2.86-4.62 / 1.58-2.56 / 1.04-1.66
@@ -547,7 +547,7 @@ its bypass multiplexer. Up to release 1.2 repair buffered these nets,
 28 buffers from ``core_rst_n`` alone. From release 1.3 each gets a tree
 by the same rules, with a ``buf_12`` repeater every 600 um on its
 branches. The pin nets are bounded by the 12.5 ns maximum delay of the
-reset pins, and their figures at ss in run ``signoff_1_6`` are listed
+reset pins, and their figures at ss in run ``release_10`` are listed
 below, with the port buffer counted.
 
 .. list-table:: Reset pin nets at ss

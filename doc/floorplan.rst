@@ -87,7 +87,7 @@ The resulting outline is given in the table below.
      - 25.30 west, 25.30 east, 24.48 south, 24.56 north
    * - Utilization of the routed layout
      - 46.23% with the spare groups in release 1.6 (target 46% +/- 0.5,
-       run ``signoff_1_6``); 46.33% in release 1.5 (run ``release_9``); 46.20% in
+       run ``release_10``); 46.33% in release 1.5 (run ``release_9``); 46.20% in
        release 1.4 (run ``release_7``);
        45.94% in release 1.3 (run ``release_6``); 46.46% in releases
        1.1 and 1.2 (run ``release_3``); 46.37% in release 1.0 (run
@@ -507,7 +507,7 @@ about 425 um of Manhattan route.
 ------------------------------------------------------------
 
 The figures of the spare set are given in the table below for release
-1.6's routed layout (run ``signoff_1_6``), with reach from the floorplan check on
+1.6's routed layout (run ``release_10``), with reach from the floorplan check on
 its final DEF. The two rows marked release 1.1 were measured
 on run ``reset_spares_5``, whose DEF files the release run
 ``release_3`` rebuilt byte for byte, and were not measured again.

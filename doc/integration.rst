@@ -11,9 +11,8 @@ at 80 MHz. Its supplies are ``VPWR`` and ``VGND`` (1.8 V), brought out
 as met5 straps across the whole core. Signals use met1 to met4 only.
 The layout carries 41 spare cell groups for metal-only changes, as the
 floorplan document, section 8, describes. The figures in this document
-come from run ``signoff_1_6``, the sign-off command on the layout that
-the flow builds from release 1.6's sources, with the project's own
-checks and the hand-off views built and read back on the same layout. The runs are listed in the run table.
+come from run ``release_10`` (``make signoff`` from a clean checkout of
+commit 542218b, release 1.6, which builds the hand-off views as well). The runs are listed in the run table.
 
 2 Pins
 ============================================================

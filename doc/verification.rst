@@ -1093,6 +1093,7 @@ noise, so no run sees it at the pins. The front-end unit test compares
 every soft symbol on the position bus with the one driven and fails on
 it (``symbol 7 soft -48``), and ``tests/run_unit_mutants.sh`` now runs
 it, with ``run_front.sh`` taking the mutated copy through ``RTL_DIR``.
+On release 1.6's RTL the script catches all seven of its mutants.
 
 The run ``reset_core_pulse`` added for release 1.6 is not in the
 sign-off bench either, and ``make ci-port-faults`` runs it in CI.

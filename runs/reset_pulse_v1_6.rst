@@ -50,14 +50,16 @@ head is taken when its count is six behind the current one.
        read
    * - P16-1 and P16-2 at the pins
      - bench ``reset_core_pulse``
-     - fails at seed 1 with 31 errors, 26 of 32 pulses faulty; first:
-       pulse 1 (43.4 ns from 14.40 ns after rx edge 9397), the cleaned
-       sample at rx edge 9406 is the sample captured at edge 9400
-       (latency 6); five slots carried a sample written into the rx FIFO
-       while the core domain was in reset
-     - passes at seeds 1 to 3, 32 pulses each: every cleaned sample at
-       n + 7, none lost once settled, no slot with a sample written in a
-       reset
+     - fails at seeds 1, 2 and 3 with 28, 30 and 29 errors, with LANES
+       12 and 20; first at seed 1: pulse 1 (43.4 ns from 14.40 ns after
+       rx edge 9397), the cleaned sample at rx edge 9406 is the sample
+       captured at edge 9400 (latency 6); the four cases of the fault
+       report appear as reported (latency 6; E1 at E1 + 9; latency 10
+       and a slot with a sample written in the reset; a slot with a
+       sample written in the reset)
+     - passes at seeds 1 to 3 with LANES 12 and 20, and at 80/7 MHz, 32
+       pulses each: every cleaned sample at n + 7, none lost once
+       settled, no slot with a sample written in a reset
 
 2 Layout
 ============================================================
@@ -143,6 +145,14 @@ The hand-off views read back with func setup +0.323 ns at ss against
 sign-off's +0.324 ns, and +4.377 ns at tt against +4.443 ns, where the
 sign-off command's worst path starts at ``scan_in[6]``.
 
+Run ``release_10`` is ``make signoff`` from a clean checkout of
+commit 542218b. Its routed DEF equals ``pulse_1``'s (SHA-256), it ended
+SIGNOFF PASS under ``--release`` with 30 checks and the record check
+18 of 18, and every own check, ``make equiv-final`` (EQUIVALENT), the
+hand-off read-back and the bench figure runs passed, in 41.3 minutes.
+A CI dry run on a clean clone of the same commit with an empty HOME,
+beside it, gave 10 passed, 0 failed in 24.3 minutes.
+
 4 Not checked
 ============================================================
 
@@ -152,3 +162,13 @@ synchronizers (one more stage on each return path than on the pointer
 path) rests on the structure and its reasoning in units section 1.2.
 The bench run and the unit test drive pulses at random phases, which
 covers the order of edges but not metastable settling.
+
+The capture count wraps every 16 edges, so an entry that reached the
+receive interface 16 periods late or more would be taken for a younger
+one. With the FIFOs flushed at every reset no entry is older than 6 at
+the head in any run, and no test drives one. The run
+``reset_core_pulse`` tells samples apart by value, with 40 LSB of noise
+on them, so a collision could mislabel one sample; it charges an output
+launched in the first two rx edges after a pulse to the pulse before,
+and it does not judge the east stream after the first pulse, which
+stays off until field lock returns.

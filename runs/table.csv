@@ -84,3 +84,4 @@ release_9,6_final,12,3024x2157,func+shift,0.103,0.000,0.084,none,0,3022157,46.33
 pulse_1,6_final,12,3024x2157,func+shift,0.323,0.000,0.081,none,0,3015409,46.23,release 1.6 RTL (FIFO opening by token; cleaned samples released by capture count); new synthesis 44407 cells; every own check passes; hold buffers 0.32%; insertion 3.924 ns
 record_1_6,6_final,12,3024x2157,func+shift,0.324,0.000,0.070,none,0,3015409,46.23,--only size placement routing power slack constrained exceptions --record on pulse_1; power_mw 125.34; P_logic 55.55 mW
 signoff_1_6,6_final,12,3024x2157,func+shift,0.324,0.000,0.070,none,0,3015409,46.23,whole sign-off command on pulse_1: SIGNOFF PASS with 30 checks; record 18 of 18; mutants 26 of 30 and 18 of 20 with one new survivor caught by the front-end unit test; hand-off views read back
+release_10,6_final,12,3024x2157,func+shift,0.324,0.000,0.070,none,0,3015409,46.23,make signoff of release 1.6 (542218b) from a clean checkout: SIGNOFF PASS under --release (30 checks); record 18 of 18; own checks; proof of the final netlist; bench figures and hand-off read-back pass; DEF equal to pulse_1; 41.3 min

@@ -10,7 +10,7 @@ samples with 84 complex sign-error LMS taps (12 lanes of seven).
 
 ![Routed layout](doc/layout.png)
 
-Release 1.6 is a layout built again from the
+Release 1.6 is commit 542218b, a layout built again from the
 sources with two faults of release 1.5 around short core resets mended
 in the RTL and nothing else changed in function (review table, section
 7, and run record *Release 1.6: short core resets*):
@@ -24,11 +24,13 @@ in the RTL and nothing else changed in function (review table, section
   cleaned sample is released when the count is due, so every cleaned
   sample that leaves does so at edge n + 7 (P16-2).
 
-The sign-off command passed the layout that the flow builds from these
-sources with 30 checks (run `signoff_1_6`), and every own check, the
-proof of the final netlist against the RTL, the hand-off read-back and
-the bench runs (`bench_1_6`) passed with it. The table below gives its
-figures; `runs/table.csv` gives every layout run.
+`make signoff` from a clean checkout of commit 542218b (run
+`release_10`) ended SIGNOFF PASS under `--release` with 30 checks, and
+every own check, the proof of the final netlist against the RTL, the
+hand-off read-back and the bench figures passed with it. Its routed DEF
+equals that of the development layout `pulse_1`, on which the whole
+sign-off command had passed as well (`signoff_1_6`). The tables below
+give its figures; `runs/table.csv` gives every layout run.
 
 Release 1.5 (commit 8332cb5, run `release_9`) was a layout built again
 with four faults at the ports mended: loads wait for lock, cut
@@ -86,39 +88,39 @@ The releases are listed below.
 | 1.3 | 192b145 | `release_6` | SIGNOFF PASS under `--release`, 30 checks | all-layer respin: release 1.2's change in the RTL, all 41 spare groups whole; logic power 75.21 mW against 80.14 mW in 1.2 (`power_mw` 145.01 mW against 149.93 mW, run `power_r12` of 1.2's layout, equal to `release_5`), by placement without the placer's buffers, repair of failing paths only, clock gates on the commutator pointers and trellis reorder entries and clkbuf_8 leaves; reset pin nets built as trees |
 | 1.4 | 6b8d152 | `release_7` | SIGNOFF PASS under `--release`, 30 checks | all-layer respin: coefficients held in place, quiet readback outputs, gates on registers that hold most cycles, untimed placement; logic power 55.72 mW against 75.21 mW in 1.3 (`release_6`) and 80.14 mW in 1.2 (`power_r12`); `power_mw` 125.51 against 145.01 and 149.93 mW |
 | 1.5 | 8332cb5 | `release_9` | SIGNOFF PASS under `--release`, 30 checks | layout built again with four port faults mended: loads wait for lock, cut coefficient readbacks stay paired, first-start pattern bytes, FIFO sides see other domains' resets through synchronizers; each reset pin reaches only its own synchronizer; logic power 57.35 mW (`power_mw` 127.14 mW); synchronizer first stages kept off the scan chains |
-| 1.6 | | `signoff_1_6` | SIGNOFF PASS, 30 checks, without `--release` | layout built again with two faults of short core resets mended: crossing FIFOs open by token exchange, cleaned samples released by capture count; a new synthesis (44,407 cells against 47,074); `power_mw` 125.34 mW, logic power 55.55 mW |
+| 1.6 | 542218b | `release_10` | SIGNOFF PASS under `--release`, 30 checks | layout built again with two faults of short core resets mended: crossing FIFOs open by token exchange, cleaned samples released by capture count; a new synthesis (44,407 cells against 47,074); `power_mw` 125.34 mW, logic power 55.55 mW |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 7 core cycles per symbol | 7.00 | `bench_1_6`, bench `throughput` |
 | Received to regenerated delay | 44,928 symbol periods, within one | 44,927.6 | `bench_1_6`, bench `workload` |
-| Sample to cleaned latency | at most 8 rx periods | 7 in every run; every cleaned sample at n + 7 after 32 core reset pulses of 10 to 200 ns at each of seeds 1 to 3 | `signoff_1_6`, every bench run; bench `reset_core_pulse` |
+| Sample to cleaned latency | at most 8 rx periods | 7 in every run; every cleaned sample at n + 7 after 32 core reset pulses of 10 to 200 ns at each of seeds 1 to 3 | `release_10`, every bench run; bench `reset_core_pulse` in `bench_1_6` |
 | Regenerated sync timing across relock | unchanged | 0 symbol periods at 4 tx phases, RETIME_COUNT 0 | `bench_1_6`, bench `relock_phases` |
 | Codeword ready to its first read | more than 0 | 44.29 symbol periods at least | `bench_1_6`, bench `margin` |
 | Erased error samples (release 1.2) | no adaptation with ERASURE_ADAPT 0; release 1.1's rule with it at 1 | largest coefficient change over an 832-symbol burst at step 2: 0 raw units, against 11,060 under release 1.1's rule | `bench_1_6`, bench `erasure` |
 | Canceller lanes | 12 to 20, nearest 37,000 cells | 12 (41,665 cells at the first synthesis) | run record *Canceller lanes from the first synthesis* |
-| Setup at ss, func | met, 12.5 ns | +0.324 ns (paths through SRAMs are estimates) | `signoff_1_6` |
-| Setup at ss, shift | met, 40 ns | +14.199 ns | `signoff_1_6` |
-| Hold at ss, tt, ff, func | met | +0.463, +0.189, +0.084 ns (hand-off views: +0.462, +0.186, +0.082) | `signoff_1_6` |
-| Hold at ss, tt, ff, shift | met | +0.198, +0.123, +0.070 ns, removal of `tx_rst_n` into its synchronizer the worst (hand-off views: +0.198, +0.123, +0.070) | `signoff_1_6` |
-| Insertion delay core/cfg at ss | 4.0 ns | 3.924 ns | `signoff_1_6` |
-| Insertion delay rx, tx at ss | 3.0 ns | 2.781, 2.699 ns | `signoff_1_6` |
-| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.429, 0.040, 0.003 ns | `signoff_1_6` |
-| Hold buffers | at most 8% of cell area, all modes and corners | 0.32% (296 cells, 2,102 um2) | `signoff_1_6` |
-| Utilization | 46%, 1.4:1 outline | 46.23% with the spares, 3,024 x 2,157 um core (1.402:1) | `signoff_1_6` |
-| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `signoff_1_6` |
-| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `signoff_1_6` |
-| Slew, capacitance, fanout | 0.5 ns, SDC limits | met; clock-pin slew 0.139 ns at tt | `signoff_1_6` |
-| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `signoff_1_6` |
-| Power, workload | no target in the specification | 125.3 mW, SRAMs 69.8 mW, clock network 21.3 mW, logic 55.55 mW (estimate) | `signoff_1_6` |
-| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `signoff_1_6` |
+| Setup at ss, func | met, 12.5 ns | +0.324 ns (paths through SRAMs are estimates) | `release_10` |
+| Setup at ss, shift | met, 40 ns | +14.199 ns | `release_10` |
+| Hold at ss, tt, ff, func | met | +0.463, +0.189, +0.084 ns (hand-off views: +0.462, +0.186, +0.082) | `release_10` |
+| Hold at ss, tt, ff, shift | met | +0.198, +0.123, +0.070 ns, removal of `tx_rst_n` into its synchronizer the worst (hand-off views: +0.198, +0.123, +0.070) | `release_10` |
+| Insertion delay core/cfg at ss | 4.0 ns | 3.924 ns | `release_10` |
+| Insertion delay rx, tx at ss | 3.0 ns | 2.781, 2.699 ns | `release_10` |
+| Skew core/cfg, rx, tx at ss | 0.6, 0.5, 0.5 ns | 0.429, 0.040, 0.003 ns | `release_10` |
+| Hold buffers | at most 8% of cell area, all modes and corners | 0.32% (296 cells, 2,102 um2) | `release_10` |
+| Utilization | 46%, 1.4:1 outline | 46.23% with the spares, 3,024 x 2,157 um core (1.402:1) | `release_10` |
+| Die area | at most 6,785,000 um2 | 6,782,656 um2 (3,074.64 x 2,206.00 um) | `release_10` |
+| Routing | met1 to met4 signals, met5 power | 0 router DRC, 0 antenna; sign-off routing and antenna pass | `release_10` |
+| Slew, capacitance, fanout | 0.5 ns, SDC limits | met; clock-pin slew 0.139 ns at tt | `release_10` |
+| Static IR drop | 3% per rail | 0.84 mV, 0.047% (estimate) | `release_10` |
+| Power, workload | no target in the specification | 125.3 mW, SRAMs 69.8 mW, clock network 21.3 mW, logic 55.55 mW (estimate) | `release_10` |
+| DRC and LVS of the GDS | clean | 0 DRC violations, LVS clean, SRAMs as black boxes | `release_10` |
 | Flat timing across a hierarchy | met | does not apply: the block is one flat level | |
-| Scan | 8 chains within 5% | 8 chains of 1,436 or 1,437 flops; shift simulation passes on the routed netlist | `signoff_1_6` |
-| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `signoff_1_6` |
-| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `signoff_1_6` |
-| Coverage | 90% of lines and branches | 98.1% lines, 97.6% branches | `signoff_1_6` |
-| Mutants | both bars | 90% of all, 85% of control mutants caught; 6 survivors, all listed before; each survivor caught by a unit test or proved equivalent in its module; the mutants of release 1.2's logic each caught by a unit test (`make erasure-mutants`, in CI) | `signoff_1_6`, verification sections 6, 6.5 and 6.8 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the final layout, each read back; func setup at ss +0.323 ns against sign-off's +0.324 ns | `signoff_1_6`, run record *Hand-off timing against sign-off* |
+| Scan | 8 chains within 5% | 8 chains of 1,436 or 1,437 flops; shift simulation passes on the routed netlist | `release_10` |
+| Equivalence, final netlist to synthesis | proved | proved, gate clones as enables | `release_10` |
+| Final netlist to the RTL | proved | proved by the project's own check at every compare point (see below) | `release_10` |
+| Coverage | 90% of lines and branches | 98.1% lines, 97.6% branches | `release_10` |
+| Mutants | both bars | 90% of all, 85% of control mutants caught; 6 survivors, all listed before; each survivor caught by a unit test or proved equivalent in its module; the mutants of release 1.2's logic each caught by a unit test (`make erasure-mutants`, in CI) | `release_10`, verification sections 6, 6.5 and 6.8 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the final layout, each read back; func setup at ss +0.323 ns against sign-off's +0.324 ns | `release_10`, run record *Hand-off timing against sign-off* |
 
 The hold figures in parentheses are the project's own read-back of the
 hand-off netlist, SPEF and SDC, one corner a session. The integration
@@ -150,7 +152,7 @@ section 7).
 
 ## Closed and open
 
-Every target of the specification is met in `signoff_1_6`, and each of
+Every target of the specification is met in `release_10`, and each of
 the two faults of short core resets has a test that fails on release
 1.5's RTL and passes on release 1.6's. The following stay open, none of
 them a target of the specification:
@@ -172,6 +174,12 @@ them a target of the specification:
   the FIFO's opening handshake against its pointer synchronizers rests
   on the crossing check's structure and the reasoning of units section
   1.2; the unit test and the bench drive resets at random phases only.
+- The 4-bit capture count of the cleaned-sample release wraps every 16
+  edges, so an entry 16 or more periods late would be taken for a
+  younger one; the FIFO flushes keep every entry within its window in
+  every run, and no test drives one that late. The run
+  `reset_core_pulse` tells samples apart by value (40 LSB of noise) and
+  does not judge the east stream after its first pulse.
 - After a reset of both domains of a FIFO, a token already sent can be
   cancelled, and the write side then waits for a second round trip:
   up to about ten periods of the slower clock in the FIFO unit test,
@@ -223,11 +231,12 @@ background, and beside them the unit tests, the mutants of the erasure
 rule's logic, the mutant proof, the four-state reset check, the flow through global placement with its
 checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off of the placed design and the floorplan check. It ends
-with a line `N passed, N failed`, in about 35 minutes on 15 cores (run
-record *CI time with the function checks in the background*); a dry run
-on a clean clone of commit 88189af with an empty HOME, beside the
-release run, gave 10 passed, 0 failed in 34.1 minutes, the bench runs
-of the port faults the longest step (34 minutes with their build). `make
+with a line `N passed, N failed`, in about 25 to 35 minutes on 15 cores
+(run record *CI time with the function checks in the background*); a
+dry run on a clean clone of commit 542218b with an empty HOME, beside
+the release run, gave 10 passed, 0 failed in 24.3 minutes, the bench
+runs of the port faults and short core resets the longest step (24
+minutes with their build). `make
 signoff` builds the layout from a clean checkout to GDS, runs the whole
 sign-off with `--release`, then the project's own scripts, the proof of
 the final netlist against the RTL and the bench figure runs, and builds
