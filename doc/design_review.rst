@@ -95,7 +95,7 @@ column gives the result of the run named in section 3.
    * - DR-13
      - The sample-to-cleaned latency varies unless the output FIFO is released at a fixed fill.
      - minor
-     - Constant seven symbol periods, output FIFO released at a fill of two.
+     - Constant seven symbol periods: each symbol carries its capture count and its cleaned sample is released at age 6 (P16-2).
      - latency asserted in every bench run
      - closed
    * - DR-14

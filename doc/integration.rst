@@ -300,7 +300,8 @@ behaviour.
 
 No port accepts a transfer while the logic behind it is in reset, and a
 transfer offered in the first cycle after a reset ends is handled
-normally.
+normally, with the exception for short ``rx_rst_n`` pulses that the
+interface document, section 4, gives.
 
 Each synchronized reset reaches its pins through a buffer tree built
 from their locations, as the clocking document, section 9, describes.
@@ -315,7 +316,8 @@ only at that domain's clock edges. Nothing written into a crossing FIFO
 while either of its domains is in reset is delivered, and a cleaned
 sample that leaves the block leaves at ``rx_clk`` edge n + 7 of its
 capture, so symbols around a core or rx reset are dropped, never
-delayed.
+delayed. The interface document, section 4, gives the first symbol
+sure of its cleaned sample after each kind of reset.
 
 6 Scan
 ============================================================
@@ -623,10 +625,11 @@ a token exchange with its write side, so nothing written while either
 domain is in reset is delivered, and each symbol carries a capture
 count through the core, so every cleaned sample that leaves the block
 leaves at edge n + 7 of its capture. Symbols captured around a core or
-rx reset are dropped, as before, and never delayed. The outline, the
-pin positions, the macro positions and the supply straps are release
-1.5's, and a chip takes release 1.6 by its new views, with the scan
-chains restitched.
+rx reset are dropped and never delayed; the interface document,
+section 4, gives the first symbol sure of its cleaned sample after each
+kind of reset. The outline, the pin positions, the macro positions and
+the supply straps are release 1.5's, and a chip takes release 1.6 by
+its new views, with the scan chains restitched.
 
 10 Hand-off views
 ============================================================

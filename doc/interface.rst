@@ -328,16 +328,79 @@ of reset four ``core_clk`` cycles after ``core_rst_n`` rises, so a core
 register access or coefficient read accepted before then still returns
 SLVERR.
 A transfer offered in the first cycle after a reset ends is handled
-normally.
+normally, save for the one cleaned sample that the end of this section
+names.
 
 Every other domain sees a reset of any width, asserted and released, at
 its own clock edges. Nothing written into a crossing FIFO while either
 of its domains is in reset is delivered. A FIFO whose read domain was
 reset opens again only after a token has gone through three flops of
-its write side and three of its read side, so that data flows again a
-few periods of the slower clock after the reset. Symbols captured around a core or rx reset
-are therefore dropped, with no cleaned sample, and every cleaned sample
-that leaves the block leaves at edge n + 7.
+its write side and three of its read side (units document, section
+1.2). Symbols captured around a core or rx reset are therefore dropped,
+with no cleaned sample, and every cleaned sample that leaves the block
+leaves at edge n + 7. The table gives the first symbol that is sure of
+its cleaned sample after each kind of reset; every later one has its
+own. The figures hold for ``rx_clk`` at 80/7 MHz or slower and count
+one more edge wherever a signal changes within a setup or recovery
+window.
+
+.. list-table:: First symbol sure of its cleaned sample
+   :header-rows: 1
+
+   * - Reset
+     - Every symbol captured from
+   * - ``core_rst_n`` alone
+     - the sixth ``rx_clk`` edge after the pin falls and the third after
+       it rises, whichever is later
+   * - ``rx_rst_n`` alone
+     - the first cycle after the reset ends (the third ``rx_clk`` edge
+       after the pin rises, or the fourth when the rise comes within a
+       recovery time of an edge), except after a pulse that holds no
+       ``rx_clk`` edge, below
+   * - ``core_rst_n`` and ``rx_rst_n`` low together, as at power-up
+     - the eleventh ``rx_clk`` edge after the later of the two rises
+
+On a core reset the rx FIFO's read side closes when ``core_rst_n``
+falls and sends its token at the next ``core_clk`` edge. The token
+reaches the rx side at the first or second ``rx_clk`` edge after the
+fall, comes back through three ``rx_clk`` and three ``core_clk`` flops,
+and the read side opens at the next ``core_clk`` edge, and not before
+the fourth after the pin rises. The rx side sees the opening through
+two flops and writes again from the edge after. After a short pulse the
+symbol of the sixth ``rx_clk`` edge after the fall is therefore the
+first that is sure to be written; after a long one the opening comes
+within five ``core_clk`` periods of the rise, and the symbol of the
+third ``rx_clk`` edge after the rise is the first. The cleaned-sample
+FIFO, whose read side stays open, loses only the samples written
+before its read side sees the core out of reset, which come before
+both of these.
+
+After ``rx_rst_n`` every symbol captured from the first cycle after the
+reset ends has its cleaned sample, except that after a pulse that holds
+no ``rx_clk`` edge the symbol of that first cycle may have none. The
+cleaned-sample FIFO's read side, which runs on ``rx_clk``, opens four
+``rx_clk`` edges after it sends its token, and so after such a pulse at
+the second ``rx_clk`` edge after the first symbol's capture. The core
+writes the cleaned sample of the symbol captured at edge n 19 to 38 ns
+after edge n + 2 (receive document, section 7), and its write side sees
+the opening two or three ``core_clk`` edges after it, so the first
+symbol's write can come before that and be dropped. A fall that
+comes within the reset's propagation and setup time before an edge, a
+few nanoseconds, takes effect at the next edge. A pulse that falls that
+close before the only edge it holds therefore counts as one that holds
+none, and one that also rises before that edge may leave the symbol of
+the second cycle without its cleaned sample as well.
+
+Where both domains of a FIFO are in reset together, its token and
+arming flag are cleared, so a token already sent is cancelled. The
+read side then waits for the cleared value to come back and sends the
+token again, two round trips in all. The cleaned-sample FIFO, whose
+read side leaves reset at the third or fourth ``rx_clk`` edge after
+``rx_rst_n`` rises, then opens at most eight ``rx_clk`` edges later,
+and the rx FIFO sooner, which gives the eleventh edge of the table.
+These figures follow from the opening steps of the units document,
+section 1.2; the verification document, section 2, says which runs
+check them.
 
 5 Invalid packets and unlocked operation
 ============================================================

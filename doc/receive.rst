@@ -327,21 +327,16 @@ table below for period T (92.92 ns) and core cycle c (12.5 ns).
      - T + 2c to T + 3c
    * - cleaned-sample FIFO written at the end of phase 6
      - T + 9c to T + 10c
-   * - write pointer synchronized, entry counted in ``clf_level``
+   * - write pointer synchronized, entry visible at age 4
      - 4T
-   * - next entry counted, level 2 seen
-     - 5T
-   * - release register set
-     - 6T
-   * - first entry read and launched
+   * - entry read at age 6 and registered onto the pins
      - 7T
 
 The cleaned-sample write lands 205 ns to 218 ns after E0 at 10.762 MHz
 (200 ns to 212.5 ns at 80/7 MHz). This is inside the third ``rx_clk``
 period, at least 19 ns after E2 and at least 50 ns before E3, so the
-synchronizer always takes the new pointer at E3. Once
-released, each entry is read two periods after it becomes visible, so
-the output tolerates a late entry of up to two periods without a
-change of latency. The specification's limit is eight periods. The unit
+synchronizer always takes the new pointer at E3. An entry that arrives
+up to two periods late still leaves at 7T, and a later one is
+dropped. The specification's limit is eight periods. The unit
 testbench measures exactly seven periods for every sample at both rates
 and several clock phases.

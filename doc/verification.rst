@@ -493,6 +493,14 @@ running reader. On release 1.6's every seed passes.
 The bench run ``reset_core_pulse`` judges the same at the pins of the
 whole block, as the run table gives.
 
+Neither checks edge by edge the first symbol sure of its cleaned sample
+after each kind of reset (interface document, section 4). The unit test
+allows twelve periods of the slower clock after both resets are out,
+the bench run excuses a missing sample up to 20 edges after each core
+reset pulse and drives no rx reset pulses, and zero-delay simulation
+cannot place a reset in a setup window. Those figures rest on the
+opening steps of the units document, section 1.2.
+
 3 Review findings covered
 ============================================================
 

@@ -183,7 +183,11 @@ them a target of the specification:
 - After a reset of both domains of a FIFO, a token already sent can be
   cancelled, and the write side then waits for a second round trip:
   up to about ten periods of the slower clock in the FIFO unit test,
-  which allows twelve.
+  which allows twelve. The first symbol sure of its cleaned sample
+  after a core, rx or joint reset (interface section 4) is derived from
+  the FIFO's opening steps and not checked edge by edge by any run: the
+  bench run `reset_core_pulse` excuses a missing sample up to 20 edges
+  after each pulse and drives no rx reset pulses.
 - The bench run `reset_cfg` keeps `cfg_awvalid` high through its cfg
   reset, which the AXI4-Lite rule for a master in reset forbids; the
   new run `reset_cfg_read` drops every valid in its resets.
